@@ -1,0 +1,783 @@
+Serpens-CPB specification
+=========================
+
+Serpens-CPB is the cluster primitive builder of a ray-tracing unit. It reads
+mesh clusters from a 512-bit read-return stream and writes packed leaf nodes
+of a cluster-level acceleration structure on a 512-bit leaf stream. It is one
+flat ASAP7 hard macro, timed at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C with
+5% OCV, and for hold also at FF. The top module and the only sign-off level
+are both ``serpens_cpb``. The block is flat, so a sign-off run at that level
+covers the whole design.
+
+The size parameter ``LANES`` (L) is the number of triangle lanes. It may be 3,
+4 or 5. The value used for implementation is given in the project README,
+together with the cell counts that chose it.
+
+Data flow
+---------
+
+A cluster arrives as one header beat, then its vertex records four to a beat,
+then its index triplets sixteen to a beat. The fill unit writes the cluster
+into one of four resident slots and reduces its bounding box as the vertices
+stream past. Once every word of the cluster has been written to its SRAM, the
+slot is ready. Gather then reads the triangles in order, L at a time, and
+fetches the three corners of each from the vertex banks. Bounds forms a box
+for each triangle and merges the boxes into four-triangle group boxes. The
+quantizer codes group boxes as 8-bit planes and vertices as 16-bit offsets.
+The packer writes the leaf node. One cluster can fill while another is
+gathered and a third is packed.
+
+Slots are used in order 0, 1, 2, 3, 0 and so on, by every unit. Leaves leave
+in the order in which their clusters arrived.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Fill
+     - ``cpb_fill``
+     - input register, beat decode, box reduction, index range check, write
+       buffer, slot table
+   * - Buffers
+     - ``cpb_sram_64x256`` (9 instances)
+     - wrapper around ``fakeram7_64x256``
+   * - Gather
+     - ``cpb_gather``
+     - triangle fetch, bank ports, issue scheduler, replay mask, crossbar,
+       lane operand registers, record credits
+   * - Bounds
+     - ``cpb_bounds``
+     - triangle boxes, reduction tree, group accumulator
+   * - Quantizer
+     - ``cpb_quant``
+     - axis exponents, vertex coder, plane coder
+   * - Packer
+     - ``cpb_pack``
+     - record window, code buffer, leaf formatting, output skid buffer
+   * - Register port
+     - ``cpb_csr_bridge``, ``cpb_csr``
+     - cfg_clk handshake, register file and counters
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south, at the southwest corner
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - south
+   * - ``ret_valid``, ``ret_data``
+     - in
+     - 1, 512
+     - clk
+     - west
+   * - ``ret_ready``
+     - out
+     - 1
+     - clk
+     - west
+   * - ``leaf_valid``, ``leaf_last``, ``leaf_data``
+     - out
+     - 1, 1, 512
+     - clk
+     - east
+   * - ``leaf_ready``
+     - in
+     - 1
+     - clk
+     - east
+   * - ``cfg_clk``, ``cfg_rst_n``
+     - in
+     - 1, 1
+     - cfg_clk
+     - south, near the corner
+   * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 1, 1, 16, 32
+     - cfg_clk
+     - south, near the corner
+   * - ``csr_ack``, ``csr_rdata``
+     - out
+     - 1, 32
+     - cfg_clk
+     - south, near the corner
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - south
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32, 32
+     - shift clocks
+     - south
+
+Both streams are valid/ready. A beat is transferred at a rising edge of
+``clk`` at which valid and ready are both high. A source holds a beat and
+its valid until the beat is transferred. ``ret_ready`` and ``leaf_valid``,
+``leaf_last`` and ``leaf_data`` come straight from flops, and ``leaf_ready``
+is registered before any stall logic uses it, so neither stream has a
+combinational path through the block.
+
+Scan chains 0 to 30 are clocked by ``clk`` and chain 31 by ``cfg_clk``. In the
+RTL ``scan_out`` is tied low and ``scan_in`` is unread; the chains are
+stitched after placement.
+
+Return stream
+~~~~~~~~~~~~~
+
+.. list-table:: Return-stream beats
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - 31:0
+     - cluster ID
+   * - header
+     - 39:32
+     - vertex count minus one (V - 1)
+   * - header
+     - 46:40
+     - triangle count minus one (T - 1)
+   * - header
+     - 511:47
+     - ignored
+   * - vertex
+     - 128k + 127 : 128k
+     - record k (k = 0 to 3): x in bits 31:0, y in 63:32, z in 95:64, tag in
+       127:96, each FP32 except the tag
+   * - index
+     - 32k + 31 : 32k
+     - triplet k (k = 0 to 15): i0 in bits 7:0, i1 in 15:8, i2 in 23:16,
+       bits 31:24 ignored
+
+A cluster is ceil(V / 4) vertex beats after its header and then ceil(T / 16)
+index beats. Vertex beat j carries vertices 4j to 4j + 3, and index beat j
+carries triangles 16j to 16j + 15. Records and triplets past the counts in the
+last beat of each kind are ignored. Every count from 1 to 256 vertices and 1
+to 128 triangles can be coded, so no header is out of range.
+
+Inputs are finite FP32 values. Infinities and NaNs are outside the
+specification and give undefined codes, but never stall or corrupt another
+cluster.
+
+An index i0, i1 or i2 at or beyond V is replaced by 0 when it is written, the
+cluster's error flag is set and bit 0 of the ``ERROR`` register is set.
+
+Leaf node
+~~~~~~~~~
+
+A leaf node is one header beat, then ceil(G / 3) record beats, then
+ceil(V / 10) code beats, where G = ceil(T / 4) is the number of group records.
+``leaf_last`` is high on the final beat only. Bits that no field covers are
+zero.
+
+.. list-table:: Leaf header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - cluster ID
+   * - 39:32
+     - V - 1
+   * - 46:40
+     - T - 1
+   * - 47
+     - error flag (an index was replaced)
+   * - 56:48
+     - exponent e of x, 9-bit two's complement
+   * - 72:64
+     - exponent e of y
+   * - 88:80
+     - exponent e of z
+   * - 127:96
+     - minimum of x (FP32 bit pattern)
+   * - 159:128
+     - minimum of y
+   * - 191:160
+     - minimum of z
+
+A group record covers triangles 4g to 4g + 3. It holds the four triangles'
+indices and the group box as six planes.
+
+.. list-table:: Record beat, records j = 0 to 2
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 96j + 24t + 23 : 96j + 24t
+     - triangle t of record j (t = 0 to 3): i0 in the low byte, i1, i2 in
+       the high byte, after index replacement
+   * - 288 + 48j + 47 : 288 + 48j
+     - planes of record j: x minimum in the low byte, then y minimum, z
+       minimum, x maximum, y maximum, z maximum
+
+A triangle slot past T holds index 0 and takes no part in the box. A record
+slot past G in the last record beat is all zero.
+
+A code beat holds vertices 10j to 10j + 9 in bits 48k + 47 : 48k for k = 0 to
+9, each as the x code in bits 15:0, y in 31:16 and z in 47:32. Vertex slots
+past V are zero.
+
+Quantization
+------------
+
+All values are compared in IEEE total order, so -0 is below +0. For each axis
+the cluster minimum m and maximum M are taken over its V vertices, and the
+extent D = M - m is taken exactly, as a real number (-0 and +0 are both zero).
+
+The axis exponent e is the smallest integer not below -164 for which
+D <= 65280 x 2^e. A zero extent gives e = -164, and the largest finite
+extent (2^129 - 2^105) gives 114, so e is carried in a 9-bit signed field.
+
+A vertex coordinate x is coded as (x - m) / 2^e rounded to the nearest
+integer, ties to even, computed from the exact difference. Codes lie in 0 to
+65,280.
+
+A group box with minimum b and maximum B on an axis is coded at 2^(e+8) as the
+planes floor((b - m) / 2^(e+8)) and ceil((B - m) / 2^(e+8)). Both lie in 0 to
+255, and the coded box contains the exact one. Every subtraction is exact, so
+no rounding happens before the final step.
+
+Memories
+--------
+
+All nine buffers are ``fakeram7_64x256`` (64 words of 256 bits, one read or
+write a cycle, read data 218 ps after the clock, typical view only) behind
+``cpb_sram_64x256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Instances
+     - Address
+     - Word
+   * - vertex banks
+     - VB0 to VB7
+     - slot (bits 5:4), vertex bits 7:4 (bits 3:0)
+     - two 128-bit records, vertex bit 0 picks the half (bit 0 in 127:0)
+   * - triangle buffer
+     - TB
+     - slot (bits 5:4), triangle bits 6:3 (bits 3:0)
+     - eight 32-bit triplets, triangle bits 2:0 pick one
+
+Vertex v is in word w = v >> 1 of its cluster, and word w is in bank
+(w + 3 x (w >> 3)) mod 8. Each run of eight aligned words therefore covers all
+eight banks, and the rotation keeps a fan vertex and its neighbours, or two
+rings of a band 31 vertices apart, in different banks. The tag is stored with
+its record and is not part of the leaf.
+
+Each bank has one port, shared by three users in fixed priority: vertex coder
+reads, the gather scheduler, fill writes. The triangle buffer serves triangle
+fetch whenever fetch holds less than one spare word, and fill writes
+otherwise.
+
+Gather, bounds and quantizer
+----------------------------
+
+Triangle fetch reads the gather slot's triangle words in order into a
+two-word buffer and forms issue groups of L consecutive triangles (the last
+group of a slot may be shorter). Each group is staged with every corner's
+bank and word address already decoded.
+
+Each cycle the scheduler takes one issue group of 3L corner requests. In that
+cycle it merges requests for the same word, grants in each bank the word of
+the lowest-numbered pending request (banks that the vertex coder holds are not
+available), and forms the replay mask of requests still pending. A granted
+request's read data returns the next cycle, and the crossbar routes it to its
+lane operand register. A triangle is issued in the cycle its last corner is
+granted. A group leaves for bounds once its replay mask is empty, and the next
+group enters the scheduler in the same cycle if gather holds enough record
+credits for it.
+
+A group reserves one credit for each group record whose last triangle it
+contains, so a group may reserve two credits at L = 3 and L = 5. The packer's
+record window holds 18 records, and gather starts with 18 credits. A credit
+returns when the packer sends the record.
+
+Bounds compares FP32 values in total order through a sign-adjusted integer
+key. A triangle box takes two stages and the reduction tree two more. A group
+accumulator merges lane boxes into four-triangle group boxes for any L, and
+closes the last group of a slot when it holds fewer than four triangles. At
+L = 3 and L = 5 an issue group can close two group boxes in one cycle, so the
+accumulator, plane coder and record path take two boxes a cycle. The group box
+is registered at most 9 cycles after the group's last triangle is issued.
+
+The quantizer computes a slot's three exponents in a few cycles after the slot
+becomes ready, and gather starts a slot only once its exponents are known.
+From the cycle a slot's last group is issued, the vertex coder reads that
+slot's words four banks at a time (words 4q to 4q + 3), ahead of gather, and
+codes eight vertices a cycle into the packer's code buffer. It reads only when
+the buffer has room for the codes that the read will give.
+
+A slot is freed when the packer transfers the leaf's last beat. Until then
+the header fields, minimum and exponents of the slot stay valid for the
+quantizer and packer, and fill does not write the slot.
+
+Leaf ordering and throughput
+----------------------------
+
+The packer sends a leaf's header as soon as the slot's exponents are known,
+then its record beats as records arrive, then its code beats. The next slot's
+records wait in the record window meanwhile. A record beat is sent when three
+records are present or the slot's last record is present. A code beat is sent
+when ten codes are present or the slot's last codes are present.
+
+The reference workload is a closed mesh of 64 vertices and 124 triangles: a
+pole (vertex 0), a ring of vertices 1 to 31, a ring of vertices 32 to 62 and a
+pole (vertex 63). Its triangles come in this order, with i from 0 to 30 and
+n(i) = (i + 1) mod 31:
+
+#. top fan: (0, 1 + i, 1 + n(i))
+#. band: (1 + i, 32 + i, 1 + n(i)) and then (1 + n(i), 32 + i, 32 + n(i))
+#. bottom fan: (63, 32 + n(i), 32 + i)
+
+so the vertices are in first-use order. The coordinates differ from cluster
+to cluster. The cluster needs 25 input beats, 31 issue groups at L = 4 and 19
+output beats (1 header, 11 record beats, 7 code beats).
+
+Fill needs 33 cycles a cluster, because each index beat takes two
+triangle-buffer writes, and fill works ahead of gather. Gather needs 31 issue
+cycles, plus the cycles in which the vertex coder holds the banks a group
+wants, plus replays. The reference model counts the scheduler's cycles on
+this mesh with the rotated bank mapping (see the model's cycle count in
+runs/). The packer needs 19 beats. The limit of 48 cycles a cluster at L = 4 is met
+when the cluster rate is set by gather. The workload run prints
+``FIGURE cycles_per_cluster`` as the mean number of cycles between leaf
+ends over at least eight clusters in steady state.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - ``clk``
+     - 0.889 ns
+     - 10 ns
+     - every unit, the SRAMs and the register file
+   * - ``cfg_clk``
+     - 4.0 ns, asynchronous to clk
+     - 10 ns
+     - the cfg side of the register bridge only
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Capture is timed
+in func. Every flop is a mux-D scan flop without an asynchronous reset.
+
+Both resets are active low and synchronous. Each domain registers its reset
+once and fans it out as a buffered tree.
+
+Main reset
+~~~~~~~~~~
+
+Let edge k be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+low.
+
+* A return beat transferred at edge k is discarded. After edge k,
+  ``ret_ready`` and ``leaf_valid`` are low, because ``rst_n`` enters their next
+  state directly.
+* A leaf beat transferred at edge k leaves the leaf unfinished. The consumer
+  drops a leaf that a main reset cuts off before its ``leaf_last`` beat.
+* The registered reset is high after edge k. The logic resets at edge k + 1
+  and at every later edge while it stays high. All four slots are emptied,
+  the counters, control and error registers return to their reset values,
+  and no beat is taken or sent.
+
+Let edge j be the first edge at which ``rst_n`` is sampled high again. After
+edge j ``ret_ready`` is high and the logic is out of reset, so the first beat
+is taken at edge j + 1. The return-stream source restarts with a cluster
+header after a main reset, and the leaf consumer expects a header beat next.
+A main reset does not touch the cfg side of the register bridge.
+
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+A configuration reset returns the cfg side of the bridge to idle
+(``csr_ack`` low) and leaves the datapath, the register file and the counters
+untouched. ``csr_req`` is ignored while ``cfg_rst_n`` is low and during the
+first edge after it rises, since the registered reset clears one edge later.
+An access withdrawn by a configuration reset is performed at most once, and
+whether it is performed depends on whether its request had already reached
+the clk side.
+
+Register port
+-------------
+
+``csr_req`` and ``csr_ack`` form a four-phase handshake in the cfg_clk
+domain. The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
+``csr_wdata`` held, the block raises ``csr_ack`` with ``csr_rdata`` valid, the
+requester drops ``csr_req``, and the block drops ``csr_ack``. A new request may
+start once ``csr_ack`` has been seen low.
+
+The cfg side registers the request fields and passes a request level to the
+clk side through a two-flop ``cpb_sync``. The clk side performs the access,
+captures the read data in a holding register and returns an acknowledge level
+through another ``cpb_sync``. The cfg side loads ``csr_rdata`` from the holding
+register in the same edge that raises ``csr_ack``. Address, data and read data
+are stable whenever the level that qualifies them is high, so they cross as
+qualified data.
+
+The clk-side request synchronizer, acknowledge level and holding register are
+outside the main reset. No access is performed while the clk domain is in
+reset, so a request made during a main reset waits until the reset ends, and
+every access is performed exactly once.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are byte addresses of 32-bit registers. Addresses without a
+register read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x43504200 + L
+     - block identifier and lane count
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - bit 0 enables the performance counters, other bits read 0
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     -
+     - bits 3:0 slot busy, bits 7:4 slot ready
+   * - 0x000C
+     - ``ERROR``
+     - RW1C
+     - 0
+     - bit 0 set when an index is replaced
+   * - 0x0010
+     - ``CLUSTERS``
+     - RW
+     - 0
+     - headers taken
+   * - 0x0014
+     - ``LEAVES``
+     - RW
+     - 0
+     - leaves sent (``leaf_last`` beats transferred)
+   * - 0x0018
+     - ``REPLAYS``
+     - RW
+     - 0
+     - cycles in which the scheduler left a non-empty replay mask
+   * - 0x001C
+     - ``STALLS``
+     - RW
+     - 0
+     - cycles with ``leaf_valid`` high and ``leaf_ready`` low
+   * - 0x0020
+     - ``CODER``
+     - RW
+     - 0
+     - cycles in which the vertex coder held the banks
+   * - 0x0024
+     - ``CREDIT_WAITS``
+     - RW
+     - 0
+     - cycles in which a staged group waited for record credits
+
+Counters count by one in each cycle with their event while ``CONTROL`` bit 0 is
+set, and wrap at 2^32. A write to a counter in the same cycle as its event
+takes the written value, and the event of that cycle is lost. A write to
+``ERROR`` in the cycle in which an index is replaced leaves bit 0 set.
+
+Test structures
+---------------
+
+Every flop is a mux-D scan flop. Chains are stitched by placement after the
+first global placement, one set for each clock, at most 500 flops a chain,
+and no chain ends on a synchronizer's first stage. Every ``cpb_clock_gate`` is
+an ICG cell whose test enable is ``scan_en``. Clock gating is one level deep.
+The RTL instantiates a gate for each register group whose load is conditional
+and ORs the domain's registered reset into its enable, so the synchronous
+reset reaches every flop. Synthesis infers no further gates.
+
+Floorplan and clocking
+----------------------
+
+The banks face the crossbar from both sides. West to east: a strip for the
+return-stream input flops and fill, the west macro column (VB0 to VB3, flush
+with the north edge, mirrored so their pins face east), the center channel
+(scheduler, crossbar, lane registers, bounds, the vertex coder's input, with
+TB at its south end, pins facing west), the east macro column (VB4 to VB7,
+flush with the north edge, pins facing west) and a strip for the quantizer,
+packer and leaf output flops. ``ret_*`` pins are on the west edge, ``leaf_*``
+on the east, and the register port, clocks, resets and scan ports on the south
+edge near the southwest corner. Macros keep 10 um clear of logic in front of
+their pin edge. Signals use M1 to M7, and M8 and M9 carry power.
+
+The clock enters at the southwest corner. A buffered trunk carries it to the
+center of the core, where the tree starts. The SRAM clock pins hang on the
+register tree. The 350 ps limit on insertion delay is split as follows and
+checked after the clock tree is built.
+
+.. list-table:: Clock insertion budget at SS
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - trunk, clock pin to the tree root at the core center
+     - 120 ps
+   * - tree, root to the leaf buffers' outputs
+     - 150 ps
+   * - clock gate
+     - 50 ps
+   * - reserve for wire and slew
+     - 30 ps
+   * - insertion delay, total
+     - 350 ps
+   * - skew over every flop and SRAM clock pin
+     - 80 ps
+
+Power comes in on M9 straps, which are the block's supply pins, over an M8 and
+M9 mesh with vias down to the M1 and M2 rails. Each SRAM gets straps over its
+M4 supply pins. Static drop stays within 3% on each rail, with 6 mW for each
+SRAM.
+
+Unit interfaces
+---------------
+
+The units connect only through the signals below. Every signal is in the clk
+domain. ``rst`` is the registered main reset, active high, and ``rst_n`` is
+the raw port, used only for the next state of ``ret_ready`` and
+``leaf_valid``. Multi-element signals are packed arrays, index 0 first, for
+example ``logic [7:0][255:0] vb_write_data``. A pulse is high for one cycle.
+
+Fill
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``vb_write_req``, ``vb_write_addr``, ``vb_write_data``
+     - out
+     - [8], [8][6], [8][256]
+     - a word for each bank from the write buffer
+   * - ``vb_write_grant``
+     - in
+     - [8]
+     - the bank writes that word at the next edge (same-cycle answer)
+   * - ``tb_write_req``, ``tb_write_addr``, ``tb_write_data``
+     - out
+     - 1, 6, 256
+     - one triangle-buffer word
+   * - ``tb_write_grant``
+     - in
+     - 1
+     - the triangle buffer writes that word at the next edge
+   * - ``slot_ready``
+     - out
+     - [4]
+     - every word of the slot's cluster is in its SRAM; cleared when freed
+   * - ``slot_busy``
+     - out
+     - [4]
+     - the slot holds a cluster (from its header until it is freed)
+   * - ``slot_id``, ``slot_vlast``, ``slot_tlast``, ``slot_error``
+     - out
+     - [4][32], [4][8], [4][7], [4]
+     - header fields and the error flag, valid while ``slot_ready``
+   * - ``slot_min``, ``slot_max``
+     - out
+     - [4][3][32]
+     - axis minimum and maximum (FP32 bit patterns, index 0 is x), valid
+       while ``slot_ready``
+   * - ``slot_free``, ``slot_free_index``
+     - in
+     - 1, 2
+     - pulse from the packer when a leaf's last beat is transferred
+   * - ``event_cluster``, ``event_index_error``
+     - out
+     - 1, 1
+     - pulses for the counters and the error register
+
+Gather
+~~~~~~
+
+Gather owns the nine SRAM ports (``vb_ce``, ``vb_we``, ``vb_addr``,
+``vb_wdata`` to the banks and ``vb_rdata`` back, and the same for ``tb_``),
+and arbitrates them between the vertex coder, the scheduler and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``exp_ready``
+     - in
+     - [4]
+     - the quantizer holds the slot's exponents; gather starts a slot when
+       ``slot_ready`` and ``exp_ready`` are both set
+   * - ``coder_req``, ``coder_slot``, ``coder_quad``
+     - in
+     - 1, 2, 5
+     - the vertex coder reads words 4q to 4q + 3 of the slot this cycle; it
+       always wins its four banks
+   * - ``issue_last``, ``issue_last_slot``
+     - out
+     - 1, 2
+     - pulse in the cycle the slot's last group leaves the scheduler
+   * - ``group_valid``
+     - out
+     - 1
+     - pulse: a complete issue group in the lane operand registers
+   * - ``group_slot``, ``group_first``, ``group_count``, ``group_last``
+     - out
+     - 2, 7, 3, 1
+     - slot, first triangle number, number of triangles (1 to L), last
+       group of the slot
+   * - ``group_corner``
+     - out
+     - [L][3][3][32]
+     - lane, corner, axis: FP32 coordinates
+   * - ``group_index``
+     - out
+     - [L][24]
+     - each lane's triangle indices after replacement (i0 low)
+   * - ``credit_return``
+     - in
+     - 2
+     - records the packer sent this cycle (0 to 3)
+   * - ``event_replay``, ``event_coder``, ``event_credit_wait``
+     - out
+     - 1, 1, 1
+     - pulses for the counters
+
+Bounds
+~~~~~~
+
+Bounds takes gather's group signals and sends group boxes, at most two a
+cycle, in triangle order (box 0 before box 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``box_valid``
+     - out
+     - [2]
+     - pulse for each closed group box; ``box_valid[1]`` only with
+       ``box_valid[0]``
+   * - ``box_slot``, ``box_last``
+     - out
+     - [2][2], [2]
+     - slot, and whether this is the slot's last record
+   * - ``box_min``, ``box_max``
+     - out
+     - [2][3][32]
+     - the group box (FP32 bit patterns)
+   * - ``box_index``
+     - out
+     - [2][4][24]
+     - the record's four triangles; slots past T are zero
+
+Quantizer
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``slot_exp``
+     - out
+     - [4][3][9]
+     - the slot's exponents, valid while ``exp_ready``
+   * - ``exp_ready``
+     - out
+     - [4]
+     - set a few cycles after ``slot_ready`` rises, cleared when freed
+   * - ``record_valid``, ``record_data``, ``record_last``
+     - out
+     - [2], [2][144], [2]
+     - coded records in order; ``record_data`` holds the indices in bits
+       95:0 and the planes in 143:96, as in the record beat
+   * - ``code_valid``, ``code_count``, ``code_data``, ``code_last``
+     - out
+     - 1, 4, [8][48], 1
+     - up to eight vertex codes, in vertex order; ``code_last`` marks the
+       slot's last codes
+   * - ``code_space``
+     - in
+     - 6
+     - free code entries in the packer's code buffer
+
+Packer
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``credit_return``
+     - out
+     - 2
+     - records sent this cycle
+   * - ``code_space``
+     - out
+     - 6
+     - free code entries, registered
+   * - ``slot_free``, ``slot_free_index``
+     - out
+     - 1, 2
+     - pulse when the leaf's last beat is transferred
+   * - ``event_leaf``, ``event_stall``
+     - out
+     - 1, 1
+     - pulses for the counters
+
+Register file
+~~~~~~~~~~~~~
+
+The bridge's clk side drives ``reg_req`` (pulse), ``reg_we``, ``reg_addr`` and
+``reg_wdata`` into ``cpb_csr``, which answers with ``reg_rdata`` in the same
+cycle from the values before the edge. The events above and ``slot_busy`` and
+``slot_ready`` feed ``cpb_csr``. ``CONTROL`` bit 0 is the counters' enable.
