@@ -178,8 +178,11 @@ Inputs are finite FP32 values. Infinities and NaNs are outside the
 specification and give undefined codes, but never stall or corrupt another
 cluster.
 
-An index i0, i1 or i2 at or beyond V is replaced by 0 when it is written, the
-cluster's error flag is set and bit 0 of the ``ERROR`` register is set.
+An index i0, i1 or i2 of one of the T triangles at or beyond V is replaced by
+0 when it is written, the cluster's error flag is set and bit 0 of the
+``ERROR`` register is set. The triangle then takes vertex 0's coordinates into
+its group box. Triplets past T in the last index beat are ignored, so they
+neither set the flag nor count as errors.
 
 Leaf node
 ~~~~~~~~~
@@ -358,9 +361,11 @@ output beats (1 header, 11 record beats, 7 code beats).
 Fill needs 33 cycles a cluster, because each index beat takes two
 triangle-buffer writes, and fill works ahead of gather. Gather needs 31 issue
 cycles, plus the cycles in which the vertex coder holds the banks a group
-wants, plus replays. The reference model counts the scheduler's cycles on
-this mesh with the rotated bank mapping (see the model's cycle count in
-runs/). The packer needs 19 beats. The limit of 48 cycles a cluster at L = 4 is met
+wants, plus replays. The reference model counts 41 scheduler cycles a
+cluster on this mesh in steady state at L = 4 with the rotated bank mapping,
+of which 10 are replays and 4 are lost to the previous cluster's vertex coder
+(`python3 model/cpb_model.py cycles`). The plain mapping (w mod 8) would take
+56. The packer needs 19 beats. The limit of 48 cycles a cluster at L = 4 is met
 when the cluster rate is set by gather. The workload run prints
 ``FIGURE cycles_per_cluster`` as the mean number of cycles between leaf
 ends over at least eight clusters in steady state.

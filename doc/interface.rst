@@ -1,0 +1,303 @@
+Serpens-CPB interface
+=====================
+
+This document gives what can be seen at the ports and registers of
+``serpens_cpb``, in enough detail to verify the block from it. Bit layouts of
+the streams and the quantization rules are those of the specification
+(sections "Return stream", "Leaf node" and "Quantization"), and are not
+repeated here.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 889 ps
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - 0 to 400 ps in
+     - main reset, active low, synchronous
+   * - ``ret_valid``
+     - in
+     - 1
+     - clk
+     - 0 to 400 ps in
+     - a return beat is offered
+   * - ``ret_data``
+     - in
+     - 512
+     - clk
+     - 0 to 400 ps in
+     - the return beat
+   * - ``ret_ready``
+     - out
+     - 1
+     - clk
+     - 0 to 400 ps out
+     - the block takes the beat at the next edge, from a flop
+   * - ``leaf_valid``
+     - out
+     - 1
+     - clk
+     - 0 to 355 ps out
+     - a leaf beat is offered, from a flop
+   * - ``leaf_last``
+     - out
+     - 1
+     - clk
+     - 0 to 355 ps out
+     - the offered beat is the leaf's last, from a flop
+   * - ``leaf_data``
+     - out
+     - 512
+     - clk
+     - 0 to 355 ps out
+     - the leaf beat, from flops
+   * - ``leaf_ready``
+     - in
+     - 1
+     - clk
+     - 0 to 355 ps in
+     - the consumer takes the beat at the next edge
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - 4.0 ns
+     - configuration clock, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - cfg_clk
+     - 0 to 2.0 ns in
+     - configuration reset, active low, synchronous
+   * - ``csr_req``
+     - in
+     - 1
+     - cfg_clk
+     - 0 to 2.0 ns in
+     - register request level
+   * - ``csr_we``
+     - in
+     - 1
+     - cfg_clk
+     - 0 to 2.0 ns in
+     - write when 1, read when 0
+   * - ``csr_addr``
+     - in
+     - 16
+     - cfg_clk
+     - 0 to 2.0 ns in
+     - byte address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - 0 to 2.0 ns in
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - cfg_clk
+     - 0 to 2.0 ns out
+     - acknowledge level, from a flop
+   * - ``csr_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - 0 to 2.0 ns out
+     - read data, valid while ``csr_ack`` is high, from flops
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     -
+     - 0 in functional mode, 1 to shift
+   * - ``scan_in``
+     - in
+     - 32
+     - shift clocks
+     -
+     - chain inputs, chains 0 to 30 on ``clk``, 31 on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 32
+     - shift clocks
+     -
+     - chain outputs
+
+Budgets count from the mean clock arrival at the block's registers. Every
+input is driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with 4 fF.
+
+Return stream
+-------------
+
+A beat is taken at a rising edge of ``clk`` at which ``ret_valid`` and
+``ret_ready`` are both high. The source holds a beat and ``ret_valid`` until
+the beat is taken. ``ret_ready`` is a flop and depends on nothing sampled at
+the same edge, so the source may use it to decide its next beat.
+
+While the banks are free, fill takes one beat every cycle. ``ret_ready`` falls
+when fill would have no room for another beat after the current edge: when a
+header arrives and the next slot in order is still busy, when vertex words wait
+in the write buffer behind banks that the vertex coder or gather holds, or
+when an index beat waits for its two triangle-buffer writes. It rises again
+without any action of the source.
+
+Leaf stream
+-----------
+
+A beat is sent at a rising edge at which ``leaf_valid`` and ``leaf_ready`` are
+both high. While ``leaf_valid`` is high and ``leaf_ready`` low, ``leaf_data``
+and ``leaf_last`` hold. Leaves leave in the order in which their headers were
+taken. The consumer may hold ``leaf_ready`` low for any number of cycles; the
+block then stops taking clusters once its four slots are full, and loses
+nothing.
+
+Register port
+-------------
+
+The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
+``csr_wdata`` held until it sees ``csr_ack`` high. The block raises
+``csr_ack`` with ``csr_rdata`` valid, and holds both until the requester drops
+``csr_req``. The block then drops ``csr_ack``. The requester starts its next
+access only after it has seen ``csr_ack`` low. An access takes about four
+``cfg_clk`` cycles and a few ``clk`` cycles. ``csr_rdata`` is zero after a
+write.
+
+Registers
+---------
+
+The register map is the specification's (section "Register map"). Each
+register is 32 bits at a byte address that is a multiple of 4. An address that
+is not a multiple of 4, or names no register, reads as zero and ignores a
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x43504200 + LANES
+     - 31:8 block code 0x435042, 7:0 lane count
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - 0 counter enable
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - 3:0 slot busy, 7:4 slot ready
+   * - 0x000C
+     - ``ERROR``
+     - RW1C
+     - 0
+     - 0 an index was replaced
+   * - 0x0010
+     - ``CLUSTERS``
+     - RW
+     - 0
+     - headers taken
+   * - 0x0014
+     - ``LEAVES``
+     - RW
+     - 0
+     - leaves sent
+   * - 0x0018
+     - ``REPLAYS``
+     - RW
+     - 0
+     - scheduler cycles that left requests pending
+   * - 0x001C
+     - ``STALLS``
+     - RW
+     - 0
+     - cycles with ``leaf_valid`` high and ``leaf_ready`` low
+   * - 0x0020
+     - ``CODER``
+     - RW
+     - 0
+     - cycles in which the vertex coder held four banks
+   * - 0x0024
+     - ``CREDIT_WAITS``
+     - RW
+     - 0
+     - cycles in which a staged group waited for record credits
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two or more corners of one issue group on the same word
+     - Merged: one read serves them all in the same cycle.
+   * - Corners of one issue group on different words of one bank
+     - One word a cycle, the word of the lowest-numbered pending corner
+       first (corner number 3 x lane + corner). The others stay in the
+       replay mask. The group's record order is unchanged.
+   * - A vertex-coder read, a scheduler read and a fill write on one bank in
+       one cycle
+     - The vertex coder reads. The scheduler's corner stays pending and fill's
+       word stays in the write buffer, both for a later cycle.
+   * - A scheduler read and a fill write on one bank
+     - The scheduler reads, fill waits.
+   * - Triangle fetch and a fill write on the triangle buffer
+     - Fetch reads when it holds less than one spare word, and fill writes
+       otherwise.
+   * - Fill's words of one slot and gather's reads of that slot
+     - Cannot meet. Gather starts a slot only after every word of its cluster
+       is in its SRAM, and fill writes a slot only after its leaf has left.
+   * - A register write to a counter and that counter's event in one cycle
+     - The written value is kept and the event is lost.
+   * - A write of 1 to ``ERROR`` bit 0 and an index replacement in one cycle
+     - Bit 0 stays set.
+   * - A write to ``CONTROL`` and an event in one cycle
+     - The event counts under the enable that held before the edge.
+   * - A register access during a main reset
+     - It waits. The clk side performs it once, after the reset ends, and
+       acknowledges it then. Registers read their reset values if the access
+       comes right after the reset.
+   * - A register access during a configuration reset
+     - ``csr_req`` is ignored while ``cfg_rst_n`` is low and for one edge after.
+       ``csr_ack`` is low. An access cut off by the reset is performed at most
+       once, depending on whether its request had reached the clk side.
+   * - A return beat at the first edge at which ``rst_n`` is sampled low
+     - Taken and discarded.
+   * - A leaf beat at the first edge at which ``rst_n`` is sampled low
+     - Sent. The leaf stays unfinished, and the consumer drops it.
+
+Resets
+------
+
+The edges at which beats and accesses are taken or discarded around each
+reset are given in the specification (section "Clocks, modes and resets").
+After a main reset the source starts with a cluster header, and the consumer
+expects a header beat. No port takes or sends a transfer while the logic
+behind it is in reset: ``ret_ready`` and ``leaf_valid`` are low from the edge
+after ``rst_n`` is first sampled low until the edge at which it is first
+sampled high again.
