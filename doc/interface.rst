@@ -129,13 +129,13 @@ Ports
      - 0 in functional mode, 1 to shift
    * - ``scan_in``
      - in
-     - 32
+     - 64
      - shift clocks
      -
-     - chain inputs, chains 0 to 30 on ``clk``, 31 on ``cfg_clk``
+     - chain inputs, chains 0 to 62 on ``clk``, 63 on ``cfg_clk``
    * - ``scan_out``
      - out
-     - 32
+     - 64
      - shift clocks
      -
      - chain outputs

@@ -123,7 +123,7 @@ Ports
      - south
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32, 32
+     - 64, 64
      - shift clocks
      - south
 
@@ -134,7 +134,9 @@ its valid until the beat is transferred. ``ret_ready`` and ``leaf_valid``,
 is registered before any stall logic uses it, so neither stream has a
 combinational path through the block.
 
-Scan chains 0 to 30 are clocked by ``clk`` and chain 31 by ``cfg_clk``. In the
+Scan chains 0 to 62 are clocked by ``clk`` and chain 63 by ``cfg_clk``. The
+chain count was set at the first synthesis, which gave 26,476 flops on ``clk``,
+so that each chain holds about 420 flops. In the
 RTL ``scan_out`` is tied low and ``scan_in`` is unread; the chains are
 stitched after placement.
 

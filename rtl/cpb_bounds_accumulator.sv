@@ -46,10 +46,23 @@ module cpb_bounds_accumulator #(
   logic [2:0][31:0] merged_max;
   logic [3:0][23:0] merged_index;
   logic gated_clk;
+  logic first_valid;
+  logic [1:0] first_slot;
+  logic first_last;
+  logic [3:0][23:0] first_index;
+  logic [2:0][31:0] first_min;
+  logic [2:0][31:0] first_max;
+  logic second_valid;
+  logic [1:0] second_slot;
+  logic second_last;
+  logic [3:0][23:0] second_index;
+  logic [2:0][31:0] second_min;
+  logic [2:0][31:0] second_max;
 
   // record positions of the lanes
   assign reach = 4'(offset) + 4'(count);
-  assign second = reach > 4'd4;
+  // a group of four lanes stays aligned to its record, so it never reaches a second one
+  assign second = (LANES % 4 != 0) && reach > 4'd4;
   assign close_first = reach >= 4'd4 || last;
   assign close_second = second && (reach >= 4'd8 || last);
 
@@ -80,9 +93,9 @@ module cpb_bounds_accumulator #(
   always_ff @(posedge clk) begin
     if (rst) begin
       open <= 1'b0;
-      box_valid <= 2'b00;
+      first_valid <= 1'b0;
     end else begin
-      box_valid <= {valid && close_second, valid && close_first};
+      first_valid <= valid && close_first;
       if (valid) begin
         open <= !close_first || (second && !close_second);
       end
@@ -110,15 +123,47 @@ module cpb_bounds_accumulator #(
 
   // closed boxes
   always_ff @(posedge gated_clk) begin
-    box_slot <= {slot, slot};
-    box_last <= {last, last && !second};
-    box_index <= {part_index[1], merged_index};
+    first_slot <= slot;
+    first_last <= last && !second;
+    first_index <= merged_index;
     for (int axis = 0; axis < 3; axis++) begin
-      box_min[0][axis] <= order_key(merged_min[axis]);
-      box_max[0][axis] <= order_key(merged_max[axis]);
-      box_min[1][axis] <= order_key(part_min[1][axis]);
-      box_max[1][axis] <= order_key(part_max[1][axis]);
+      first_min[axis] <= order_key(merged_min[axis]);
+      first_max[axis] <= order_key(merged_max[axis]);
     end
   end
+
+  if (LANES % 4 != 0) begin : g_second
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_valid <= 1'b0;
+      end else begin
+        second_valid <= valid && close_second;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      second_slot <= slot;
+      second_last <= last;
+      second_index <= part_index[1];
+      for (int axis = 0; axis < 3; axis++) begin
+        second_min[axis] <= order_key(part_min[1][axis]);
+        second_max[axis] <= order_key(part_max[1][axis]);
+      end
+    end
+  end else begin : g_single
+    assign second_valid = 1'b0;
+    assign second_slot = 2'd0;
+    assign second_last = 1'b0;
+    assign second_index = '0;
+    assign second_min = '0;
+    assign second_max = '0;
+  end
+
+  assign box_valid = {second_valid, first_valid};
+  assign box_slot = {second_slot, first_slot};
+  assign box_last = {second_last, first_last};
+  assign box_index = {second_index, first_index};
+  assign box_min = {second_min, first_min};
+  assign box_max = {second_max, first_max};
 
 endmodule

@@ -1,4 +1,6 @@
-module cpb_quant (
+module cpb_quant #(
+  parameter int LANES = 4
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -68,7 +70,9 @@ module cpb_quant (
     .code_space(code_space)
   );
 
-  cpb_quant_plane_coder u_plane_coder (
+  cpb_quant_plane_coder #(
+    .BOXES(LANES % 4 == 0 ? 1 : 2)
+  ) u_plane_coder (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),

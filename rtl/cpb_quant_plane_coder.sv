@@ -1,4 +1,6 @@
-module cpb_quant_plane_coder (
+module cpb_quant_plane_coder #(
+  parameter int BOXES = 2
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -17,17 +19,25 @@ module cpb_quant_plane_coder (
 
   logic [1:0][3:0] stage_valid;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= '0;
-    end else begin
-      for (int box = 0; box < 2; box++) begin
-        stage_valid[box] <= {stage_valid[box][2:0], box_valid[box]};
-      end
-    end
+  // a second box comes only at lane counts that are not a multiple of four
+  for (genvar box = BOXES; box < 2; box++) begin : g_absent
+    assign stage_valid[box] = '0;
+    assign record_valid[box] = 1'b0;
+    assign record_data[box] = '0;
+    assign record_last[box] = 1'b0;
   end
 
-  for (genvar box = 0; box < 2; box++) begin : g_box
+  for (genvar box = 0; box < BOXES; box++) begin : g_box
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid[box] <= '0;
+        record_valid[box] <= 1'b0;
+      end else begin
+        stage_valid[box] <= {stage_valid[box][2:0], box_valid[box]};
+        record_valid[box] <= stage_valid[box][3];
+      end
+    end
+
     logic [3:0] load;
 
     assign load = {stage_valid[box][2:0], box_valid[box]};
@@ -137,16 +147,6 @@ module cpb_quant_plane_coder (
     logic unused_low;
 
     assign unused_low = ^{low_sticky, low_window[0][8:0], low_window[1][8:0], low_window[2][8:0]};
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      record_valid <= 2'd0;
-    end else begin
-      for (int box = 0; box < 2; box++) begin
-        record_valid[box] <= stage_valid[box][3];
-      end
-    end
   end
 
 endmodule

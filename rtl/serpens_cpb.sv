@@ -21,9 +21,9 @@ module serpens_cpb #(
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
   // scan_in is connected when the chains are stitched after placement
-  input  logic [31:0]  scan_in,
+  input  logic [63:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [31:0]  scan_out
+  output logic [63:0]  scan_out
 );
 
   logic                               rst;
@@ -212,7 +212,9 @@ module serpens_cpb #(
     .box_index    (box_index)
   );
 
-  cpb_quant u_quant (
+  cpb_quant #(
+    .LANES(LANES)
+  ) u_quant (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),

@@ -1,0 +1,198 @@
+source flow/settings.tcl
+set out $build/floorplan
+file mkdir $out
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_verilog $build/synth/$design.v
+link_design $design
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+set_dont_use $layout_dont_use
+
+# core size
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flops
+  }
+}
+set placed_estimate [expr {($cell_area + $flops * $scan_growth_per_flop) * $layout_growth}]
+set core_area [expr {($placed_estimate + $macro_area) / $target_utilization}]
+set site_width 0.054
+set row_height 0.27
+
+# the columns fix the least width and five macro heights the least height. A small netlist gets
+# that core rather than the one its area asks for.
+set macros [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  $inst getName
+}]]
+set macro_master_db [[$block findInst [lindex $macros 0]] getMaster]
+set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
+set least_width [expr {$west_strip + 2 * $macro_width + $center_channel + $least_east_strip}]
+set least_height [expr {5 * $macro_height + 2 * $row_height}]
+set core_width [expr {max(sqrt($core_area / $aspect_ratio), $least_width)}]
+set core_width [expr {$site_width * ceil($core_width / $site_width)}]
+set core_height [expr {max($core_area / $core_width, $least_height)}]
+set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+puts [format "core: %d flops, %.0f um2 of cells from synthesis, %.0f um2 expected after scan, tree and repair" \
+  $flops $cell_area $placed_estimate]
+puts [format "core: %.0f um2 of macros, %.0f um2 needed at %.0f%% utilization" \
+  $macro_area $core_area [expr {100 * $target_utilization}]]
+puts [format "core: %.3f x %.3f um, aspect %.2f, expected utilization %.1f%%" \
+  $core_width $core_height [expr {$core_height / $core_width}] \
+  [expr {100 * ($placed_estimate + $macro_area) / ($core_width * $core_height)}]]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# macro columns
+set west_column [expr {$core_x0 + $west_strip}]
+set east_column [expr {$west_column + $macro_width + $center_channel}]
+set east_strip [expr {$core_x1 - $east_column - $macro_width}]
+set column_bottom [expr {$core_y1 - 4 * $macro_height}]
+puts [format "core: west strip %.1f um, center channel %.1f um, east strip %.1f um, columns from y %.1f um" \
+  $west_strip $center_channel $east_strip $column_bottom]
+if {$east_strip < $least_east_strip - 0.1 || $column_bottom < $macro_height} {
+  error "floorplan: the core leaves no room for the east strip or the triangle buffer"
+}
+
+# macro origins go on the M4 track pitch to land the SRAM pins on tracks. Bank b sits in row
+# b mod 4 from the north, and the west banks are mirrored to turn their pins (on the left edge
+# of the LEF) towards the channel.
+foreach name $macros {
+  if {![regexp {(^|\.)u_vb([0-7])\.} $name -> prefix bank]} continue
+  set row [expr {$bank % 4}]
+  set y [expr {$macro_grid * floor(($core_y1 - ($row + 1) * $macro_height) / $macro_grid)}]
+  if {$bank < 4} {
+    place_macro -macro_name $name -location [list $west_column $y] -orientation MY
+  } else {
+    place_macro -macro_name $name -location [list $east_column $y] -orientation R0
+  }
+}
+set tb_x [expr {$east_column - $macro_width}]
+foreach name $macros {
+  if {[string match u_tb.* $name]} {
+    place_macro -macro_name $name -location [list $tb_x $core_y0] -orientation R0
+  }
+}
+foreach name $macros {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    error "floorplan: macro $name was not placed"
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# keep-outs in front of the pin edges
+proc to_dbu {block values} {
+  set dbu [$block getDbUnitsPerMicron]
+  lmap value $values { expr {round($value * $dbu)} }
+}
+
+set keepouts {}
+set channels {}
+foreach name $macros {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] left bottom right top
+  if {[$inst getOrient] eq "MY"} {
+    lappend keepouts [list $right $bottom [expr {$right + $pin_keepout}] $top]
+    lappend channels [list [expr {$right + $pin_keepout}] $bottom [expr {$right + $pin_keepout + $pin_channel}] $top]
+  } else {
+    lappend keepouts [list [expr {$left - $pin_keepout}] $bottom $left $top]
+    lappend channels [list [expr {$left - $pin_keepout - $pin_channel}] $bottom [expr {$left - $pin_keepout}] $top]
+  }
+}
+
+# rows are cut out of the keep-outs before the taps go in, because a tap or end cap under a
+# hard blockage fails the placement check
+foreach keepout $keepouts {
+  lassign [to_dbu $block $keepout] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$row_x0 + $site_width * int(ceil(double($x1 - $row_x0) / $site_width))}]
+    set east_sites [expr {($row_x1 - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+foreach keepout $keepouts {
+  odb::dbBlockage_create $block {*}[to_dbu $block $keepout]
+}
+foreach channel $channels {
+  set blockage [odb::dbBlockage_create $block {*}[to_dbu $block $channel]]
+  $blockage setSoft
+}
+
+# pins
+proc port_names {block patterns} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+set south_ports [port_names $block {cfg_clk rst_n cfg_rst_n scan_en csr_* scan_in* scan_out*}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$core_x0 + 1.0}] 0.0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [port_names $block {ret_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names $block {leaf_*}] -region right:*
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 2.0}] $south_pin_span]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+source flow/scan_swap.tcl
+
+write_db $out/$design.odb
+write_def $out/$design.def
+report_design_area

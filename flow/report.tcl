@@ -1,0 +1,17 @@
+source flow/settings.tcl
+set stage $::env(STAGE)
+
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build/$stage/$design.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/$stage/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $build/$stage/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage/electrical.rpt
+puts [format "%s: wns %.1f ps, tns %.1f ps at SS in func, ideal clocks" $stage [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_design_area

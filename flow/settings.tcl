@@ -1,0 +1,70 @@
+set design serpens_cpb
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD_DIR)
+
+# kit views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeram7_64x256.lef]
+set macro_master fakeram7_64x256
+
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $platform/lib/NLDM/fakeram7_64x256.lib
+
+# synthesis
+# DFFHQx4 has no scan twin, and the other flops, latches and scan flops have no place before the
+# scan swap
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF*}
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICGx*DC*}
+
+# floorplan
+set site asap7sc7p5t
+set target_utilization 0.46
+set utilization_ceiling 0.60
+set aspect_ratio 1.18
+set core_margin 1.08
+
+# cells grow by the scan flops (0.073 um2 each over a plain flop) and then by the clock tree
+# and repair, taken as 15% on top
+set scan_growth_per_flop 0.0729
+set layout_growth 1.15
+
+set west_strip 20.0
+set center_channel 72.0
+set least_east_strip 41.0
+set pin_keepout 10.0
+set pin_channel 5.0
+set macro_halo 2.0
+set macro_grid 0.048
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_pin_span 90.0
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# scan
+set scan_clocks {clk cfg_clk}
+set scan_chains {clk 63 cfg_clk 1}
+set scan_first_chain {clk 0 cfg_clk 63}
+set max_chain_length 500
+
+# placement
+set place_density 0.62
