@@ -24,6 +24,10 @@ set_clock_gating -off
 # constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# synthesis plans for 5% more late derate than layout, which leaves room for the wires that
+# placement adds to the estimate
+set_timing_derate -late 1.10
+
 synthesize -stages $out_dir/stages
 
 # results
