@@ -10,6 +10,13 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# every endpoint constrained, no clock or case missing
+set setup_check $build/$stage/check_setup.rpt
+check_setup -verbose > $setup_check
+if {[file size $setup_check] > 0} {
+  error "$stage: check_setup is not clean, see $setup_check"
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/$stage/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $build/$stage/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage/electrical.rpt
