@@ -14,9 +14,9 @@ BENCH_SEED ?= 1
 BENCH_RUNS ?= workload random:1 stalls:2 extremes range main_reset:3 cfg_reset:4 registers:5 conflict quant
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS = --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP)
+VERILATOR_FLAGS = --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) --top-module $(BENCH_TOP)
 POPPY ?= poppy
-POPPY_FLAGS = --top $(BENCH_TOP) --threads $(THREADS) --build-threads $(THREADS) --seed $(BENCH_SEED)
+POPPY_FLAGS = --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) --seed $(BENCH_SEED)
 
 VERILATED_BENCH := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
