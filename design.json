@@ -70,7 +70,7 @@
       "+test=range",
       "+test=main_reset +seed=3",
       "+test=cfg_reset +seed=4",
-      "+test=registers",
+      "+test=registers +seed=5",
       "+test=conflict",
       "+test=quant"
     ],

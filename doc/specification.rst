@@ -406,8 +406,9 @@ low.
 * A return beat transferred at edge k is discarded. After edge k,
   ``ret_ready`` and ``leaf_valid`` are low, because ``rst_n`` enters their next
   state directly.
-* A leaf beat transferred at edge k leaves the leaf unfinished. The consumer
-  drops a leaf that a main reset cuts off before its ``leaf_last`` beat.
+* A leaf beat transferred at edge k leaves the leaf unfinished, unless it is
+  the leaf's ``leaf_last`` beat, which completes it. The consumer drops a
+  leaf that a main reset cuts off before its ``leaf_last`` beat.
 * The registered reset is high after edge k. The logic resets at edge k + 1
   and at every later edge while it stays high. All four slots are emptied,
   the counters, control and error registers return to their reset values,
@@ -485,7 +486,7 @@ register read as zero and ignore writes.
      - ``ERROR``
      - RW1C
      - 0
-     - bit 0 set when an index is replaced
+     - bit 0 set when an index is replaced, other bits read 0
    * - 0x0010
      - ``CLUSTERS``
      - RW
