@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run is named by its commit and build folder. Timing is at SS in func;
+before the clock tree it is taken with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Build
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 4274580
+     - build/place
+     - placement
+     - -56.1
+     - -2,233.1
+     - not repaired
+     - not routed
+     - not routed
+     - 32,225
+     - place_timing.rst
+   * - bc725f3
+     - build/exp_derate
+     - placement
+     - -10.5
+     - -57.7
+     - not repaired
+     - not routed
+     - not routed
+     - 32,081
+     - place_timing.rst
