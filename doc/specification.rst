@@ -548,6 +548,39 @@ on the east, and the register port, clocks, resets and scan ports on the south
 edge near the southwest corner. Macros keep 10 um clear of logic in front of
 their pin edge. Signals use M1 to M7, and M8 and M9 carry power.
 
+The core is sized at 46% utilization from the synthesized area. The numbers
+below are those of the floorplan of run bc725f3.
+
+.. list-table:: Core size
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cell area from synthesis
+     - 15,296 um2
+   * - growth by scan flops (0.073 um2 a flop, 24,671 flops)
+     - 1,799 um2
+   * - growth by clock tree and repair (15%)
+     - 2,564 um2
+   * - cells expected after repair
+     - 19,659 um2
+   * - nine macros (33.25 x 46.8 um each)
+     - 14,005 um2
+   * - core area at 46%
+     - 73,183 um2
+   * - core, aspect 1.18
+     - 249.0 x 294.0 um
+   * - die, with the core margin
+     - 251.2 x 296.2 um
+   * - west strip, center channel, east strip
+     - 20.0, 72.0 and 90.5 um
+   * - bank columns, four banks from the north edge
+     - 187.2 um tall, from y = 107.9 um
+
+The planned 200 x 236 um rested on about 7,600 um2 of cells. The synthesized
+design holds about twice the planned cells, so the outline grew and the extra
+width went to the east strip, where the quantizer and packer sit.
+
 The clock enters at the southwest corner. A buffered trunk carries it to the
 center of the core, where the tree starts. The SRAM clock pins hang on the
 register tree. The 350 ps limit on insertion delay is split as follows and

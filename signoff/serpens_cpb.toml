@@ -45,3 +45,45 @@ reason = "request fields held while the request level is high, read on clk only 
 scheme = "qualified"
 from = ["u_csr_bridge.hold_data"]
 reason = "read data held while the acknowledge level is high, loaded into csr_rdata only behind its synchronizer"
+
+# ports that the locked budgets leave out
+[[timing.port]]
+name = ["clk", "cfg_clk"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["cfg_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_in[63]", "scan_out[63]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# shift gives every port 40% of the 10 ns period outside the block
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
