@@ -1,0 +1,32 @@
+#!/bin/sh
+# each of the project's own layout checks must fail on a deliberately bad input
+set -u
+build=${BUILD_DIR:-build}/selftest
+mkdir -p "$build"
+status=0
+
+expect_fail() {
+  name=$1
+  shift
+  if "$@" > "$build/$name.log" 2>&1; then
+    echo "selftest: FAIL $name passed a bad input"
+    status=1
+  else
+    echo "selftest: PASS $name rejects its bad input"
+  fi
+}
+
+expect_fail outline python3 scripts/check_outline.py tests/cases/checks/tall_die.def
+expect_fail vt_mix python3 scripts/check_vt_mix.py tests/cases/checks/slvt_heavy.def
+
+# a placed design with the first bank turned the wrong way
+placed=${BUILD_DIR:-build}/place/serpens_cpb.def
+if [ -f "$placed" ]; then
+  sed -E '/- u_vb0\.u_ram /s/ FN ;/ N ;/' "$placed" > "$build/turned_bank.def"
+  expect_fail floorplan python3 scripts/check_floorplan.py --def "$build/turned_bank.def" --settings flow/settings.tcl
+else
+  echo "selftest: FAIL floorplan has no placed design at $placed"
+  status=1
+fi
+
+exit $status
