@@ -651,15 +651,82 @@ module serpens_cpb_tb;
     csr_expect(ADDR_ERROR, 32'h0, "ERROR after writing 1");
   endtask
 
+  function automatic int word_bank(input int word);
+    return (word + 3 * (word >> 3)) % 8;
+  endfunction
+
+  // each bank serves one word a cycle while no vertex coder holds it, so a group takes as many cycles as the
+  // most distinct words that any one bank holds
+  function automatic int cluster_replays(input int c, input int lanes);
+    int vertices;
+    int triangles;
+    int index_line;
+    int replays;
+    int bank_words [8];
+    bit [127:0] seen;
+    logic [31:0] triplet;
+    int vertex;
+    int most;
+
+    vertices = int'(ret_mem[ret_start[c]][39:32]) + 1;
+    triangles = int'(ret_mem[ret_start[c]][46:40]) + 1;
+    index_line = ret_start[c] + 1 + (vertices + 3) / 4;
+    replays = 0;
+    for (int first = 0; first < triangles; first += lanes) begin
+      bank_words = '{default: 0};
+      seen = '0;
+      for (int t = first; t < first + lanes && t < triangles; t++) begin
+        triplet = ret_mem[index_line + t / 16][32 * (t % 16) +: 32];
+        for (int corner = 0; corner < 3; corner++) begin
+          vertex = int'(triplet[8 * corner +: 8]);
+          if (vertex >= vertices)
+            vertex = 0;
+          if (!seen[vertex >> 1]) begin
+            seen[vertex >> 1] = 1'b1;
+            bank_words[word_bank(vertex >> 1)]++;
+          end
+        end
+      end
+      most = 0;
+      foreach (bank_words[bank])
+        if (bank_words[bank] > most)
+          most = bank_words[bank];
+      replays += most - 1;
+    end
+    return replays;
+  endfunction
+
   task automatic run_conflict();
     logic [31:0] value;
+    logic [31:0] replays_before;
+    logic [31:0] coder_before;
+    int lanes;
+    int vertices;
+    int expected;
+
     load_vectors("conflict");
-    start_up(1'b1);
+    start_up(1'b0);
+    csr_read(ADDR_ID, value);
+    lanes = int'(value[7:0]);
+
+    // one cluster at a time, so that no vertex coder of another cluster holds a bank
+    for (int c = 0; c < clusters; c++) begin
+      csr_read(ADDR_REPLAYS, replays_before);
+      csr_read(ADDR_CODER, coder_before);
+      stream(c + 1);
+      wait_leaves(c + 1);
+      expected = cluster_replays(c, lanes);
+      csr_read(ADDR_REPLAYS, value);
+      $display("info: cluster %0d REPLAYS %0d", c, value - replays_before);
+      if (value - replays_before != 32'(expected))
+        fail($sformatf("cluster %0d left %0d replays, expected %0d", c, value - replays_before, expected));
+      vertices = int'(ret_mem[ret_start[c]][39:32]) + 1;
+      csr_read(ADDR_CODER, value);
+      if (value - coder_before != 32'((vertices + 7) / 8))
+        fail($sformatf("cluster %0d held the banks for the vertex coder in %0d cycles, expected %0d", c,
+                       value - coder_before, (vertices + 7) / 8));
+    end
     final_checks();
-    csr_read(ADDR_REPLAYS, value);
-    $display("info: REPLAYS %0d", value);
-    if (value == 0)
-      fail("REPLAYS is zero after the bank-conflict clusters");
   endtask
 
   task automatic run_main_reset();

@@ -197,6 +197,20 @@ class Scheduler(unittest.TestCase):
         result = model.schedule([(256, triangles)], 4, coder=False)
         self.assertEqual((result.cycles, result.replays), (12, 11))
 
+    def test_replays_of_a_lone_cluster(self):
+        # the bench expects each group to replay once less than the most distinct words that one bank holds
+        ret, _ = read_stream(CASES / "conflict.ret.hex")
+        for body in split_clusters(ret):
+            _, vertices, triangles = decode_cluster(body)
+            fixed = [tuple(i if i < len(vertices) else 0 for i in t) for t in triangles]
+            for lanes in (3, 4, 5):
+                expected = 0
+                for first in range(0, len(fixed), lanes):
+                    words = {i >> 1 for triangle in fixed[first:first + lanes] for i in triangle}
+                    expected += max(sum(model.word_bank(word) == bank for word in words) for bank in range(8)) - 1
+                result = model.schedule([(len(vertices), fixed)], lanes, coder=False)
+                self.assertEqual(result.replays, expected)
+
 
 class Vectors(unittest.TestCase):
     def test_files_match_generator(self):

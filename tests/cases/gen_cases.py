@@ -395,12 +395,57 @@ def merge_cluster(rng):
                    random_tags(rng, vertex_count))
 
 
+def near_word_group(rng, high, low, bit, far, used):
+    # request high is one word bit away from request low and queued behind another word in its own bank. A false
+    # match with low would hand it that other word and drop its far vertex from the group box.
+    while True:
+        words = [None] * 12
+        words[low] = rng.randrange(128)
+        words[high] = words[low] ^ 1 << bit
+        low_bank = word_bank(words[low])
+        high_bank = word_bank(words[high])
+        if low_bank != high_bank:
+            blocker = rng.choice([number for number in range(high) if number != low])
+            words[blocker] = rng.choice([word for word in bank_words(high_bank) if word != words[high]])
+            substitute = words[blocker]
+        else:
+            substitute = words[low]
+        others = [word for word in range(128) if word_bank(word) not in (low_bank, high_bank)]
+        for number in range(12):
+            if words[number] is None:
+                words[number] = rng.choice(others)
+        corners = [2 * word + rng.getrandbits(1) for word in words]
+        target = corners[high]
+        near = corners[:high] + corners[high + 1:] + [2 * substitute + (target & 1)]
+        if target not in used and not far.intersection(near):
+            far.add(target)
+            used.update(near)
+            return [tuple(corners[3 * t:3 * t + 3]) for t in range(4)]
+
+
+def near_word_cluster(rng):
+    pairs = [(4, 0, bit) for bit in range(7)]
+    while len(pairs) < 32:
+        high = rng.randrange(2, 12)
+        pairs.append((high, rng.randrange(high), rng.randrange(7)))
+    far = set()
+    used = set()
+    triangles = []
+    for high, low, bit in pairs:
+        triangles += near_word_group(rng, high, low, bit, far, used)
+    vertices = [tuple(f32(rng.uniform(0.0, 1.0)) for _ in range(3)) for _ in range(256)]
+    for vertex in far:
+        vertices[vertex] = tuple(f32(rng.uniform(500.0, 1000.0)) for _ in range(3))
+    return Cluster(rng.getrandbits(32), vertices, triangles, random_tags(rng, 256))
+
+
 def conflict_case(rng):
     clusters = [conflict_cluster(rng), merge_cluster(rng), conflict_cluster(rng), merge_cluster(rng)]
     for cluster in clusters[::2]:
         cycles = schedule([(256, cluster.triangles)], 4, coder=False).cycles
         if cycles != 32 * 12:
             raise AssertionError(f"conflict cluster takes {cycles} cycles")
+    clusters.append(near_word_cluster(rng))
     return clusters
 
 
