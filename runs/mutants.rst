@@ -15,7 +15,7 @@ control logic, and the bench must catch 26 and 14 of them.
      - 28 of 30
      - 19 of 20
      - 20, 27, 108
-   * - this record
+   * - cb63ab0
      - 29 of 30
      - 19 of 20
      - 20, 108
