@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Reports clock insertion delay and skew of a layout at each corner and holds them to the budget."""
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+from collections import defaultdict
+
+CORNERS = ("SS", "TT", "FF")
+TIMEOUT_S = 1200
+
+
+def read_settings(path):
+    env = dict(os.environ)
+    env.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    env.setdefault("BUILD_DIR", "build")
+    script = f'source {{{path}}}\nforeach name [info vars] {{ if {{![array exists $name]}} {{ puts "$name\\t[set $name]" }} }}\n'
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env, check=True)
+    return dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
+
+
+def corner_figures(table):
+    sinks = defaultdict(list)
+    for line in open(table):
+        clock, name, insertion, trunk, gate, leaf = line.rstrip("\n").split("\t")
+        insertion, trunk, gate, leaf = map(float, (insertion, trunk, gate, leaf))
+        sinks[clock].append({
+            "name": name,
+            "insertion": insertion,
+            "trunk": trunk,
+            "tree": leaf - trunk - gate,
+            "gate": gate,
+            "reserve": insertion - leaf,
+        })
+    figures = {}
+    for clock, rows in sinks.items():
+        figures[clock] = {
+            "sinks": len(rows),
+            "insertion": max(row["insertion"] for row in rows),
+            "skew": max(row["insertion"] for row in rows) - min(row["insertion"] for row in rows),
+            **{part: max(row[part] for row in rows) for part in ("trunk", "tree", "gate", "reserve")},
+            "latest": max(rows, key=lambda row: row["insertion"])["name"],
+        }
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", required=True, help="DEF, or the layout tool's own database")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--tool", required=True, help="layout tool command that runs a Tcl script given last")
+    parser.add_argument("--insertion", type=float, default=350.0)
+    parser.add_argument("--skew", type=float, default=80.0)
+    parser.add_argument("--trunk", type=float, default=120.0)
+    parser.add_argument("--tree", type=float, default=150.0)
+    parser.add_argument("--gate", type=float, default=50.0)
+    parser.add_argument("--reserve", type=float, default=30.0)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    os.makedirs(args.work, exist_ok=True)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
+    if not os.path.exists(args.layout):
+        print(f"MISS: no layout after the clock tree at '{args.layout}'")
+        print("clock report: FAIL")
+        return 1
+
+    misses = []
+    results = {}
+    running = {}
+    for corner in CORNERS:
+        table = os.path.join(args.work, f"{corner.lower()}.tsv")
+        if os.path.exists(table):
+            os.remove(table)
+        libraries = [library.replace("_SS_", f"_{corner}_") for library in settings["slow_libs"].split()]
+        env = dict(os.environ, CLOCK_LAYOUT=args.layout, CLOCK_TABLE=table,
+                   CLOCK_LIBERTY=" ".join(libraries))
+        log = open(os.path.join(args.work, f"{corner.lower()}.log"), "w")
+        try:
+            running[corner] = (subprocess.Popen(shlex.split(args.tool) + [script], env=env, stdout=log, stderr=subprocess.STDOUT), table)
+        except OSError as error:
+            misses.append(f"the {corner} run did not start: {error}")
+    for corner, (process, table) in running.items():
+        try:
+            status = process.wait(timeout=TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            status = "no result"
+        if status != 0 or not os.path.exists(table):
+            misses.append(f"the {corner} run ended with {status} (see {args.work}/{corner.lower()}.log)")
+            continue
+        results[corner] = corner_figures(table)
+
+    limits = {part: getattr(args, part) for part in ("insertion", "skew", "trunk", "tree", "gate", "reserve")}
+    print(f"{'corner':<7}{'clock':<9}{'sinks':>7}{'insertion':>11}{'skew':>7}{'trunk':>7}{'tree':>7}{'gate':>7}{'reserve':>9}")
+    print(f"{'limit':<16}{'':>7}{limits['insertion']:>11.1f}{limits['skew']:>7.1f}{limits['trunk']:>7.1f}{limits['tree']:>7.1f}{limits['gate']:>7.1f}{limits['reserve']:>9.1f}")
+    for corner, figures in results.items():
+        for clock, figure in sorted(figures.items()):
+            print(f"{corner:<7}{clock:<9}{figure['sinks']:>7}{figure['insertion']:>11.1f}{figure['skew']:>7.1f}"
+                  f"{figure['trunk']:>7.1f}{figure['tree']:>7.1f}{figure['gate']:>7.1f}{figure['reserve']:>9.1f}")
+            if clock == "none":
+                misses.append(f"{figure['sinks']} clock pins reach no clock port")
+                continue
+            for part, limit in limits.items():
+                if figure[part] > limit:
+                    misses.append(f"{corner} {clock}: {part} {figure[part]:.1f} ps is over {limit:.0f} ps")
+    for corner in results:
+        if "clk" in results[corner]:
+            print(f"FIGURE clock_insertion_{corner.lower()}_ps {results[corner]['clk']['insertion']:.1f}")
+            print(f"FIGURE clock_skew_{corner.lower()}_ps {results[corner]['clk']['skew']:.1f}")
+    if "SS" in results and "clk" in results["SS"]:
+        print(f"latest clk pin at SS: {results['SS']['clk']['latest']}")
+
+    for miss in misses:
+        print(f"MISS: {miss}")
+    print(f"clock report: {'PASS' if not misses else 'FAIL'}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,137 @@
+source flow/settings.tcl
+
+foreach lib $::env(CLOCK_LIBERTY) {
+  read_liberty $lib
+}
+if {[file extension $::env(CLOCK_LAYOUT)] eq ".odb"} {
+  read_db $::env(CLOCK_LAYOUT)
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $::env(CLOCK_LAYOUT)
+}
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+# the platform prices clock wires as M1, and the tree is routed on M4 to M7
+set_wire_rc -clock -layer M5
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# late rise arrival in ps, kept per pin because the sinks share their tree
+proc arrival {iterm} {
+  global arrivals
+  set key [$iterm getId]
+  if {![info exists arrivals($key)]} {
+    set value [sta::Pin_arrival [sta::db_to_sta_pin $iterm] rise max]
+    set arrivals($key) [expr {$value * 1e12}]
+  }
+  return $arrivals($key)
+}
+
+# tree roots
+# the root is the last cell of the single-load trunk from the clock pin, where the tree first
+# branches
+set roots {}
+foreach clock $scan_clocks {
+  set net [[$block findBTerm $clock] getNet]
+  set root NULL
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    set output NULL
+    foreach iterm [[$load getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq "NULL"} break
+    set root $load
+    set net [$output getNet]
+  }
+  dict set roots $clock $root
+}
+
+# sinks
+set table [open $::env(CLOCK_TABLE) w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set sink [$inst findITerm clk]
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set sink [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {$sink eq "NULL" || [$sink getNet] eq "NULL"} continue
+
+  set net [$sink getNet]
+  set gate 0.0
+  set leaf 0.0
+  set source none
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set source [[lindex $bterms 0] getName]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    if {$depth == 0} {
+      set leaf [arrival $driver]
+    }
+    set cell [$driver getInst]
+    set input [clock_input $cell]
+    if {$input eq "NULL"} break
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set gate [expr {$gate + [arrival $driver] - [arrival $input]}]
+    }
+    set net [$input getNet]
+  }
+
+  set trunk 0.0
+  if {[dict exists $roots $source] && [dict get $roots $source] ne "NULL"} {
+    set trunk [arrival [dict get $roots $source]]
+  }
+  puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $source [$inst getName] [arrival $sink] $trunk $gate $leaf]
+}
+close $table
