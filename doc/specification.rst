@@ -135,8 +135,9 @@ is registered before any stall logic uses it, so neither stream has a
 combinational path through the block.
 
 Scan chains 0 to 62 are clocked by ``clk`` and chain 63 by ``cfg_clk``. The
-chain count was set at the first synthesis, which gave 26,476 flops on ``clk``,
-so that each chain holds about 420 flops. In the
+chain count was set at the first synthesis, which gave 26,476 flops on ``clk``
+(24,671 once the second group-box path was left out at four lanes), so that no
+chain holds more than 500 flops. In the
 RTL ``scan_out`` is tied low and ``scan_in`` is unread; the chains are
 stitched after placement.
 
