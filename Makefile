@@ -13,6 +13,12 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/$(DESIGN).odb
 PDN_DB := $(BUILD_DIR)/pdn/$(DESIGN).odb
 PLACE_DB := $(BUILD_DIR)/place/$(DESIGN).odb
+CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
+ROUTE_DB := $(BUILD_DIR)/route/$(DESIGN).odb
+ECO_DB := $(BUILD_DIR)/eco/$(DESIGN).odb
+FINAL_DB := $(BUILD_DIR)/final/$(DESIGN).odb
+FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+VIEWS_LIB := $(BUILD_DIR)/views/$(DESIGN)_ff.lib
 
 .PHONY: all synth floorplan pdn place check-floorplan clean FORCE
 
@@ -64,5 +70,101 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha256
 check-floorplan: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/place/$(DESIGN).def --settings flow/settings.tcl
 
+# back end
+.PHONY: cts route eco final gds views
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEWS_LIB)
+
+BACKEND_FILES := constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/backend.tcl
+KIT := $(FLOW_HOME)/platforms/asap7
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(eval $(call stamp,cts,$(BACKEND_FILES) flow/cts.tcl $(LAYOUT_HOOKS),$(PLACE_DB)))
+$(eval $(call stamp,route,$(BACKEND_FILES) flow/route.tcl flow/picture.tcl,$(CTS_DB)))
+$(eval $(call stamp,eco,$(BACKEND_FILES) flow/eco.tcl,$(ROUTE_DB)))
+$(eval $(call stamp,final,$(BACKEND_FILES) flow/finish.tcl,$(ECO_DB)))
+$(eval $(call stamp,gds,scripts/stream_gds.py,$(FINAL_DB)))
+$(eval $(call stamp,views,$(BACKEND_FILES) flow/views.tcl,$(FINAL_DB)))
+
+$(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) -log $(@D)/cts.log flow/cts.tcl > /dev/null 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	grep -h "^cts" $(@D)/cts.log
+
+$(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) -log $(@D)/route.log flow/route.tcl > /dev/null 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	STAGE=route $(VIEWER) -log $(@D)/picture.log flow/picture.tcl > /dev/null 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+	grep -h "^global_route:\|^repair:\|^route:" $(@D)/route.log
+
+$(ECO_DB): $(BUILD_DIR)/eco/inputs.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) -log $(@D)/eco.log flow/eco.tcl > /dev/null 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	grep -h "^eco" $(@D)/eco.log
+
+$(FINAL_DB): $(BUILD_DIR)/final/inputs.sha256
+	mkdir -p $(@D)
+	$(LAYOUT) -log $(@D)/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
+	grep -h "^final" $(@D)/finish.log
+
+# the stamp lives beside the final database, so the GDS has a folder of its own for it
+$(FINAL_GDS): $(BUILD_DIR)/gds/inputs.sha256
+	$(STREAM_PYTHON) scripts/stream_gds.py --def $(BUILD_DIR)/final/$(DESIGN).def --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT)/lef/fakeram7_64x256.lef \
+	  --gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	  --black-box fakeram7_64x256 --out $@
+
+$(VIEWS_LIB): $(BUILD_DIR)/views/inputs.sha256
+	mkdir -p $(@D)
+	CORNER=ss $(LAYOUT) -log $(@D)/views_ss.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ss.log; exit 1)
+	CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
+	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log
+
+# continuous integration
+.PHONY: ci selftest
+ci:
+	$(PYTHON) tests/test_model.py
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function
+	$(MAKE) place
+	$(MAKE) equiv
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_early
+	$(MAKE) selftest
+
+selftest:
+	sh scripts/selftest.sh
+
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/gds $(BUILD_DIR)/views
+
+# checks
+include tools/checks.mk
+
+CHECK_MODELS := $(sort $(wildcard tb/models/*.sv))
+CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).odb) $(PLACE_DB))
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).odb $(BUILD_DIR)/cts/$(DESIGN).odb))
+
+.PHONY: scan-shift reset-check clock-report equiv
+
+scan-shift: $(CHECK_LAYOUT)
+	$(call write_netlist,$(CHECK_LAYOUT),$(CHECKS_DIR)/scan-shift/$(DESIGN).v)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan-shift/$(DESIGN).v --settings flow/settings.tcl \
+	  --bench tests/scan/scan_shift_tb.sv --models $(CHECK_MODELS) --work $(CHECKS_DIR)/scan-shift --simulator "$(SCAN_SIMULATOR)"
+
+reset-check: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/reset_check.py --sources $(CHECK_MODELS) $(RTL_FILES) --bench tests/reset/reset_tb.sv \
+	  --work $(CHECKS_DIR)/reset-check/rtl --simulator "$(RESET_SIMULATOR)"
+	$(PYTHON) scripts/reset_check.py --sources $(CHECK_MODELS) $(SYNTH_NETLIST) --settings flow/settings.tcl \
+	  --bench tests/reset/reset_tb.sv --work $(CHECKS_DIR)/reset-check/synth --simulator "$(RESET_SIMULATOR)"
+
+clock-report:
+	$(PYTHON) scripts/clock_report.py --layout "$(CLOCK_LAYOUT)" --settings flow/settings.tcl \
+	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)"
+
+equiv: $(PLACE_DB) $(SYNTH_NETLIST)
+	$(call equiv_run,$(PLACE_DB))

@@ -48,7 +48,7 @@ set macro_master_db [[$block findInst [lindex $macros 0]] getMaster]
 set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
 set least_width [expr {$west_strip + 2 * $macro_width + $center_channel + $least_east_strip}]
-set least_height [expr {5 * $macro_height + 2 * $row_height}]
+set least_height [expr {5 * $macro_height + 3 * $bank_gap + 2 * $row_height}]
 set core_width [expr {max(sqrt($core_area / $aspect_ratio), $least_width)}]
 set core_width [expr {$site_width * ceil($core_width / $site_width)}]
 set core_height [expr {max($core_area / $core_width, $least_height)}]
@@ -74,7 +74,7 @@ source $platform/openRoad/make_tracks.tcl
 set west_column [expr {$core_x0 + $west_strip}]
 set east_column [expr {$west_column + $macro_width + $center_channel}]
 set east_strip [expr {$core_x1 - $east_column - $macro_width}]
-set column_bottom [expr {$core_y1 - 4 * $macro_height}]
+set column_bottom [expr {$core_y1 - 4 * $macro_height - 3 * $bank_gap}]
 puts [format "core: west strip %.1f um, center channel %.1f um, east strip %.1f um, columns from y %.1f um" \
   $west_strip $center_channel $east_strip $column_bottom]
 if {$east_strip < $least_east_strip - 0.1 || $column_bottom < $macro_height} {
@@ -87,7 +87,7 @@ if {$east_strip < $least_east_strip - 0.1 || $column_bottom < $macro_height} {
 foreach name $macros {
   if {![regexp {(^|\.)u_vb([0-7])\.} $name -> prefix bank]} continue
   set row [expr {$bank % 4}]
-  set y [expr {$macro_grid * floor(($core_y1 - ($row + 1) * $macro_height) / $macro_grid)}]
+  set y [expr {$macro_grid * floor(($core_y1 - ($row + 1) * $macro_height - $row * $bank_gap) / $macro_grid)}]
   if {$bank < 4} {
     place_macro -macro_name $name -location [list $west_column $y] -orientation MY
   } else {

@@ -46,6 +46,8 @@ set pin_keepout 10.0
 set pin_channel 5.0
 set macro_halo 2.0
 set macro_grid 0.048
+# stacked banks keep a gap, because the pins next to a shared edge break M4 spacing
+set bank_gap 0.96
 
 # pins
 set pin_layer_horizontal M4

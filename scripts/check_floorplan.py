@@ -146,7 +146,7 @@ def main():
         report.check(item["orient"] == wanted, f"{name} is turned {item['orient']}, not {wanted}")
         top = item["y"] + round(macro_height * units)
         if bank:
-            wanted_top = core_y1 - (int(bank.group(1)) % 4) * round(macro_height * units)
+            wanted_top = core_y1 - (int(bank.group(1)) % 4) * round((macro_height + float(settings["bank_gap"])) * units)
             report.check(abs(top - wanted_top) <= 0.3 * units, f"{name} is {(wanted_top - top) / units:.2f} um off its place in the column under the north edge")
         grid = round(float(settings["macro_grid"]) * units)
         report.check(item["y"] % grid == 0, f"{name} is off the {settings['macro_grid']} um grid")
