@@ -125,6 +125,29 @@ $(VIEWS_LIB): $(BUILD_DIR)/views/inputs.sha256
 	CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
 	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log
 
+# whole sign-off and the project's own checks
+.PHONY: signoff own-checks
+SIGNOFF_JOBS ?= 2
+
+# the own checks run even when sign-off fails, and either failure fails the target
+signoff: $(FINAL_GDS) $(VIEWS_LIB)
+	mkdir -p $(BUILD_DIR)/signoff
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN) > $(BUILD_DIR)/signoff/$(DESIGN).log 2>&1 || status=1; \
+	tail -n 1 $(BUILD_DIR)/signoff/$(DESIGN).log; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FINAL_DB)
+	status=0; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-check || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(PYTHON) scripts/check_vt_mix.py $(BUILD_DIR)/final/$(DESIGN).def || status=1; \
+	$(PYTHON) scripts/check_outline.py $(BUILD_DIR)/final/$(DESIGN).def || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
+	exit $$status
+
 # continuous integration
 .PHONY: ci selftest
 ci:
