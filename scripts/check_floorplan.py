@@ -12,7 +12,7 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"^SDFH")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC)")
 SYNC_FIRST_STAGE = re.compile(r"\.meta(\[|\$|$)")
-REPEATERS = ("BUF", "HB", "INV")
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
 
 
 def read_settings(path):

@@ -14,8 +14,8 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", re.M)
 SCAN_FLOP = re.compile(r"^SDFH")
-REPEATER = re.compile(r"^(BUF|HB|INV)")
-INVERTER = re.compile(r"^INV")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 PATTERN_CYCLES = 128
 TIMEOUT_S = 1800
 CELL_VOLTAGE = re.compile(r"_ASAP7_75t_(\w+)$")
