@@ -176,8 +176,8 @@ The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
 ``csr_ack`` with ``csr_rdata`` valid, and holds both until the requester drops
 ``csr_req``. The block then drops ``csr_ack``. The requester starts its next
 access only after it has seen ``csr_ack`` low. An access takes about four
-``cfg_clk`` cycles and a few ``clk`` cycles. ``csr_rdata`` is zero after a
-write.
+``cfg_clk`` cycles and a few ``clk`` cycles. After a write, ``csr_rdata`` holds
+the register's value from before the write.
 
 Registers
 ---------
