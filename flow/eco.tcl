@@ -26,6 +26,32 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+
+# port buffers
+# repair can put a gate beside the buffer that the tree stage gave a port, so every port whose
+# net still meets a gate other than a buffer or an inverter gets one more
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $scan_clocks} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isSequential]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name eco_port_buffer \
+      -net_name eco_port_buffer
+  } else {
+    insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell BUFx4_ASAP7_75t_SL \
+      -buffer_name eco_port_buffer -net_name eco_port_buffer
+  }
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
