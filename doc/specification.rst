@@ -578,6 +578,10 @@ below are those of the floorplan of run bc725f3.
    * - bank columns, four banks from the north edge
      - 187.2 um tall, from y = 107.9 um
 
+The RTL is frozen at commit 4274580, and the outline with it: a core of
+249.0 x 294.0 um in a die of 251.2 x 296.2 um. After the freeze every RTL
+change needs a reason from a report, a review or a failing test.
+
 The planned 200 x 236 um rested on about 7,600 um2 of cells. The synthesized
 design holds about twice the planned cells, so the outline grew and the extra
 width went to the east strip, where the quantizer and packer sit.

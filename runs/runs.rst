@@ -37,3 +37,23 @@ before the clock tree it is taken with ideal clocks.
      - not routed
      - 32,081
      - place_timing.rst
+   * - e47e041
+     - build/place
+     - placement
+     - -28.8
+     - -1,443.5
+     - not repaired
+     - not routed
+     - not routed
+     - 32,189
+     - first_full_pass.rst
+   * - e47e041
+     - build/final
+     - GDS
+     - 40.0 (sign-off 55.8)
+     - 0
+     - 14.2 at FF (sign-off 13.7)
+     - 0
+     - 0
+     - 34,947
+     - first_full_pass.rst

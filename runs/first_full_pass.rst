@@ -1,0 +1,149 @@
+First full pass
+===============
+
+The layout of commit e47e041 (``make final gds views THREADS=8`` in
+``build/``) was the first to reach GDS: clock tree, global route with no
+overflow, detailed route, ECO, fill and the GDS merge took about 12 minutes
+on eight threads. The whole sign-off run was then started on it with
+``signoff run signoff/serpens_cpb.toml -j 2``.
+
+.. list-table:: Flow figures, flow constraints, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router markers
+     - Cells
+   * - placement, ideal clocks
+     - -28.8
+     - not repaired
+     -
+     -
+     - 109,178
+   * - clock tree, before repair
+     - -192.1
+     - -46.6
+     -
+     -
+     - 111,216
+   * - clock tree, repaired
+     - 24.1
+     - 14.8
+     -
+     -
+     - 132,594
+   * - global route, repaired
+     - 12.8
+     - -21.2
+     - 0
+     -
+     - 132,594
+   * - detailed route
+     - 40.0
+     - 0.8
+     -
+     - 0
+     - 136,875
+   * - ECO and final
+     - 40.0
+     - 14.2
+     -
+     - 0
+     - 139,470
+
+Banks that touched in their columns had left 12 router markers in an
+earlier layout (9 M4 spacing, 3 shorts) where the pin next to a shared edge
+met the bank above. The banks now keep a 0.96 um gap, and the router leaves
+no marker.
+
+Sign-off
+--------
+
+Every check that the whole run had finished when these figures were taken
+passed, except one item:
+
+::
+
+  FAIL  electrical   12 of 13 items passed, 4046 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: ret_valid
+  PASS  slack        36 of 36 items passed, 4057 s
+  PASS  crossings    6 of 6 items passed, 1411 s
+  PASS  lvs          7 of 7 items passed, 1972 s
+  PASS  routing      6 of 6 items passed, 6604 s
+  PASS  ir           2 of 2 items passed, 6822 s
+  PASS  gatesim      20 of 20 items passed, 9630 s
+
+Passed in the same run: lock, design, size, structure, grid, equiv,
+placement, rtl, coverage, parasitics, corners, macros, power, bench,
+exceptions, constrained, clocks and sdc. Antenna, frozen and rebuilt had
+nothing to judge. DRC, mutants, goals, record and faults had not finished
+when this record was written: the DRC deck runs on 155 windows of the die,
+one at a time for each of the two jobs.
+
+.. list-table:: Sign-off timing of the whole run, worst slack in ps
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - 55.8
+     - 190.3
+     - 249.9
+     - 29.7
+     - 19.6
+     - 13.7
+   * - shift
+     - 5,595.2
+     - 5,701.3
+     - 5,760.9
+     - 29.7
+     - 19.6
+     - 13.7
+
+Static drop with the supplies fed over their 13 M9 pin shapes each was 1.27%
+on VDD and 1.39% on VSS, against 3%. The instance table of the power run adds
+up to 53.6 mW on the workload (42.7 mW internal, 9.4 mW switching, 1.6 mW
+leakage), with the SRAMs at their Liberty figures. Both figures rest on the
+typical-only SRAM view and are estimates.
+
+The port buffer miss comes from repair, which put an AO21 on the net of
+ret_valid after the clock tree stage had buffered the port. The ECO stage
+now buffers every port whose net still meets a gate (commit f39367d), which
+on this layout is ret_valid alone; in ``build/next`` the ECO kept setup at
+40.0 ps and hold at 14.2 ps in the flow's timing.
+
+The project's own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, 64 chains at 100 MHz
+     - pass, after the chain trace learned the clock-type inverter that
+       repair put into the reset tree (every chain returns its pattern)
+   * - four-state reset, RTL and synthesized netlist
+     - pass, no unknown control output
+   * - insertion delay and skew at SS
+     - 212.5 ps and 48.7 ps, against 350 and 80
+   * - insertion split at SS
+     - miss: the tree takes 167.6 ps against its 150 ps share, the trunk
+       40.4 ps of 120, the gate 27.4 of 50
+   * - Vt mix
+     - pass, 8.5% SLVT
+   * - outline
+     - pass, aspect 1.18
+   * - floorplan and scan targets
+     - pass, 47.7% utilization
+
+The tree builder puts its root near the centroid of the registers, which lie
+mostly in the south band, so the trunk is short and the tree long. The split
+in the specification assumed a trunk to the core center. Both limits that
+the split serves are met with room, and the miss stays listed.
