@@ -612,7 +612,8 @@ checked after the clock tree is built.
 Power comes in on M9 straps, which are the block's supply pins, over an M8 and
 M9 mesh with vias down to the M1 and M2 rails. Each SRAM gets straps over its
 M4 supply pins. Static drop stays within 3% on each rail, with 6 mW for each
-SRAM.
+SRAM. For the analysis each supply is fed over its M9 pin shapes, where the
+parent's grid joins the block.
 
 Unit interfaces
 ---------------
