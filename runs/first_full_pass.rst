@@ -117,7 +117,13 @@ The port buffer miss comes from repair, which put an AO21 on the net of
 ret_valid after the clock tree stage had buffered the port. The ECO stage
 now buffers every port whose net still meets a gate (commit f39367d), which
 on this layout is ret_valid alone; in ``build/next`` the ECO kept setup at
-40.0 ps and hold at 14.2 ps in the flow's timing.
+40.0 ps and hold at 14.2 ps in the flow's timing. Sign-off's electrical and
+slack checks on that layout (``--only electrical,slack``) then passed 13 of 13
+and 36 of 36 items, with the same worst slacks of 55.8 ps setup and 13.7 ps
+hold::
+
+  PASS  slack        36 of 36 items passed, 1871 s
+  figures: period_ns=0.889 setup_slack_ns=0.055762 hold_slack_ns=0.01366
 
 The project's own checks on the same layout:
 

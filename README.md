@@ -22,11 +22,11 @@ The design is routed to a filled GDS at full size and is **not signed off**.
 The whole sign-off run on the layout of commit e47e041 passed every check
 that had finished when this README was written except one item: ret_valid
 met a gate with no port buffer between. The ECO stage of f39367d mends that,
-but no whole run has judged the mended layout yet. DRC (155 windows of the
-die), mutants, goals and the record were still running. The clock tree also
-takes more than its share of the insertion budget, although insertion and
-skew meet their limits. `signoff/pending` lists both misses, and
-`runs/first_full_pass.rst` has the run.
+and sign-off's electrical and slack checks pass on the mended layout, which
+no whole run has judged yet. DRC (155 windows of the die), mutants, goals and
+the record were still running. The clock tree takes more than its share of
+the insertion budget, although insertion and skew meet their limits, and
+`signoff/pending` lists that miss. `runs/first_full_pass.rst` has the run.
 
 The RTL is frozen at commit 4274580: every later RTL change needs a reason
 from a report, a review or a failing test. At the freeze the core is
