@@ -61,26 +61,27 @@ no marker.
 Sign-off
 --------
 
-Every check that the whole run had finished when these figures were taken
-passed, except one item:
+The whole run ended after 3 hours 55 minutes on two jobs with SIGNOFF FAIL:
+27 checks passed and two failed.
 
 ::
 
   FAIL  electrical   12 of 13 items passed, 4046 s
           fail port_buffers: 1 ports meet logic with no buffer or pad between: ret_valid
-  PASS  slack        36 of 36 items passed, 4057 s
-  PASS  crossings    6 of 6 items passed, 1411 s
-  PASS  lvs          7 of 7 items passed, 1972 s
-  PASS  routing      6 of 6 items passed, 6604 s
-  PASS  ir           2 of 2 items passed, 6822 s
-  PASS  gatesim      20 of 20 items passed, 9630 s
+  PASS  drc          3 of 3 items passed, 14099 s
+          note: the deck ran on 156 of the die's 780 windows; --seed draws others
+          note: 82134 markers lie in 14 rules that stock blocks break too, and are not judged
+  FAIL  record       6 of 7 items passed, 0 s
+          fail listed: 9 figures are not in runs/signoff.csv (--record writes them)
+  SIGNOFF FAIL serpens_cpb (not signed off): 27 passed; failed: electrical, record
 
-Passed in the same run: lock, design, size, structure, grid, equiv,
-placement, rtl, coverage, parasitics, corners, macros, power, bench,
-exceptions, constrained, clocks and sdc. Antenna, frozen and rebuilt had
-nothing to judge. DRC, mutants, goals, record and faults had not finished
-when this record was written: the DRC deck runs on 155 windows of the die,
-one at a time for each of the two jobs.
+Passed: lock, design, bench, coverage, mutants (the two equivalent survivors
+of runs/mutants.rst), gatesim on the synthesized and final netlists, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
+ir, drc, lvs, corners, parasitics, slack, clocks, sdc, constrained,
+exceptions and goals. Antenna, frozen, rebuilt, levels and faults had
+nothing to judge. The record check failed because runs/signoff.csv then held
+only the figures of a recording run of size, placement and bench.
 
 .. list-table:: Sign-off timing of the whole run, worst slack in ps
    :header-rows: 1
@@ -110,8 +111,9 @@ one at a time for each of the two jobs.
 Static drop with the supplies fed over their 13 M9 pin shapes each was 1.27%
 on VDD and 1.39% on VSS, against 3%. The instance table of the power run adds
 up to 53.6 mW on the workload (42.7 mW internal, 9.4 mW switching, 1.6 mW
-leakage), with the SRAMs at their Liberty figures. Both figures rest on the
-typical-only SRAM view and are estimates.
+leakage), with the SRAMs at their Liberty figures, and sign-off's power
+figure, which adds the 6 mW of each SRAM, is 107.6 mW. Both figures rest on
+the typical-only SRAM view and are estimates.
 
 The port buffer miss comes from repair, which put an AO21 on the net of
 ret_valid after the clock tree stage had buffered the port. The ECO stage

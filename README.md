@@ -19,14 +19,16 @@ east, and the register port, clocks and scan ports at the southwest corner.
 ## Status
 
 The design is routed to a filled GDS at full size and is **not signed off**.
-The whole sign-off run on the layout of commit e47e041 passed every check
-that had finished when this README was written except one item: ret_valid
-met a gate with no port buffer between. The ECO stage of f39367d mends that,
-and sign-off's electrical and slack checks pass on the mended layout, which
-no whole run has judged yet. DRC (155 windows of the die), mutants, goals and
-the record were still running. The clock tree takes more than its share of
-the insertion budget, although insertion and skew meet their limits, and
-`signoff/pending` lists that miss. `runs/first_full_pass.rst` has the run.
+The whole sign-off run on the layout of commit e47e041 ended with SIGNOFF
+FAIL: 27 checks passed, DRC and LVS among them, and two failed. In
+electrical, ret_valid met a gate with no port buffer between; the ECO stage
+of f39367d mends that, and sign-off's electrical and slack checks pass on
+the mended layout, which no whole run has judged yet. The record check
+failed because runs/signoff.csv did not yet hold the timing, wire-length and
+power figures. The clock tree also takes more than its share of the
+insertion budget, although insertion and skew meet their limits.
+`signoff/pending` lists what is open, and `runs/first_full_pass.rst` has the
+run.
 
 The RTL is frozen at commit 4274580: every later RTL change needs a reason
 from a report, a review or a failing test. At the freeze the core is
@@ -42,7 +44,7 @@ from a report, a review or a failing test. At the freeze the core is
 | Clock skew at SS | at most 80 ps | 48.7 ps | e47e041, make clock-report |
 | Insertion split at SS | trunk 120, tree 150, gate 50 ps | 40.4, 167.6, 27.4 ps (tree over) | e47e041, make clock-report |
 | Static IR drop | at most 3% a rail | 1.27% VDD, 1.39% VSS (estimate) | whole run on e47e041 |
-| Power on the workload | | 53.6 mW (estimate) | whole run on e47e041 |
+| Power on the workload | | 107.6 mW with 6 mW a SRAM (estimate) | whole run on e47e041 |
 | Cells | planned 50,000; the limits' planned size 100,000 | 97,845 synthesized, 139,470 final | e47e041 |
 | Outline | rectangle, aspect 1.0 to 1.2 | 251.2 x 296.2 um die, aspect 1.18 | e47e041, build/final |
 | Utilization | 46% at the start | 47.7% final | e47e041, build/final |
