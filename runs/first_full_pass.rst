@@ -155,3 +155,27 @@ The tree builder puts its root near the centroid of the registers, which lie
 mostly in the south band, so the trunk is short and the tree long. The split
 in the specification assumed a trunk to the core center. Both limits that
 the split serves are met with room, and the miss stays listed.
+
+Recording run on the mended layout
+----------------------------------
+
+The flow was rebuilt from the ECO stage at f39367d in ``build/``, which added
+the one port buffer (139,471 cells, setup 40.0 ps at SS and hold 14.2 ps at FF
+in the flow's timing, no router marker). A recording run of the checks whose
+figures the record holds then passed every item::
+
+  signoff run signoff/serpens_cpb.toml --only lock,design,bench,size,placement,routing,power,slack,electrical,sdc,constrained,exceptions --record -j 4
+  PASS  electrical   13 of 13 items passed, 1495 s
+  PASS  slack        36 of 36 items passed, 1500 s
+  PASS  power        4 of 4 items passed, 1959 s
+  PASS  routing      6 of 6 items passed, 2344 s
+  PASS  exceptions   3 of 3 items passed, 4186 s
+  PASS  constrained  19 of 19 items passed, 4187 s
+  PASS  sdc          21 of 21 items passed, 4189 s
+
+It wrote the 14 figures of runs/signoff.csv. The own checks on this layout
+gave the same figures as on e47e041: all 64 chains shift, the reset
+simulation passes, insertion 212.5 ps and skew 48.7 ps at SS with the tree
+over its share, 8.5% SLVT, aspect 1.18, and 47.7% utilization. DRC, LVS,
+gate simulation, equivalence and the RTL check have not been run on this
+layout.

@@ -21,14 +21,15 @@ east, and the register port, clocks and scan ports at the southwest corner.
 The design is routed to a filled GDS at full size and is **not signed off**.
 The whole sign-off run on the layout of commit e47e041 ended with SIGNOFF
 FAIL: 27 checks passed, DRC and LVS among them, and two failed. In
-electrical, ret_valid met a gate with no port buffer between; the ECO stage
-of f39367d mends that, and sign-off's electrical and slack checks pass on
-the mended layout, which no whole run has judged yet. The record check
-failed because runs/signoff.csv did not yet hold the timing, wire-length and
-power figures. The clock tree also takes more than its share of the
-insertion budget, although insertion and skew meet their limits.
-`signoff/pending` lists what is open, and `runs/first_full_pass.rst` has the
-run.
+electrical, ret_valid met a gate with no port buffer between, and the record
+check found runs/signoff.csv without the timing, wire-length and power
+figures. The ECO stage of f39367d mends the port buffer. On the layout that
+the flow now builds (commit f39367d, `build/final`), a recording run of
+size, placement, bench, routing, power, slack, electrical, sdc, constrained
+and exceptions passed every item and wrote runs/signoff.csv; no whole run has
+judged that layout yet. The clock tree takes more than its share of the
+insertion budget, although insertion and skew meet their limits, and
+`signoff/pending` lists that miss. `runs/first_full_pass.rst` has the runs.
 
 The RTL is frozen at commit 4274580: every later RTL change needs a reason
 from a report, a review or a failing test. At the freeze the core is
