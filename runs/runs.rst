@@ -57,3 +57,13 @@ before the clock tree it is taken with ideal clocks.
      - 0
      - 34,947
      - first_full_pass.rst
+   * - f39367d
+     - build/final
+     - GDS
+     - 40.0 (sign-off 55.8)
+     - 0
+     - 14.2 at FF (sign-off 13.7)
+     - 0
+     - 0
+     - 20,689 cells only
+     - first_full_pass.rst
