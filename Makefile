@@ -189,5 +189,22 @@ clock-report:
 	$(PYTHON) scripts/clock_report.py --layout "$(CLOCK_LAYOUT)" --settings flow/settings.tcl \
 	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)"
 
+# a trial clock tree on the placed database, judged by the clock report with placement estimates
+# (make clock-tree-trial TRIAL=name TRIAL_OPTIONS=... TRIAL_BUFFERS=... TRIAL_ROOT="x y")
+TRIAL ?= stage
+TRIAL_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+TRIAL_OPTIONS ?=
+TRIAL_ROOT ?=
+TRIAL_DIR = $(CHECKS_DIR)/clock-tree-trial/$(TRIAL)
+.PHONY: clock-tree-trial
+clock-tree-trial: $(PLACE_DB)
+	mkdir -p $(TRIAL_DIR)
+	TRIAL_DB=$(TRIAL_DIR)/$(DESIGN).odb TRIAL_BUFFERS="$(TRIAL_BUFFERS)" TRIAL_OPTIONS="$(TRIAL_OPTIONS)" \
+	  TRIAL_ROOT="$(TRIAL_ROOT)" $(LAYOUT) -log $(TRIAL_DIR)/trial.log scripts/clock_tree_trial.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(TRIAL_DIR)/trial.log; exit 1)
+	-$(PYTHON) scripts/clock_report.py --layout $(TRIAL_DIR)/$(DESIGN).odb --settings flow/settings.tcl \
+	  --work $(TRIAL_DIR)/report --tool "$(CLOCK_TOOL)" > $(TRIAL_DIR)/report.txt 2>&1
+	grep "^SS\|^clock tree trial\|MISS: SS" $(TRIAL_DIR)/trial.log $(TRIAL_DIR)/report.txt
+
 equiv: $(PLACE_DB) $(SYNTH_NETLIST)
 	$(call equiv_run,$(PLACE_DB))

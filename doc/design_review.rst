@@ -106,8 +106,9 @@ First review
        specification.
      - Post-tree insertion and skew report against the split.
      - open: 212.5 ps and 48.7 ps meet 350 and 80, but the tree takes
-       167.6 ps of its 150 ps share, since the root sits near the register
-       centroid and the trunk takes 40.4 ps
+       167.6 ps of its 150 ps share on the ungated branches, which the tree
+       builder balances against the gated ones; trials of its settings
+       shortened nothing
    * - R12
      - The plan charged fill and coder bank cycles to gather's slack.
      - misses throughput

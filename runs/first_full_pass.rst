@@ -154,7 +154,9 @@ The project's own checks on the same layout:
 The tree builder puts its root near the centroid of the registers, which lie
 mostly in the south band, so the trunk is short and the tree long. The split
 in the specification assumed a trunk to the core center. Both limits that
-the split serves are met with room, and the miss stays listed.
+the split serves are met with room, and the miss stays listed. The later
+clock tree trials (clock_tree_trials.rst) found that the ungated branches set
+the figure, and that a root at the core center does not lower it.
 
 Recording run on the mended layout
 ----------------------------------
