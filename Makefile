@@ -125,9 +125,16 @@ $(VIEWS_LIB): $(BUILD_DIR)/views/inputs.sha256
 	CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
 	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log
 
+# the picture of the final layout in the README, scaled to 400 pixels wide
+.PHONY: picture
+picture: $(FINAL_DB)
+	STAGE=final $(VIEWER) -log $(BUILD_DIR)/final/picture.log flow/picture.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/final/picture.log; exit 1)
+	convert $(BUILD_DIR)/final/$(DESIGN).png -resize 400x -colors 256 PNG8:doc/images/final.png
+
 # whole sign-off and the project's own checks
 .PHONY: signoff own-checks
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 8
 
 # the own checks run even when sign-off fails, and either failure fails the target
 signoff: $(FINAL_GDS) $(VIEWS_LIB)

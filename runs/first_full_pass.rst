@@ -179,5 +179,5 @@ It wrote the 14 figures of runs/signoff.csv. The own checks on this layout
 gave the same figures as on e47e041: all 64 chains shift, the reset
 simulation passes, insertion 212.5 ps and skew 48.7 ps at SS with the tree
 over its share, 8.5% SLVT, aspect 1.18, and 47.7% utilization. DRC, LVS,
-gate simulation, equivalence and the RTL check have not been run on this
-layout.
+gate simulation, equivalence and the RTL check had not been run on this
+layout then; the whole runs of signoff_pass.rst have since passed them.

@@ -65,5 +65,5 @@ before the clock tree it is taken with ideal clocks.
      - 14.2 at FF (sign-off 13.7)
      - 0
      - 0
-     - 20,689 cells only
-     - first_full_pass.rst
+     - 20,689 in standard cells (sign-off)
+     - first_full_pass.rst, signoff_pass.rst
