@@ -46,7 +46,7 @@ What that verdict rests on, and what is still open:
   (48.7 ps) meet their limits. `signoff/pending` lists it as `clock_split`;
   `runs/clock_tree_trials.rst` has the trials that did not mend it. The tree
   root also sits near the registers' centroid at (101.4, 117.5) um rather
-  than at the core center that the specification draws.
+  than at the core center that the specification draws (`clock_root`).
 * Throughput meets its limit with no margin: 48.00 cycles a cluster on the
   workload, against at most 48.
 
