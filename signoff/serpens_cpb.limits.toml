@@ -62,3 +62,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_cluster"
 max = 48
+
+# outline fixed at RTL freeze: 251.2 x 296.2 um die
+[[goal]]
+figure = "die_area_um2"
+max = 74406
