@@ -157,7 +157,7 @@ own-checks: $(FINAL_DB)
 
 # continuous integration
 .PHONY: ci selftest
-ci:
+ci: installed-tools
 	$(PYTHON) tests/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function
 	$(MAKE) place
