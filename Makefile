@@ -41,7 +41,7 @@ $(BUILD_DIR)/$(1)/inputs.sha256: FORCE | $(3)
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl,))
-$(eval $(call stamp,floorplan,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(SYNTH_NETLIST)))
+$(eval $(call stamp,floorplan,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/pin_order.tsv flow/scan_swap.tcl,$(SYNTH_NETLIST)))
 $(eval $(call stamp,pdn,flow/settings.tcl flow/pdn.tcl,$(FLOORPLAN_DB)))
 $(eval $(call stamp,place,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/picture.tcl,$(PDN_DB)))
 
@@ -54,7 +54,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha256
 	mkdir -p $(@D)
 	$(LAYOUT) -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
-	grep -h "^core:\|^scan swap:" $(@D)/floorplan.log
+	grep -h "^core:\|^floorplan:\|^scan swap:" $(@D)/floorplan.log
 
 $(PDN_DB): $(BUILD_DIR)/pdn/inputs.sha256
 	mkdir -p $(@D)

@@ -546,7 +546,7 @@ TB at its south end, pins facing west), the east macro column (VB4 to VB7,
 flush with the north edge, pins facing west) and a strip for the quantizer,
 packer and leaf output flops. ``ret_*`` pins are on the west edge, ``leaf_*``
 on the east, and the register port, clocks, resets and scan ports on the south
-edge near the southwest corner. Macros keep 10 um clear of logic in front of
+edge near the southwest corner (see the pin order below). Macros keep 10 um clear of logic in front of
 their pin edge. Signals use M1 to M7, and M8 and M9 carry power.
 
 The core is sized at 46% utilization from the synthesized area. The numbers
@@ -585,6 +585,50 @@ change needs a reason from a report, a review or a failing test.
 The planned 200 x 236 um rested on about 7,600 um2 of cells. The synthesized
 design holds about twice the planned cells, so the outline grew and the extra
 width went to the east strip, where the quantizer and packer sit.
+
+Every port has its place in the pin order (``flow/pin_order.tsv``), which
+gives its edge, layer and position, and the floorplan places the pins from it.
+Buses run in bit order with bit 0 at the south end, so that the L2 slice on
+the west and the leaf consumer on the east can meet them with their own pins
+in the same order. The valid and ready pins of each stream sit just south of
+its data.
+
+.. list-table:: Pin order
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+     - Span along the edge
+   * - west
+     - ``ret_valid``, ``ret_ready``, ``ret_data[0]`` to ``[511]``
+     - M4
+     - 0.192 um
+     - 98.844 to 197.340 um
+   * - east
+     - ``leaf_valid``, ``leaf_last``, ``leaf_ready``, ``leaf_data[0]`` to
+       ``[511]``
+     - M4
+     - 0.192 um
+     - 98.748 to 197.436 um
+   * - south
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, the register port,
+       ``scan_en``, ``scan_in[0]`` to ``[63]``, ``scan_out[0]`` to ``[63]``
+     - M5
+     - 0.336 um
+     - 2.076 to 75.324 um
+
+The stream pitch is four M4 tracks (0.048 um), which leaves three tracks
+between two pins for the router to reach them. At that pitch each bus spans
+about a third of the edge, and it is centered on the die's mid-height
+(148.1 um), near the fill unit's input flops on the west and the packer's
+output flops on the east. The south pitch is seven M5 tracks, the widest
+multiple of the track pitch at which the 216 pins and the empty places beside
+the two clocks end west of the keep-out in front of the triangle buffer's pins
+(83.1 um). ``clk`` is the first pin, 1 um east of the core's west edge, where
+the clock spine drops. ``clk`` and ``cfg_clk`` each have an empty place on
+either side, to keep other signals off the wires next to them.
 
 The clock enters at the southwest corner. A buffered trunk carries it to the
 center of the core, where the tree starts. The SRAM clock pins hang on the

@@ -169,25 +169,44 @@ foreach channel $channels {
 }
 
 # pins
-proc port_names {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
+# every signal port goes where the pin order puts it, and a port that the order leaves out stops
+# the floorplan
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set ordered {}
+set order_file [open flow/pin_order.tsv]
+foreach line [split [read $order_file] \n] {
+  if {[regexp {^\s*(#|$)} $line] || [lindex $line 0] eq "port"} continue
+  lassign $line port edge layer position pitch
+  set names [list $port]
+  if {[regexp {^(.+)\[(\d+):(\d+)\]$} $port -> bus first last]} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend names "$bus\[$bit\]"
     }
   }
-  return $names
+  set offset 0
+  foreach name $names {
+    set along [expr {$position + $offset * ($pitch eq "" ? 0 : $pitch)}]
+    switch $edge {
+      west { set location [list 0.0 $along] }
+      east { set location [list $die_width $along] }
+      south { set location [list $along 0.0] }
+      default { error "floorplan: $name has no edge $edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    lappend ordered $name
+    incr offset
+  }
 }
-set south_ports [port_names $block {cfg_clk rst_n cfg_rst_n scan_en csr_* scan_in* scan_out*}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$core_x0 + 1.0}] 0.0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names $block {ret_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names $block {leaf_*}] -region right:*
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 2.0}] $south_pin_span]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $order_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $ordered} {
+    error "floorplan: port [$bterm getName] is not in the pin order"
+  }
+}
+puts "floorplan: [llength $ordered] pins from the pin order"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

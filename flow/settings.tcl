@@ -50,8 +50,7 @@ set macro_grid 0.048
 set bank_gap 0.96
 
 # pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+# the pin order (pin_order.tsv) keeps the south pins within this span from the west edge
 set south_pin_span 90.0
 
 # routing layers

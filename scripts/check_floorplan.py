@@ -53,6 +53,24 @@ def statements(text, section):
     return [" ".join(part.split()) for part in match.group(1).split(";") if part.strip().startswith("-")]
 
 
+def read_pin_order(path):
+    """Expected (edge, layer, position in um) of each port."""
+    order = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] == "port":
+            continue
+        port, edge, layer, position = words[:4]
+        pitch = float(words[4]) if len(words) > 4 else 0.0
+        bus = re.match(r"^(.+)\[(\d+):(\d+)\]$", port)
+        names = [f"{bus.group(1)}[{bit}]" for bit in range(int(bus.group(2)), int(bus.group(3)) + 1)] if bus else [port]
+        for offset, name in enumerate(names):
+            if name in order:
+                raise ValueError(f"{name} appears twice in {path}")
+            order[name] = (edge, layer, float(position) + offset * pitch)
+    return order
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -106,6 +124,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pin-order", default="flow/pin_order.tsv")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -176,6 +195,7 @@ def main():
     # pins
     span = float(settings["south_pin_span"]) * units
     edge = units
+    edge_reach = units
     for name, pin in pins.items():
         if pin["special"] or pin["net"] in ("VDD", "VSS"):
             report.check(pin["layer"] in (None, settings.get("top_supply_layer", "M9")), f"supply pin {name} is on {pin['layer']}")
@@ -187,6 +207,24 @@ def main():
         else:
             report.check(abs(pin["y"] - die[1]) <= edge and pin["x"] <= span, f"{name} is not on the south edge near the southwest corner")
         report.check(pin["layer"] in ("M4", "M5"), f"{name} is on {pin['layer']}")
+
+    # pin order
+    order = read_pin_order(args.pin_order)
+    signal_pins = {name: pin for name, pin in pins.items() if not (pin["special"] or pin["net"] in ("VDD", "VSS"))}
+    for name in sorted(set(signal_pins) - set(order)):
+        report.check(False, f"{name} is not in the pin order")
+    for name, (edge, layer, position) in sorted(order.items()):
+        pin = signal_pins.get(name)
+        if not report.check(pin is not None and pin["x"] is not None, f"{name} of the pin order is not a placed port"):
+            continue
+        report.check(pin["layer"] == layer, f"{name} is on {pin['layer']}, not {layer} as the pin order says")
+        along = {"west": pin["y"], "east": pin["y"], "south": pin["x"], "north": pin["x"]}.get(edge)
+        across = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}.get(edge)
+        if not report.check(along is not None, f"{name} has no edge {edge}"):
+            continue
+        report.check(0 <= across <= edge_reach and abs(along - round(position * units)) <= 1,
+                     f"{name} is at ({pin['x'] / units:.3f}, {pin['y'] / units:.3f}), not at {position:.3f} um on the {edge} edge")
+    print(f"pin order: {len(order)} ports")
 
     # routing layers
     low, high = settings["signal_layers"].split("-")

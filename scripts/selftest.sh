@@ -24,6 +24,9 @@ placed=${BUILD_DIR:-build}/place/serpens_cpb.def
 if [ -f "$placed" ]; then
   sed -E '/- u_vb0\.u_ram /s/ FN ;/ N ;/' "$placed" > "$build/turned_bank.def"
   expect_fail floorplan python3 scripts/check_floorplan.py --def "$build/turned_bank.def" --settings flow/settings.tcl
+  # ret_data[0] moved onto the place of ret_data[1]
+  sed -E 's/FIXED \( 42 99228 \)/FIXED ( 42 99420 )/' "$placed" > "$build/swapped_pin.def"
+  expect_fail pin_order python3 scripts/check_floorplan.py --def "$build/swapped_pin.def" --settings flow/settings.tcl
 else
   echo "selftest: FAIL floorplan has no placed design at $placed"
   status=1
