@@ -5,8 +5,9 @@ SIMULATE = poppy sim --timescale 1ns/1ps --threads $(THREADS) --build-threads $(
 SCAN_SIMULATOR = $(SIMULATE) --top scan_shift_tb -nospecify --cache $(CHECKS_DIR)/scan-shift/cache
 RESET_SIMULATOR = $(SIMULATE) --top reset_tb -nospecify
 
-# layout tool, one thread for each of the three corners
-CLOCK_TOOL = laypnr -threads 1 -no_splash -exit
+# the clock report extracts as sign-off does, and the layout tool's extraction gives the trunk's
+# wide wires less resistance. One thread for each of the three corners.
+CLOCK_TOOL = openroad -threads 1 -no_splash -exit
 WRITE_NETLIST = laypnr -threads $(THREADS) -no_splash -exit scripts/write_netlist.tcl
 
 # netlist of a layout database
