@@ -177,7 +177,7 @@ include tools/checks.mk
 
 CHECK_MODELS := $(sort $(wildcard tb/models/*.sv))
 CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).odb) $(PLACE_DB))
-CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).odb $(BUILD_DIR)/cts/$(DESIGN).odb))
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/cts/$(DESIGN).def))
 
 .PHONY: scan-shift reset-check clock-report equiv
 
@@ -192,9 +192,12 @@ reset-check: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/reset_check.py --sources $(CHECK_MODELS) $(SYNTH_NETLIST) --settings flow/settings.tcl \
 	  --bench tests/reset/reset_tb.sv --work $(CHECKS_DIR)/reset-check/synth --simulator "$(RESET_SIMULATOR)"
 
+# the named registers are those that sign-off's port skew names, for comparing the arrivals
+CLOCK_PINS ?= u_gather.u_fetch.word_a\[83\]$$_DFF_P_ u_bounds.g_info\[1\].held\[50\]$$_DFF_P_ \
+  u_bounds.u_triangle.triangle_max\[125\]$$_DFF_P_ u_csr_bridge.csr_rdata\[3\]$$_DFF_P_ u_vb6.u_ram
 clock-report:
 	$(PYTHON) scripts/clock_report.py --layout "$(CLOCK_LAYOUT)" --settings flow/settings.tcl \
-	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)"
+	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)" $(foreach pin,$(CLOCK_PINS),--pin '$(pin)')
 
 # a trial clock tree on the placed database, judged by the clock report with placement estimates
 # (make clock-tree-trial TRIAL=name TRIAL_OPTIONS=... TRIAL_BUFFERS=... TRIAL_ROOT="x y")
@@ -209,7 +212,7 @@ clock-tree-trial: $(PLACE_DB)
 	TRIAL_DB=$(TRIAL_DIR)/$(DESIGN).odb TRIAL_BUFFERS="$(TRIAL_BUFFERS)" TRIAL_OPTIONS="$(TRIAL_OPTIONS)" \
 	  TRIAL_ROOT="$(TRIAL_ROOT)" $(LAYOUT) -log $(TRIAL_DIR)/trial.log scripts/clock_tree_trial.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(TRIAL_DIR)/trial.log; exit 1)
-	-$(PYTHON) scripts/clock_report.py --layout $(TRIAL_DIR)/$(DESIGN).odb --settings flow/settings.tcl \
+	-$(PYTHON) scripts/clock_report.py --layout $(TRIAL_DIR)/$(DESIGN).def --settings flow/settings.tcl \
 	  --work $(TRIAL_DIR)/report --tool "$(CLOCK_TOOL)" > $(TRIAL_DIR)/report.txt 2>&1
 	grep "^SS\|^clock tree trial\|MISS: SS" $(TRIAL_DIR)/trial.log $(TRIAL_DIR)/report.txt
 

@@ -630,28 +630,50 @@ the two clocks end west of the keep-out in front of the triangle buffer's pins
 the clock spine drops. ``clk`` and ``cfg_clk`` each have an empty place on
 either side, to keep other signals off the wires next to them.
 
-The clock enters at the southwest corner. A buffered trunk carries it to the
-center of the core, where the tree starts. The SRAM clock pins hang on the
-register tree. The 350 ps limit on insertion delay is split as follows and
-checked after the clock tree is built.
+The clock enters at the southwest corner. A trunk of three buffers, routed on
+M6 and M7, carries it to the tree root, and the tree builder places the root
+near the centroid of the registers. The SRAM clock pins hang on the register
+tree. Gated and ungated branches leave the same tree. A gated branch passes
+its clock gate on the way to its leaf buffers, and the tree builder gives an
+ungated branch buffers in the gate's place to balance the two.
 
-.. list-table:: Clock insertion budget at SS
+A root at the core center was planned first. In the clock tree trials a root
+buffer placed there lengthened the insertion by 11 ps on one placement and by
+4.4 ps on another, because the tree stayed as deep while the way to it grew
+longer (runs/clock_tree_trials.rst, trial ``center_root``). The root
+therefore stays where the tree builder puts it.
+
+Insertion delay is the late arrival at a clock pin, measured from the ``clk``
+port with its driving cell, the late derate and extracted parasitics. Skew is
+the spread of these arrivals over every flop and SRAM clock pin at one
+corner. The 350 ps limit is split between the trunk and the tree, and both
+parts are held to their budgets at SS, TT and FF after the clock tree is
+built.
+
+.. list-table:: Clock insertion budget
    :header-rows: 1
 
    * - Part
      - Budget
-   * - trunk, clock pin to the tree root at the core center
-     - 120 ps
-   * - tree, root to the leaf buffers' outputs
-     - 150 ps
-   * - clock gate
-     - 50 ps
-   * - reserve for wire and slew
-     - 30 ps
+   * - trunk, ``clk`` port to the root's input
+     - 85 ps
+   * - tree, root's input to the clock pins, with the clock gate or the
+       balancing buffers in its place
+     - 265 ps
    * - insertion delay, total
      - 350 ps
    * - skew over every flop and SRAM clock pin
      - 80 ps
+
+The trunk runs about 240 um from the pin to the root, and its three buffers
+and the port's driver take 75 to 80 ps at SS. The tree reaches 24,585 flops
+and 9 SRAMs through seven to nine stages of 20 to 40 ps each at SS, counting
+the root buffer and, on a gated branch, the clock gate, and 209 to 262 ps in
+all. The tree builder's depth sets that figure: in the trials neither larger
+nor smaller buffers and leaf clusters moved the insertion by more than 5 ps
+(runs/clock_tree_trials.rst). The first plan gave the tree 150 ps and the
+gate 50 ps of their own. Once the clock report timed the wires, no tree that
+the tree builder made came near that plan (runs/clock_figures.rst).
 
 Power comes in on M9 straps, which are the block's supply pins, over an M8 and
 M9 mesh with vias down to the M1 and M2 rails. Each SRAM gets straps over its

@@ -24,8 +24,11 @@ Each trial builds the tree on the placed database of commit f39367d with
 ``make clock-tree-trial`` (``scripts/clock_tree_trial.tcl``, four threads),
 as the clock tree stage builds it but with no timing repair, and the clock
 report judges it with placement estimates of the wires. The estimates read
-about 1.5 times the extracted delays (327.5 ps of insertion against 212.5
-ps on the routed layout), so only the differences between trials count.
+about 1.5 times the routed figures of that time (327.5 ps of insertion
+against 212.5 ps), so only the differences between trials count. That ratio
+came from the routed figures, which lacked the wires' delay
+(runs/clock_figures.rst): timed as sign-off times it, the routed f39367d
+layout has 326.1 ps.
 
 .. list-table:: Clock report at SS on clk, placement estimates, in ps
    :header-rows: 1
@@ -86,3 +89,60 @@ and the tree share stays an open miss: meeting it would need a shallower tree
 than the tree builder makes for 24,585 sinks behind about 220 gates, such as
 a trunk of the project's own to the core center with the gated branches
 balanced by hand.
+
+Second round
+------------
+
+After the clock report was corrected (runs/clock_figures.rst), the trials
+were repeated on the placement of the layout with the pin order (commit
+1eb87b5, ``build/place``), two threads each, and judged at SS by the corrected report with placement estimates,
+which it now writes as a SPEF and reads back. The SRAM clock pins are left
+off the tree in every trial, so the sinks number 24,585.
+
+.. list-table:: Corrected clock report at SS on clk, placement estimates, in ps
+   :header-rows: 1
+
+   * - Trial
+     - Setting
+     - Insertion
+     - Skew
+     - Trunk
+     - Tree
+   * - ``stage``
+     - the clock tree stage's buffers and options
+     - 371.9
+     - 38.6
+     - 106.4
+     - 263.5
+   * - ``big``
+     - BUFx12f and BUFx16f only
+     - 372.9
+     - 30.7
+     - 99.0
+     - 272.9
+   * - ``small_clusters``
+     - ``-sink_clustering_size 10 -sink_clustering_max_diameter 30``
+     - 373.5
+     - 27.2
+     - 106.2
+     - 267.1
+   * - ``big_small``
+     - both of the above
+     - 366.8
+     - 28.3
+     - 103.8
+     - 262.4
+   * - ``center_root``
+     - a BUFx16f root placed at the core center (125.6, 148.1) before the tree
+     - 376.3
+     - 27.9
+     - 103.5
+     - 272.1
+
+The tree column here runs from the root's input to the clock pins, gate and
+leaf wire included. The settings move the insertion by at most 5 ps, and the
+root at the core center lengthens it again (by 4.4 ps). The clock tree stage
+keeps its settings and its root, and the specification now splits the
+insertion into the trunk and the tree that the tree builder makes. The
+routed layout of this placement has 341.9 ps of insertion at SS against the
+350 ps limit (runs/clock_figures.rst).

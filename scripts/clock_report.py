@@ -24,15 +24,16 @@ def read_settings(path):
 def corner_figures(table):
     sinks = defaultdict(list)
     for line in open(table):
-        clock, name, insertion, trunk, gate, leaf = line.rstrip("\n").split("\t")
-        insertion, trunk, gate, leaf = map(float, (insertion, trunk, gate, leaf))
+        clock, name, insertion, trunk, gate, leaf, early = line.rstrip("\n").split("\t")
+        insertion, trunk, gate, leaf, early = map(float, (insertion, trunk, gate, leaf, early))
         sinks[clock].append({
             "name": name,
             "insertion": insertion,
+            "early": early,
             "trunk": trunk,
-            "tree": leaf - trunk - gate,
+            "tree": insertion - trunk,
             "gate": gate,
-            "reserve": insertion - leaf,
+            "leaf": insertion - leaf,
         })
     figures = {}
     for clock, rows in sinks.items():
@@ -40,24 +41,24 @@ def corner_figures(table):
             "sinks": len(rows),
             "insertion": max(row["insertion"] for row in rows),
             "skew": max(row["insertion"] for row in rows) - min(row["insertion"] for row in rows),
-            **{part: max(row[part] for row in rows) for part in ("trunk", "tree", "gate", "reserve")},
+            **{part: max(row[part] for row in rows) for part in ("trunk", "tree", "gate", "leaf")},
             "latest": max(rows, key=lambda row: row["insertion"])["name"],
+            "pins": {row["name"]: row for row in rows},
         }
     return figures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--layout", required=True, help="DEF, or the layout tool's own database")
+    parser.add_argument("--layout", required=True, help="DEF of a layout after the clock tree")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--tool", required=True, help="layout tool command that runs a Tcl script given last")
     parser.add_argument("--insertion", type=float, default=350.0)
     parser.add_argument("--skew", type=float, default=80.0)
-    parser.add_argument("--trunk", type=float, default=120.0)
-    parser.add_argument("--tree", type=float, default=150.0)
-    parser.add_argument("--gate", type=float, default=50.0)
-    parser.add_argument("--reserve", type=float, default=30.0)
+    parser.add_argument("--trunk", type=float, default=85.0)
+    parser.add_argument("--tree", type=float, default=265.0)
+    parser.add_argument("--pin", action="append", default=[], help="instance whose clock pin arrivals are printed")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -77,7 +78,7 @@ def main():
             os.remove(table)
         libraries = [library.replace("_SS_", f"_{corner}_") for library in settings["slow_libs"].split()]
         env = dict(os.environ, CLOCK_LAYOUT=args.layout, CLOCK_TABLE=table,
-                   CLOCK_LIBERTY=" ".join(libraries))
+                   CLOCK_LIBERTY=" ".join(libraries), CLOCK_SPEF=os.path.join(args.work, f"{corner.lower()}.spef"))
         log = open(os.path.join(args.work, f"{corner.lower()}.log"), "w")
         try:
             running[corner] = (subprocess.Popen(shlex.split(args.tool) + [script], env=env, stdout=log, stderr=subprocess.STDOUT), table)
@@ -94,13 +95,14 @@ def main():
             continue
         results[corner] = corner_figures(table)
 
-    limits = {part: getattr(args, part) for part in ("insertion", "skew", "trunk", "tree", "gate", "reserve")}
-    print(f"{'corner':<7}{'clock':<9}{'sinks':>7}{'insertion':>11}{'skew':>7}{'trunk':>7}{'tree':>7}{'gate':>7}{'reserve':>9}")
-    print(f"{'limit':<16}{'':>7}{limits['insertion']:>11.1f}{limits['skew']:>7.1f}{limits['trunk']:>7.1f}{limits['tree']:>7.1f}{limits['gate']:>7.1f}{limits['reserve']:>9.1f}")
+    # the gate and the leaf wire are parts of the tree, printed for the reader but held to no limit
+    limits = {part: getattr(args, part) for part in ("insertion", "skew", "trunk", "tree")}
+    print(f"{'corner':<7}{'clock':<9}{'sinks':>7}{'insertion':>11}{'skew':>7}{'trunk':>7}{'tree':>7}{'gate':>7}{'leaf':>7}")
+    print(f"{'limit':<16}{'':>7}{limits['insertion']:>11.1f}{limits['skew']:>7.1f}{limits['trunk']:>7.1f}{limits['tree']:>7.1f}{'':>7}{'':>7}")
     for corner, figures in results.items():
         for clock, figure in sorted(figures.items()):
             print(f"{corner:<7}{clock:<9}{figure['sinks']:>7}{figure['insertion']:>11.1f}{figure['skew']:>7.1f}"
-                  f"{figure['trunk']:>7.1f}{figure['tree']:>7.1f}{figure['gate']:>7.1f}{figure['reserve']:>9.1f}")
+                  f"{figure['trunk']:>7.1f}{figure['tree']:>7.1f}{figure['gate']:>7.1f}{figure['leaf']:>7.1f}")
             if clock == "none":
                 misses.append(f"{figure['sinks']} clock pins reach no clock port")
                 continue
@@ -113,6 +115,15 @@ def main():
             print(f"FIGURE clock_skew_{corner.lower()}_ps {results[corner]['clk']['skew']:.1f}")
     if "SS" in results and "clk" in results["SS"]:
         print(f"latest clk pin at SS: {results['SS']['clk']['latest']}")
+
+    for name in args.pin:
+        for corner, figures in results.items():
+            row = next((figure["pins"][name] for figure in figures.values() if name in figure["pins"]), None)
+            if row is None:
+                misses.append(f"no clock pin of {name} at {corner}")
+                continue
+            print(f"pin {name} {corner}: late {row['insertion']:.1f} ps, early {row['early']:.1f} ps, "
+                  f"midway {(row['insertion'] + row['early']) / 2:.1f} ps")
 
     for miss in misses:
         print(f"MISS: {miss}")

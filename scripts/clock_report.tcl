@@ -3,19 +3,16 @@ source flow/settings.tcl
 foreach lib $::env(CLOCK_LIBERTY) {
   read_liberty $lib
 }
-if {[file extension $::env(CLOCK_LAYOUT)] eq ".odb"} {
-  read_db $::env(CLOCK_LAYOUT)
-} else {
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_def $::env(CLOCK_LAYOUT)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
 }
+read_def $::env(CLOCK_LAYOUT)
+
+# the mode's own drivers, loads and derates, so that the arrivals are those that sign-off times
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-# the platform prices clock wires as M1, and the tree is routed on M4 to M7
-set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -23,12 +20,30 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# the extraction and the placement estimate reach the timer only through a SPEF read back, and
+# the estimate leaves out the nets of an ideal clock. Vias take the kit's resistance, which the
+# technology LEF leaves out.
 if {$routed} {
+  set rc_file [open $platform/setRC.tcl]
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $rc_file
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(CLOCK_SPEF)
+  read_spef $::env(CLOCK_SPEF)
 } else {
-  estimate_parasitics -placement
+  source $platform/setRC.tcl
+  # the platform prices clock wires as M1, and the tree is routed on M4 to M7
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement -spef_file $::env(CLOCK_SPEF)
+  read_spef $::env(CLOCK_SPEF)
 }
-set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
 
 set block [ord::get_db_block]
 
@@ -51,13 +66,13 @@ proc clock_input {inst} {
   return NULL
 }
 
-# late rise arrival in ps, kept per pin because the sinks share their tree
-proc arrival {iterm} {
+# rise arrival in ps, late or early, kept per pin because the sinks share their tree
+proc arrival {iterm {side max}} {
   global arrivals
-  set key [$iterm getId]
+  set key [$iterm getId],$side
   if {![info exists arrivals($key)]} {
-    set value [sta::Pin_arrival [sta::db_to_sta_pin $iterm] rise max]
-    set arrivals($key) [expr {$value * 1e12}]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrivals($key) [get_property $pin arrival_${side}_rise]
   }
   return $arrivals($key)
 }
@@ -132,6 +147,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $roots $source] && [dict get $roots $source] ne "NULL"} {
     set trunk [arrival [dict get $roots $source]]
   }
-  puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $source [$inst getName] [arrival $sink] $trunk $gate $leaf]
+  puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f" $source [$inst getName] [arrival $sink] $trunk $gate $leaf \
+    [arrival $sink min]]
 }
 close $table

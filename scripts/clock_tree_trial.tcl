@@ -26,4 +26,5 @@ if {$::env(TRIAL_ROOT) ne ""} {
 }
 clock_tree_synthesis -buf_list $::env(TRIAL_BUFFERS) -root_buf BUFx16f_ASAP7_75t_SL {*}$::env(TRIAL_OPTIONS)
 write_db $::env(TRIAL_DB)
+write_def [file rootname $::env(TRIAL_DB)].def
 puts "clock tree trial: [llength [get_cells clkbuf*]] tree buffers, written to $::env(TRIAL_DB)"
