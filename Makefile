@@ -88,7 +88,7 @@ $(eval $(call stamp,route,$(BACKEND_FILES) flow/route.tcl flow/picture.tcl,$(CTS
 $(eval $(call stamp,eco,$(BACKEND_FILES) flow/eco.tcl,$(ROUTE_DB)))
 $(eval $(call stamp,final,$(BACKEND_FILES) flow/finish.tcl,$(ECO_DB)))
 $(eval $(call stamp,gds,scripts/stream_gds.py,$(FINAL_DB)))
-$(eval $(call stamp,views,$(BACKEND_FILES) flow/views.tcl,$(FINAL_DB)))
+$(eval $(call stamp,views,$(BACKEND_FILES) constraints/shift.sdc flow/views.tcl,$(FINAL_DB)))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
 	mkdir -p $(@D)
@@ -119,11 +119,14 @@ $(FINAL_GDS): $(BUILD_DIR)/gds/inputs.sha256
 	  --gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --black-box fakeram7_64x256 --out $@
 
-$(VIEWS_LIB): $(BUILD_DIR)/views/inputs.sha256
+$(VIEWS_LIB): $(BUILD_DIR)/views/inputs.sha256 $(FINAL_GDS)
 	mkdir -p $(@D)
 	CORNER=ss $(LAYOUT) -log $(@D)/views_ss.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ss.log; exit 1)
 	CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
-	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log
+	CORNER=ss VIEW_MODE=shift $(LAYOUT) -log $(@D)/views_shift.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_shift.log; exit 1)
+	cp flow/pin_order.tsv $(@D)/$(DESIGN)_pin_order.tsv
+	cp $(FINAL_GDS) $(@D)/$(DESIGN).gds
+	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_shift.log
 
 # the picture of the final layout in the README, scaled to 400 pixels wide
 .PHONY: picture
@@ -218,3 +221,4 @@ clock-tree-trial: $(PLACE_DB)
 
 equiv: $(PLACE_DB) $(SYNTH_NETLIST)
 	$(call equiv_run,$(PLACE_DB))
+

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set out $build/views
 file mkdir $out
 
@@ -12,12 +13,12 @@ read_db $build/final/$design.odb
 
 # the driving cell would be counted into every arc of the model, so the views are written from
 # a copy of the constraints without it
-set source [open constraints/func.sdc]
+set source [open constraints/$mode.sdc]
 set lines [split [read $source] \n]
 close $source
-set sdc $out/func_views_$corner.sdc
+set sdc $out/${mode}_views_$corner.sdc
 set copy [open $sdc w]
-puts $copy "# written by flow/views.tcl from constraints/func.sdc, without set_driving_cell"
+puts $copy "# written by flow/views.tcl from constraints/$mode.sdc, without set_driving_cell"
 foreach line $lines {
   if {![string match set_driving_cell* [string trim $line]]} {
     puts $copy $line
@@ -25,15 +26,39 @@ foreach line $lines {
 }
 close $copy
 
-set ::clock_tree_built 1
-read_sdc $sdc
+# vias take the kit's resistance, which the technology LEF leaves out
+set rc_file [open $platform/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $rc_file
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $out/${design}_${mode}_$corner.spef
+if {$mode eq "func"} {
+  set spef $out/${design}_$corner.spef
+}
+write_spef $spef
+read_spef $spef
 
-write_spef $out/${design}_$corner.spef
-read_spef $out/${design}_$corner.spef
+# the port budgets pick their reference pins from the extracted arrivals, and the loads that the
+# constraints set reach the timer only when the SPEF is read again
+set ::clock_tree_built 1
+read_sdc $sdc
+read_spef $spef
+
+# the constraints of the shift mode, resolved against this layout
+if {$mode ne "func"} {
+  write_sdc $out/${design}_$mode.sdc
+  file delete $spef
+  puts "views: $mode constraints"
+  exit
+}
+
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 puts "views: $corner timing model and parasitics"
 
@@ -53,7 +78,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_abstract_lef $out/$design.lef
 write_verilog -remove_cells $physical $out/$design.v
-write_sdc $out/$design.sdc
+write_sdc $out/${design}_func.sdc
 
 # pin order
 # ports by edge, in the order in which they run along it (west and east from the south, south and
