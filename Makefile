@@ -222,3 +222,15 @@ clock-tree-trial: $(PLACE_DB)
 equiv: $(PLACE_DB) $(SYNTH_NETLIST)
 	$(call equiv_run,$(PLACE_DB))
 
+# worst slack of the stream ports, from sign-off's parasitics (make port-paths PORT_SPEF_DIR=...)
+PORT_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
+.PHONY: port-paths
+port-paths:
+	mkdir -p $(CHECKS_DIR)/port-paths
+	for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/port-paths/$$corner.log; \
+	  PORT_CORNER=$$corner PORT_LAYOUT=$(BUILD_DIR)/final/$(DESIGN).def PORT_SPEF=$(PORT_SPEF_DIR)/$$corner.spef \
+	    $(CLOCK_TOOL) scripts/port_paths.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep "^port paths:" $$log; \
+	  test "$$(grep -c '^port paths:' $$log)" -eq 8 || exit 1; \
+	done
