@@ -181,3 +181,8 @@ simulation passes, insertion 212.5 ps and skew 48.7 ps at SS with the tree
 over its share, 8.5% SLVT, aspect 1.18, and 47.7% utilization. DRC, LVS,
 gate simulation, equivalence and the RTL check had not been run on this
 layout then; the whole runs of signoff_pass.rst have since passed them.
+
+The clock figures of this record came from a clock report whose timer saw no
+wire parasitics. Timed as sign-off times the clock, the f39367d layout, which
+adds only its ECO stage to this one, has 326.1 ps of insertion and 39.7 ps
+of skew at SS (runs/clock_figures.rst).

@@ -67,3 +67,28 @@ before the clock tree it is taken with ideal clocks.
      - 0
      - 20,689 in standard cells (sign-off)
      - first_full_pass.rst, signoff_pass.rst
+   * - 1eb87b5
+     - build/place
+     - placement
+     - -25.6
+     - -2,810.9
+     - not repaired
+     - not routed
+     - not routed
+     - 32,504
+     - pin_order.rst
+   * - 1eb87b5
+     - build/final
+     - GDS
+     - 28.2 (sign-off 35.8)
+     - 0
+     - 14.1 at FF (sign-off 11.0)
+     - 0
+     - 0
+     - 20,618 in standard cells (sign-off)
+     - pin_order.rst, clock_figures.rst, views.rst, clock_tree_trials.rst
+
+Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
+``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
+``model_cycles.rst`` and ``clock_figures.rst`` (the clock report against
+sign-off's timing).

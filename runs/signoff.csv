@@ -1,15 +1,15 @@
 name,figure,value
 serpens_cpb,bench_cycles_per_cluster,48
-serpens_cpb,cell_area_um2,20688.8
+serpens_cpb,cell_area_um2,20618.2
 serpens_cpb,core_area_um2,73227.6
 serpens_cpb,die_area_um2,74405.3
 serpens_cpb,excepted_endpoints,1064
 serpens_cpb,exceptions,10
-serpens_cpb,hold_slack_ns,0.01366
+serpens_cpb,hold_slack_ns,0.011
 serpens_cpb,max_delays_ns,10.889
 serpens_cpb,period_ns,0.889
-serpens_cpb,power_mw,107.618
-serpens_cpb,setup_slack_ns,0.055762
+serpens_cpb,power_mw,106.891
+serpens_cpb,setup_slack_ns,0.035846
 serpens_cpb,synth_cells,97836
 serpens_cpb,timed_endpoints,104478
-serpens_cpb,wire_length_um,1.29905e+06
+serpens_cpb,wire_length_um,1.365e+06

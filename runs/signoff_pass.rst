@@ -126,3 +126,7 @@ at TT, 132.3 and 29.5 at FF); 8.47% SLVT; aspect 1.18; 47.7% utilization; the
 floorplan and scan targets pass. The clock report fails on the tree share
 alone (167.6 ps against 150), which ``signoff/pending`` lists as
 ``clock_split`` (see clock_tree_trials.rst).
+
+The clock figures of this record came from a clock report whose timer saw no
+wire parasitics. Timed as sign-off times the clock, the f39367d layout has
+326.1 ps of insertion and 39.7 ps of skew at SS (runs/clock_figures.rst).
