@@ -138,12 +138,14 @@ picture: $(FINAL_DB)
 # whole sign-off and the project's own checks
 .PHONY: signoff own-checks
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 # the own checks run even when sign-off fails, and either failure fails the target
 signoff: $(FINAL_GDS) $(VIEWS_LIB)
 	mkdir -p $(BUILD_DIR)/signoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(DESIGN) > $(BUILD_DIR)/signoff/$(DESIGN).log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN) \
+	  > $(BUILD_DIR)/signoff/$(DESIGN).log 2>&1 || status=1; \
 	tail -n 1 $(BUILD_DIR)/signoff/$(DESIGN).log; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
@@ -197,7 +199,8 @@ reset-check: $(SYNTH_NETLIST)
 
 # the named registers are those that sign-off's port skew names, for comparing the arrivals
 CLOCK_PINS ?= u_gather.u_fetch.word_a\[83\]$$_DFF_P_ u_bounds.g_info\[1\].held\[50\]$$_DFF_P_ \
-  u_bounds.u_triangle.triangle_max\[125\]$$_DFF_P_ u_csr_bridge.csr_rdata\[3\]$$_DFF_P_ u_vb6.u_ram
+  u_bounds.u_triangle.triangle_max\[125\]$$_DFF_P_ u_csr_bridge.csr_rdata\[3\]$$_DFF_P_ u_vb6.u_ram \
+  u_fill.in_data\[348\]$$_DFF_P_ u_csr_bridge.reg_wdata\[13\]$$_DFF_P_
 clock-report:
 	$(PYTHON) scripts/clock_report.py --layout "$(CLOCK_LAYOUT)" --settings flow/settings.tcl \
 	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)" $(foreach pin,$(CLOCK_PINS),--pin '$(pin)')
@@ -234,3 +237,9 @@ port-paths:
 	  grep "^port paths:" $$log; \
 	  test "$$(grep -c '^port paths:' $$log)" -eq 8 || exit 1; \
 	done
+
+# the hand-off views against the final layout and the block's own timing at SS and FF
+.PHONY: compare-views
+compare-views: $(VIEWS_LIB)
+	$(PYTHON) scripts/compare_views.py --views $(BUILD_DIR)/views --layout $(BUILD_DIR)/final/$(DESIGN).def \
+	  --settings flow/settings.tcl --work $(CHECKS_DIR)/compare-views --tool "$(CLOCK_TOOL)"
