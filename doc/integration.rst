@@ -1,0 +1,283 @@
+Serpens-CPB integration notes
+=============================
+
+Serpens-CPB is delivered as one flat hard macro, ``serpens_cpb``, which the
+GPU places eight times on a chip. Each copy takes the read-return stream of
+one L2 slice on its west edge and hands leaf nodes to the leaf consumer on its
+east edge. These notes give what the top needs to place, connect, power,
+clock and test a copy. The figures are those of release 1.0 (see the README),
+on the layout that commit 1eb87b5 builds, and each names the run that made
+it.
+
+Views
+-----
+
+``make views THREADS=8`` builds every view from the final database into
+``build/views/``. The flow has no other source for them, so a view is always
+that of the layout in ``build/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - ``serpens_cpb.gds``
+     - the merge of the final DEF with the kit's cell layouts
+       (``scripts/stream_gds.py``). The nine SRAMs are black boxes, since the
+       kit's ``fakeram7_64x256`` has no layout, and the top's merge must
+       supply theirs.
+   * - abstract
+     - ``serpens_cpb.lef``
+     - the final database, with the outline, every pin and the obstructions
+       of M1 to M9
+   * - netlist
+     - ``serpens_cpb.v``
+     - the final database, without fill and decap cells
+   * - timing models
+     - ``serpens_cpb_ss.lib``, ``serpens_cpb_ff.lib``
+     - one session for each corner, from the func constraints without the
+       driving cell on the inputs
+   * - parasitics
+     - ``serpens_cpb_ss.spef``, ``serpens_cpb_ff.spef``
+     - the router's extraction of the final database, with the kit's via
+       resistances
+   * - constraints
+     - ``serpens_cpb_func.sdc``, ``serpens_cpb_shift.sdc``
+     - each mode's constraints as the timer resolved them on the final
+       layout, without the driving cell
+   * - pin order
+     - ``serpens_cpb_pin_order.tsv``, ``serpens_cpb.pins``
+     - the committed pin order, and every pin as placed in the final database
+
+The views were compared once with the block (runs/views.rst). The abstract,
+the pin list and the pin order agree with the final DEF pin by pin. On the
+named ports of each interface the timing models agree with the block's own
+timing within 0.3 ps at SS and FF, once the clock arrival of the register
+that the budgets count from is taken off, since a model's arcs count from its
+clock pin. The models' setup and hold values carry the block's 5% derates,
+while their clock-to-output arcs and clock tree paths carry none, so a top
+applies its own derates to the outputs only.
+
+Outline and pins
+----------------
+
+The die is 251.208 x 296.190 um with its origin at the southwest corner. A
+copy is placed R0, or MX where the floorplan needs it mirrored north to
+south. MX keeps the return stream on the west and the leaf stream on the
+east, but runs both buses from the north and puts the clock pin at the
+northwest corner. MY and R180 put the streams on the wrong edges.
+
+Every pin lies on the die edge, 0.024 um wide and 0.084 um deep. Buses run in
+bit order, bit 0 at the south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch
+     - Span along the edge
+   * - west
+     - ``ret_valid``, ``ret_ready``, ``ret_data[0]`` to ``[511]``
+     - M4
+     - 0.192 um
+     - 98.844 to 197.340 um
+   * - east
+     - ``leaf_valid``, ``leaf_last``, ``leaf_ready``, ``leaf_data[0]`` to
+       ``[511]``
+     - M4
+     - 0.192 um
+     - 98.748 to 197.436 um
+   * - south
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, the register port,
+       ``scan_en``, ``scan_in[0]`` to ``[63]``, ``scan_out[0]`` to ``[63]``
+     - M5
+     - 0.336 um
+     - 2.076 to 75.324 um
+
+``flow/pin_order.tsv`` gives the position of every pin. The L2 slice and the
+leaf consumer must place their own pins at the same heights to abut without
+a channel.
+
+The block routes its signals on M1 to M7 and its supply mesh on M8 and M9.
+The top must not route on M1 to M7 over the block. It may route on M8 and M9
+in the gaps between the block's straps, which the abstract obstructs one by
+one.
+
+Power
+-----
+
+VDD and VSS are the block's M9 straps, 13 of each, 1.6 um wide and 20 um
+apart, from y = 1.071 to 295.119 um. VDD straps are centered at
+x = 8.68 + 20k um and VSS straps at x = 6.08 + 20k um (k = 0 to 12). The
+top's grid joins them on M9 by straps over the same x positions, or from
+above by vias onto them. Inside the block M9 meets M8, M7, M6, M5 and the
+rails on M1 and M2.
+
+The static drop inside the block is 1.28% on VDD and 1.39% on VSS, with
+each supply fed over its 13 M9 straps as ideal sources. The statement of work
+allows 3% from the bumps to the cells, and the drops of the levels add, so
+the top's grid and bumps may take at most 1.61% of the supply at a copy.
+
+The block draws 106.9 mW on the workload at TT: 23.7 mW in the standard
+cells and 83.2 mW in the SRAMs, of which 6 mW each are added for the
+SRAMs, whose view has no power of its own. Both the drop and the power are
+estimates.
+
+Clocks
+------
+
+``clk`` enters at (2.076, 0) um on M5, 1 um east of the core's west edge, so
+the clock spine drops at the southwest corner. The insertion delay below is
+the late arrival at the block's flop and SRAM clock pins from the ``clk``
+pin, with a BUFx2 driving the pin, the late derate of 5% and sign-off's
+extraction. Skew is the spread of those arrivals.
+
+.. list-table:: Clock insertion and skew on ``clk`` (``make clock-report``)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Midway arrival at the port registers
+   * - SS
+     - 341.9 ps
+     - 52.8 ps
+     - 283.3 ps
+   * - TT
+     - 262.6 ps
+     - 38.8 ps
+     - 222.5 ps
+   * - FF
+     - 223.0 ps
+     - 34.5 ps
+     - 190.3 ps
+
+The L2 slice's return flops and the leaf consumer's capture flops balance
+against the midway arrival at the block's port registers, which is the mean
+of the early and late arrivals over the registers that the stream ports
+reach, as sign-off computes it. Every port budget counts from that arrival.
+``cfg_clk`` enters at (3.420, 0) um and reaches only the cfg side of the
+register bridge, 86.4 ps of insertion at SS.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time outside the block, from the launching clock edge at
+the mean arrival to the pin for an input, and from the pin to the capturing
+edge for an output. The block meets its part with every input driven by a
+BUFx2 and every output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, func
+     - Outside the block, shift
+   * - ``ret_valid``, ``ret_data``, ``ret_ready``, ``rst_n``
+     - ``clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``leaf_ready``, ``leaf_valid``, ``leaf_last``, ``leaf_data``
+     - ``clk``
+     - 355 ps
+     - 4.0 ns
+   * - ``scan_in[0]`` to ``[62]``, ``scan_out[0]`` to ``[62]``
+     - ``clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``csr_*``, ``cfg_rst_n``, ``scan_in[63]``, ``scan_out[63]``
+     - ``cfg_clk``
+     - 2.0 ns
+     - 4.0 ns
+
+Hold is held at zero outside the block, so a path that the top adds outside
+must not be faster than the same edge.
+
+Resets
+------
+
+Both resets are active low and synchronous, and each domain registers its
+reset once. ``rst_n`` must therefore arrive synchronous to ``clk`` within its
+400 ps budget, and ``cfg_rst_n`` synchronous to ``cfg_clk``.
+
+A main reset (``rst_n`` low at a rising edge of ``clk``) drops ``ret_ready``
+and ``leaf_valid`` after that edge and empties all four cluster slots one edge
+later. The L2 slice must restart the return stream with a cluster header once
+``ret_ready`` is high again. The first beat can be taken at the edge after
+the first one at which ``rst_n`` is sampled high. The leaf consumer must drop a leaf that a main
+reset cuts off before its ``leaf_last`` beat and expect a header beat next. A
+main reset leaves the cfg side of the register bridge alone.
+
+A configuration reset returns the cfg side of the bridge to idle with
+``csr_ack`` low and leaves the datapath, the register file and the counters
+alone. ``csr_req`` is ignored while ``cfg_rst_n`` is low and at the first edge
+after it rises. An access withdrawn by a configuration reset is performed at
+most once.
+
+Register port
+-------------
+
+``csr_req`` and ``csr_ack`` form a four-phase handshake on ``cfg_clk``. The
+requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata``
+held, the block raises ``csr_ack`` with ``csr_rdata`` valid, the requester
+drops ``csr_req``, and the block drops ``csr_ack``. A new request may start
+once ``csr_ack`` has been seen low. The request crosses to ``clk`` and the
+acknowledge back to ``cfg_clk`` through two-flop synchronizers, and the
+fields cross as data held stable while their level is high. A request made
+during a main reset waits until the reset ends. The register map is in the
+specification (Register port).
+
+Scan
+----
+
+Every flop is a mux-D scan flop on one of 64 chains, from ``scan_in[k]`` to
+``scan_out[k]``. In shift mode ``scan_en`` is high and both clocks run at
+100 MHz, and capture runs in func with ``scan_en`` low.
+
+.. list-table:: Scan chains (``make scan-shift``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Data at ``scan_out``
+   * - 0 to 61
+     - ``clk``
+     - 391 each
+     - inverted
+   * - 62
+     - ``clk``
+     - 343
+     - inverted
+   * - 63
+     - ``cfg_clk``
+     - 86
+     - as shifted in
+
+The scan flops have only an inverted output, and each chain's polarity is
+set by its length and by any inverter that repair put in it. ``make
+scan-shift`` prints both for each chain. Neither mode's constraints time
+``scan_en``, which each holds constant, so it must settle before the first
+edge of a shift or a capture. The layout timed it as a ``clk`` input with
+400 ps outside the block, which gave it a buffer tree and hold repair.
+
+What the figures leave out
+--------------------------
+
+* The SRAM has a typical-only timing view, derated by 10% either way at SS
+  and FF. Every path through an SRAM, the power and the IR drop are
+  estimates.
+* DRC ran the deck on 156 of the die's 780 windows. Markers in 15 rules that
+  stock blocks break too are not judged.
+* LVS traces the GDS's metal and vias to the cells' pins, since the kit has
+  no LVS deck, and takes the SRAMs as their LEF pins.
+* Equivalence compares the netlist with the RTL at ``scan_en`` low. The scan
+  path is checked only by the scan shift simulation.
+* The insertion delay counts the BUFx2 that drives the ``clk`` pin and the
+  late derate. The timing models leave both out, and give clock tree paths
+  of 245.5 to 309.7 ps at SS and 156.8 to 191.7 ps at FF.
