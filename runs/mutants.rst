@@ -46,3 +46,156 @@ For both, the mutated design was simulated with a monitor on every output at
 every clock edge, over all ten bench runs and from three start states, and
 the traces equal those of the design as written. The same comparison shows
 survivor 27 diverging.
+
+Draws with seeds 1 and 2
+------------------------
+
+Two further draws were made with ``signoff run signoff/serpens_cpb.toml
+--only mutants --seed 1`` and ``--seed 2``. Both met their bars, with eleven
+survivors between them. Each draw numbers its own mutants, so survivor 27 of
+seed 2 is not survivor 27 above. The last three rows were measured with
+``signoff run signoff/serpens_cpb.toml --only mutants -j 4`` and ``--seed 1``,
+``--seed 2`` or no seed, after the changes below. The run with no seed draws
+the same mutants as the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench
+     - All
+     - Control
+     - Survivors
+   * - seed 1
+     - 4fca736
+     - 27 of 30
+     - 18 of 20
+     - 15, 16, 29, 100, 109
+   * - seed 2
+     - 4fca736
+     - 28 of 30
+     - 16 of 20
+     - 12, 27, 94, 102, 106, 107
+   * - seed 1
+     - 4fca736 and the tests below
+     - 29 of 30
+     - 18 of 20
+     - 15, 100, 109
+   * - seed 2
+     - 4fca736 and the tests below
+     - 28 of 30
+     - 17 of 20
+     - 12, 27, 94, 102, 106
+   * - no seed
+     - 4fca736 and the tests below
+     - 29 of 30
+     - 19 of 20
+     - 20, 108
+
+Three survivors now fail a run:
+
+* Seed 1, survivor 16, holds bit 29 of the held maximum high in the group
+  accumulator's compare. At four lanes no record stays open across groups, so
+  the held maximum is always the bottom key, and the mutant loses only a group
+  maximum at or below about -2^65. No group of the old vectors had all twelve
+  corners that low on one axis. The quant vectors now hold two clusters in
+  which each group of four triangles has eight vertices of its own at one
+  magnitude, stepping through the exponent fields from the largest to the
+  smallest, negative on x and z in one cluster and on y in the other. The
+  mutant fails with "leaf 14 beat 1 differs from the expected one" in the
+  quant run.
+* Seed 1, survivor 29, ignores bit 1 of the exponent field in the zero test
+  of the minimum in one vertex coder lane (lane 3, z). A minimum with field 2
+  is then aligned as if its exponent were 1. No axis minimum of the old
+  vectors had field 2. The quant vectors now hold twelve clusters whose axis
+  minima lie in the fields 1, 2, 4 to 128 and 3, each field on every axis,
+  nine of them positive and three negative. The mutant fails with "leaf 20
+  beat 3 differs from the expected one" in the quant run.
+* Seed 2, survivor 107, clears bit 15 of the STALLS increment. No run let a
+  counter reach 2^15. The registers run now writes 0x7FFFFF80 to STALLS before
+  the held leaf, requires at least 128 stall cycles, so that the count carries
+  from bit 7 into bit 31, and then requires that value plus the stall cycles.
+  The mutant fails with "STALLS after the held leaf (0x001c) reads 0x7fff00d3,
+  expected 0x800000d3".
+
+The quant vectors also hold nine clusters whose axis extents put the leading
+one of the exact difference at every bit from 1 to 26, for survivor 109. The
+design as written passes all of them, and so does the mutant, as its
+argument below shows.
+
+Seven survivors change nothing at the ports in any cycle:
+
+* Seed 1, survivor 15, holds the chip enable of VB0 high. A write needs a
+  grant, and a grant needs a request, which already raises the enable, so the
+  mutant only adds reads while the bank is idle. As for survivor 108 above,
+  the crossbar loads a lane operand only in the cycle after its own grant,
+  and the vertex coder loads its words only in the cycle after its own read,
+  and in both cycles the bank has read the same word as in the design as
+  written.
+* Seed 1, survivor 100, and seed 2, survivor 27, keep a vertex coder
+  register group loading in every cycle (word 3 of the vertex operands, and
+  the first stage of lane 6, x). Seed 2, survivor 102, does the same for the
+  second index stage of plane coder box 0 outside reset, and stops it during
+  reset. Each of these stages is read only by the next stage, whose load
+  is the same valid bit one cycle later, so at every edge at which the next
+  stage loads, the stage holds what it took at the previous edge from its own
+  valid load. Loads in other cycles and during reset are overwritten before
+  anything reads them.
+* Seed 2, survivor 12, inverts the reset term in the accumulator's clock gate,
+  so that the accumulator loads in every cycle outside reset and only with a
+  group during reset. The plane coder takes a closed box at the edge that ends
+  the cycle in which box_valid is high, and the box was loaded at the edge
+  before, with the group, in both designs. What the plane coder takes during
+  reset differs, and it is overwritten before it is read. The open record
+  registers are read only while a record is open, which never happens at four
+  lanes.
+* Seed 2, survivor 106, holds the open flag low in the selection of the held
+  minimum. After the first reset edge the flag is low in every cycle at four
+  lanes, because every issue group but the last of a slot holds four
+  triangles and the last closes its record. Only the loads at the first
+  reset edge can differ, and they are overwritten before they are read. The
+  coverage report agrees, with the open arms of lines 85 and 86 of the
+  accumulator never taken.
+* Seed 1, survivor 109, holds bit 1 of the leading-zero count low on the path
+  taken when bits 26 to 3 of the extent's difference are zero. The count then
+  differs only when bits 26 to 1 are all zero, that is for a difference of 0
+  or 1. A difference of 0 gives the floor exponent whatever the count. A
+  difference of 1 never occurs, because the difference of two magnitudes in
+  the frame of the larger one is even when the smaller one is aligned by at
+  most one place and at least 2^24 when it is aligned further, and a sum is
+  at least 4 unless both operands are zero.
+
+Seed 2, survivor 94, inverts the reset value of the accumulator's open flag,
+so the flag is high after a reset until the first group arrives. That group
+merges the open record registers, which the last reset edge loaded. From every state that the block
+reaches after a reset, and from the all-ones start in which the mutant check
+simulates, that edge loads the identity box (the staged count is 4 or marks
+the slot's last group, and the second part at four lanes is the identity), so
+the first box is unchanged. From a start of zeros, and from two of three
+random starts, the workload and extremes runs fail with "leaf 0 beat 1 differs
+from the expected one". There the staged count, which no reset clears, is
+below 4 without marking a last group, so the open record keeps its power-up
+value. A bench cannot choose the power-up
+state, so this survivor is still open. The gate-level runs of the sign-off
+start from random states, but they simulate no mutant.
+
+For each of these, the mutated netlist of its draw was built with the
+testbench and a monitor bound into it that prints ret_ready, leaf_valid,
+leaf_last, leaf_data and scan_out at every rising edge of clk, and csr_ack and
+csr_rdata at every rising edge of cfg_clk. Each of the ten runs was simulated
+with the mutant selected and with none, from starts of all zeros, all ones
+and three random states, and the printed traces were compared line by line.
+All 350 comparisons for the seven survivors above are equal. For survivor 94
+the workload and extremes traces differ from the start of zeros and from two
+of the random starts, and every other trace is equal. With no mutant, every
+run passes from all five starts.
+
+The mutant runs with seed 1, seed 2 and no seed, and then the bench, ended as
+follows::
+
+  PASS  mutants      2 of 2 items passed, 665 s
+  PASS  mutants      2 of 2 items passed, 705 s
+  PASS  mutants      2 of 2 items passed, 647 s
+  PASS  design       14 of 14 items passed, 11 s
+  PASS  bench        14 of 14 items passed, 68 s
+  PASS  coverage     3 of 3 items passed, 72 s

@@ -23,6 +23,7 @@ module serpens_cpb_tb;
   localparam logic [15:0] ADDR_STALLS = 16'h001C;
   localparam logic [15:0] ADDR_CODER = 16'h0020;
   localparam logic [15:0] ADDR_CREDIT_WAITS = 16'h0024;
+  localparam logic [31:0] STALLS_BASE = 32'h7FFF_FF80;
 
   localparam byte KIND_HEADER = 0;
   localparam byte KIND_VERTEX = 1;
@@ -864,6 +865,9 @@ module serpens_cpb_tb;
       csr_expect(counters[i], ~pattern, "counter after a write");
       csr_write(counters[i], 32'h0);
     end
+
+    // STALLS starts below a carry into bit 31, so the held leaf carries through bits 7 to 31
+    csr_write(ADDR_STALLS, STALLS_BASE);
     stall_cycles = 0;
 
     // four slots held by a stalled leaf
@@ -877,7 +881,9 @@ module serpens_cpb_tb;
     wait_leaves(11);
     repeat (32) @(negedge clk);
     csr_expect(ADDR_STATUS, 32'h0, "STATUS when idle");
-    csr_expect(ADDR_STALLS, stall_cycles, "STALLS after the held leaf");
+    if (stall_cycles < 128)
+      fail($sformatf("the held leaf left %0d stall cycles, too few to carry into bit 31", stall_cycles));
+    csr_expect(ADDR_STALLS, STALLS_BASE + 32'(stall_cycles), "STALLS after the held leaf");
     csr_read(ADDR_CREDIT_WAITS, value);
     if (value == 0)
       fail("CREDIT_WAITS is zero after a long leaf stall");

@@ -281,6 +281,59 @@ def step_cluster(rng, exponent, minimum):
     return Cluster(rng.getrandbits(32), vertices, triangles[:128], random_tags(rng, count))
 
 
+def sweep_cluster(rng, signs):
+    # group g takes vertices 8g to 8g + 7, so no box mixes two magnitudes
+    vertices = []
+    for group in range(32):
+        exponents = [254 - 8 * group, 2 + 8 * group, rng.randint(1, 254)]
+        for _ in range(8):
+            vertices.append(tuple(signs[axis] << 31 | exponents[axis] << 23 | rng.getrandbits(23)
+                                  for axis in range(3)))
+    triangles = [tuple(8 * (t // 4) + rng.randrange(8) for _ in range(3)) for t in range(128)]
+    return Cluster(rng.getrandbits(32), vertices, triangles, random_tags(rng, 256))
+
+
+def small_field_vertices(rng, fields, sign):
+    # the minimum of each axis has the given exponent field, and every other value is within one field of it
+    columns = []
+    for field in fields:
+        extreme = field << 23 | rng.getrandbits(23)
+        if sign:
+            others = [rng.randint(max(0, field - 1) << 23, extreme) for _ in range(23)]
+        else:
+            others = [rng.randint(extreme, ((field + 2) << 23) - 1) for _ in range(23)]
+        column = [sign << 31 | magnitude for magnitude in [extreme] + others]
+        rng.shuffle(column)
+        columns.append(column)
+    return list(zip(*columns))
+
+
+def leading_one_axis(rng, position):
+    ulp = Fraction(1, 2 ** 23)
+    if position == 1:
+        # the minimum sits half an ulp of the maximum below a power of two
+        low, high = 1 - ulp / 2, Fraction(1)
+    elif position == 26:
+        # opposite signs carry into the top bit
+        magnitude = 1 + rng.randrange(2 ** 22, 2 ** 23) * ulp
+        low, high = -magnitude, magnitude
+    elif position == 25:
+        low = rng.randrange(2 ** 20) * ulp
+        high = 1 + rng.randrange(2 ** 22, 2 ** 23) * ulp
+    else:
+        steps = rng.randrange(2 ** (position - 2), 2 ** (position - 1))
+        low = 1 + rng.randrange(min(2 ** 20, 2 ** 23 - steps)) * ulp
+        high = low + steps * ulp
+    if position != 26 and rng.getrandbits(1):
+        low, high = -high, -low
+    values = [exact_f32(low), exact_f32(high)]
+    if None in values:
+        raise ValueError(f"extent for bit {position} is not exact")
+    for _ in range(6):
+        values.append(f32(float(low + (high - low) * Fraction(rng.randrange(1001), 1000))))
+    return values
+
+
 def quant_case(rng):
     clusters = []
 
@@ -352,6 +405,23 @@ def quant_case(rng):
     clusters.append(step_cluster(rng, 0, [Fraction(0), Fraction(-32768), Fraction(1024)]))
     clusters.append(step_cluster(rng, -10, [Fraction(-5), Fraction(0), Fraction(3, 4)]))
     clusters.append(step_cluster(rng, -140, [Fraction(0), Fraction(0), Fraction(0)]))
+
+    # group boxes of one magnitude each, over the whole exponent range
+    clusters.append(sweep_cluster(rng, (1, 0, 1)))
+    clusters.append(sweep_cluster(rng, (0, 1, 0)))
+
+    # minimum exponent fields with a single bit set, each on every axis
+    fields = (1, 2, 4, 8, 16, 32, 64, 128, 3)
+    for first in range(9):
+        add(small_field_vertices(rng, [fields[(first + 3 * axis) % 9] for axis in range(3)], 0))
+    for first in range(3):
+        add(small_field_vertices(rng, [fields[(first + axis) % 3] for axis in range(3)], 1))
+
+    # extents whose leading one falls at each bit of the difference
+    positions = [1] + list(range(2, 26)) + [26, 26]
+    for first in range(0, len(positions), 3):
+        columns = [leading_one_axis(rng, position) for position in positions[first:first + 3]]
+        add(merge_axes(rng, columns, [column[0] for column in columns]))
     return clusters
 
 
