@@ -5,9 +5,9 @@ Serpens-CPB is delivered as one flat hard macro, ``serpens_cpb``, which the
 GPU places eight times on a chip. Each copy takes the read-return stream of
 one L2 slice on its west edge and hands leaf nodes to the leaf consumer on its
 east edge. These notes give what the top needs to place, connect, power,
-clock and test a copy. The figures are those of release 1.0 (see the README),
-on the layout that commit 1eb87b5 builds, and each names the run that made
-it.
+clock and test a copy. The figures are those of release 1.0, commit 6f48eaa,
+on the layout that commit 1eb87b5 first built and release 1.0 rebuilt, and
+each names the run that made it.
 
 Views
 -----
@@ -117,12 +117,13 @@ top's grid joins them on M9 by straps over the same x positions, or from
 above by vias onto them. Inside the block M9 meets M8, M7, M6, M5 and the
 rails on M1 and M2.
 
-The static drop inside the block is 1.28% on VDD and 1.39% on VSS, with
+The static drop inside the block in the closing run of release 1.0
+(runs/closing_run.rst) is 1.28% on VDD and 1.39% on VSS, with
 each supply fed over its 13 M9 straps as ideal sources. The statement of work
 allows 3% from the bumps to the cells, and the drops of the levels add, so
 the top's grid and bumps may take at most 1.61% of the supply at a copy.
 
-The block draws 106.9 mW on the workload at TT: 23.7 mW in the standard
+The block draws 106.9 mW on the workload at TT in the same run: 23.7 mW in the standard
 cells and 83.2 mW in the SRAMs, of which 6 mW each are added for the
 SRAMs, whose view has no power of its own. Both the drop and the power are
 estimates.
@@ -136,7 +137,7 @@ the late arrival at the block's flop and SRAM clock pins from the ``clk``
 pin, with a BUFx2 driving the pin, the late derate of 5% and sign-off's
 extraction. Skew is the spread of those arrivals.
 
-.. list-table:: Clock insertion and skew on ``clk`` (``make clock-report``)
+.. list-table:: Clock insertion and skew on ``clk`` (closing run of release 1.0, ``make clock-report``)
    :header-rows: 1
 
    * - Corner
@@ -239,7 +240,7 @@ Every flop is a mux-D scan flop on one of 64 chains, from ``scan_in[k]`` to
 ``scan_out[k]``. In shift mode ``scan_en`` is high and both clocks run at
 100 MHz, and capture runs in func with ``scan_en`` low.
 
-.. list-table:: Scan chains (``make scan-shift``)
+.. list-table:: Scan chains (closing run of release 1.0, ``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -272,7 +273,8 @@ What the figures leave out
 * The SRAM has a typical-only timing view, derated by 10% either way at SS
   and FF. Every path through an SRAM, the power and the IR drop are
   estimates.
-* DRC ran the deck on 156 of the die's 780 windows. Markers in 15 rules that
+* DRC ran the deck on 156 of the die's 780 windows in each of three draws
+  (the default one and seeds 1 and 2), all clean. Markers in the rules that
   stock blocks break too are not judged.
 * LVS traces the GDS's metal and vias to the cells' pins, since the kit has
   no LVS deck, and takes the SRAMs as their LEF pins.

@@ -87,6 +87,16 @@ before the clock tree it is taken with ideal clocks.
      - 0
      - 20,618 in standard cells (sign-off)
      - pin_order.rst, clock_figures.rst, views.rst, clock_tree_trials.rst
+   * - 6f48eaa
+     - clean clone, build/final
+     - GDS, whole sign-off with the release bars
+     - 28.2 (sign-off 35.8)
+     - 0
+     - 14.1 at FF (sign-off 11.0)
+     - 0
+     - 0
+     - 20,618 in standard cells (sign-off)
+     - closing_run.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
