@@ -108,7 +108,7 @@ First review
      - closed: 341.9 ps and 52.8 ps at SS meet 350 and 80 on the 1eb87b5
        layout, timed as sign-off times the clock; the split is corrected to
        the trunk (80.1 of 85 ps) and the tree (261.8 of 265 ps) that the
-       tree builder makes (runs/clock_figures.rst)
+       tree builder makes (run record Clock figures against sign-off)
    * - R12
      - The plan charged fill and coder bank cycles to gather's slack.
      - misses throughput

@@ -51,8 +51,8 @@ that of the layout in ``build/final``.
      - ``serpens_cpb_pin_order.tsv``, ``serpens_cpb.pins``
      - the committed pin order, and every pin as placed in the final database
 
-The views were compared once with the block (runs/views.rst). The abstract,
-the pin list and the pin order agree with the final DEF pin by pin. On the
+The views were compared once with the block (run record Hand-off views
+against the final layout). The abstract, the pin list and the pin order agree with the final DEF pin by pin. On the
 named ports of each interface the timing models agree with the block's own
 timing within 0.3 ps at SS and FF, once the clock arrival of the register
 that the budgets count from is taken off, since a model's arcs count from its
@@ -118,7 +118,7 @@ above by vias onto them. Inside the block M9 meets M8, M7, M6, M5 and the
 rails on M1 and M2.
 
 The static drop inside the block in the closing run of release 1.0
-(runs/closing_run.rst) is 1.28% on VDD and 1.39% on VSS, with
+(run record Closing run and release 1.0) is 1.28% on VDD and 1.39% on VSS, with
 each supply fed over its 13 M9 straps as ideal sources. The statement of work
 allows 3% from the bumps to the cells, and the drops of the levels add, so
 the top's grid and bumps may take at most 1.61% of the supply at a copy.

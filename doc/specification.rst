@@ -640,7 +640,7 @@ ungated branch buffers in the gate's place to balance the two.
 A root at the core center was planned first. In the clock tree trials a root
 buffer placed there lengthened the insertion by 11 ps on one placement and by
 4.4 ps on another, because the tree stayed as deep while the way to it grew
-longer (runs/clock_tree_trials.rst, trial ``center_root``). The root
+longer (run record Clock tree trials, trial ``center_root``). The root
 therefore stays where the tree builder puts it.
 
 Insertion delay is the late arrival at a clock pin, measured from the ``clk``
@@ -671,9 +671,10 @@ and 9 SRAMs through seven to nine stages of 20 to 40 ps each at SS, counting
 the root buffer and, on a gated branch, the clock gate, and 209 to 262 ps in
 all. The tree builder's depth sets that figure: in the trials neither larger
 nor smaller buffers and leaf clusters moved the insertion by more than 5 ps
-(runs/clock_tree_trials.rst). The first plan gave the tree 150 ps and the
+(run record Clock tree trials). The first plan gave the tree 150 ps and the
 gate 50 ps of their own. Once the clock report timed the wires, no tree that
-the tree builder made came near that plan (runs/clock_figures.rst).
+the tree builder made came near that plan (run record Clock figures against
+sign-off).
 
 Power comes in on M9 straps, which are the block's supply pins, over an M8 and
 M9 mesh with vias down to the M1 and M2 rails. Each SRAM gets straps over its
