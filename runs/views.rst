@@ -304,7 +304,7 @@ Run from the repository root, with ``FLOW_HOME=/opt/orfs/flow`` and
     --tool "openroad -threads 1 -no_splash -exit"
 
 The first took 5 minutes 20 seconds and printed the tables above. The second,
-in the form of the proposed make target with one thread a session, took 6
+in the form that make compare-views runs, with one thread a session, took 6
 minutes 7 seconds and printed the same tables.
 
 The bad abstracts::
