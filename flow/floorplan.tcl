@@ -34,12 +34,11 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_estimate [expr {($cell_area + $flops * $scan_growth_per_flop) * $layout_growth}]
-set core_area [expr {($placed_estimate + $macro_area) / $target_utilization}]
 set site_width 0.054
 set row_height 0.27
 
-# the columns fix the least width and five macro heights the least height. A small netlist gets
-# that core rather than the one its area asks for.
+# the columns fix the least width and five macro heights the least height, which the fixed core
+# must hold
 set macros [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   $inst getName
@@ -49,17 +48,23 @@ set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
 set least_width [expr {$west_strip + 2 * $macro_width + $center_channel + $least_east_strip}]
 set least_height [expr {5 * $macro_height + 3 * $bank_gap + 2 * $row_height}]
-set core_width [expr {max(sqrt($core_area / $aspect_ratio), $least_width)}]
-set core_width [expr {$site_width * ceil($core_width / $site_width)}]
-set core_height [expr {max($core_area / $core_width, $least_height)}]
-set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+if {$core_width < $least_width || $core_height < $least_height} {
+  error [format "the fixed core %.3f x %.3f um is smaller than the columns need (%.3f x %.3f um)" \
+    $core_width $core_height $least_width $least_height]
+}
+if {abs($core_width + 2 * $core_margin - $die_width) > 0.0005 || abs($core_height + 2 * $core_margin - $die_height) > 0.0005} {
+  error "the fixed core and margin do not make the fixed die"
+}
+set expected_utilization [expr {($placed_estimate + $macro_area) / ($core_width * $core_height)}]
 puts [format "core: %d flops, %.0f um2 of cells from synthesis, %.0f um2 expected after scan, tree and repair" \
   $flops $cell_area $placed_estimate]
-puts [format "core: %.0f um2 of macros, %.0f um2 needed at %.0f%% utilization" \
-  $macro_area $core_area [expr {100 * $target_utilization}]]
-puts [format "core: %.3f x %.3f um, aspect %.2f, expected utilization %.1f%%" \
-  $core_width $core_height [expr {$core_height / $core_width}] \
-  [expr {100 * ($placed_estimate + $macro_area) / ($core_width * $core_height)}]]
+puts [format "core: %.0f um2 of macros" $macro_area]
+puts [format "core: %.3f x %.3f um (fixed), aspect %.2f, expected utilization %.1f%%" \
+  $core_width $core_height [expr {$core_height / $core_width}] [expr {100 * $expected_utilization}]]
+if {$expected_utilization > $utilization_ceiling} {
+  error [format "expected utilization %.1f%% is over the ceiling of %.0f%%" \
+    [expr {100 * $expected_utilization}] [expr {100 * $utilization_ceiling}]]
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin

@@ -28,11 +28,15 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* ICGx*DC*}
 
 # floorplan
+# the outline was frozen at RTL freeze and is fixed for every grade: core 249.048 x 294.030 um in a
+# die of 251.208 x 296.190 um. The floorplan reports the utilization that the netlist expects in it.
 set site asap7sc7p5t
-set target_utilization 0.46
-set utilization_ceiling 0.60
-set aspect_ratio 1.18
+set core_width 249.048
+set core_height 294.030
 set core_margin 1.08
+set die_width 251.208
+set die_height 296.190
+set utilization_ceiling 0.60
 
 # cells grow by the scan flops (0.073 um2 each over a plain flop) and then by the clock tree
 # and repair, taken as 15% on top
@@ -69,3 +73,12 @@ set max_chain_length 500
 
 # placement
 set place_density 0.62
+
+# speed grade
+# GRADE names a grade whose period file and settings add to the ones above: the 1.125 GHz block,
+# release 1.0, is the build without a grade
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ne ""} {
+  source constraints/period_$grade.sdc
+  source flow/grade_$grade.tcl
+}

@@ -27,6 +27,9 @@ if [ -f "$placed" ]; then
   # ret_data[0] moved onto the place of ret_data[1]
   sed -E 's/FIXED \( 42 99228 \)/FIXED ( 42 99420 )/' "$placed" > "$build/swapped_pin.def"
   expect_fail pin_order python3 scripts/check_floorplan.py --def "$build/swapped_pin.def" --settings flow/settings.tcl
+  # one site column more: the die 0.054 um wider and every row one site longer
+  awk '/^DIEAREA/ { $7 = $7 + 54 } /^ROW / { $8 = $8 + 1 } { print }' "$placed" > "$build/wide_die.def"
+  expect_fail outline_width python3 scripts/check_outline.py "$build/wide_die.def" --settings flow/settings.tcl
 else
   echo "selftest: FAIL floorplan has no placed design at $placed"
   status=1
