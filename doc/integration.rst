@@ -124,9 +124,14 @@ allows 3% from the bumps to the cells, and the drops of the levels add, so
 the top's grid and bumps may take at most 1.61% of the supply at a copy.
 
 The block draws 106.9 mW on the workload at TT in the same run: 23.7 mW in the standard
-cells and 83.2 mW in the SRAMs, of which 6 mW each are added for the
-SRAMs, whose view has no power of its own. Both the drop and the power are
-estimates.
+cells and 83.2 mW in the nine SRAMs. Of the SRAMs' share, 54.0 mW are the
+6 mW per SRAM that the specification adds for the array, which the SRAM's
+timing view does not model. The other 29.2 mW come from that view itself, as
+the sign-off power report's instance table gives them: 27.3 mW of internal
+power (the view's clock pin energy of 1.345 pJ on each edge, 3.03 mW per SRAM
+at 1.125 GHz), 0.8 mW of switching power in the nets that the SRAMs drive,
+and 1.2 mW of leakage (the view's 128.9 uW per SRAM). Both the drop and the
+power are estimates.
 
 Clocks
 ------
