@@ -1,12 +1,25 @@
 DESIGN := serpens_cpb
+
+# speed grade: without GRADE the flow builds the 1.125 GHz block of release 1.0 in build/; with
+# GRADE=1200 it builds the 1.2 GHz grade serpens_cpb_1200 in build/grade_1200, from the same scripts
+# with the grade's period file and settings added
+GRADE ?=
+ifeq ($(strip $(GRADE)),)
+LEVEL := $(DESIGN)
 BUILD_DIR ?= build
+GRADE_FILES :=
+else
+LEVEL := $(DESIGN)_$(GRADE)
+BUILD_DIR ?= build/grade_$(GRADE)
+GRADE_FILES := constraints/period_$(GRADE).sdc flow/grade_$(GRADE).tcl
+endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 LANES ?= 4
 PYTHON ?= python3
 
 include tools/flow.mk
 
-export BUILD_DIR RTL_FILES THREADS LANES
+export BUILD_DIR RTL_FILES THREADS LANES GRADE
 export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
@@ -40,10 +53,10 @@ $(BUILD_DIR)/$(1)/inputs.sha256: FORCE | $(3)
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl,))
-$(eval $(call stamp,floorplan,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/pin_order.tsv flow/scan_swap.tcl,$(SYNTH_NETLIST)))
-$(eval $(call stamp,pdn,flow/settings.tcl flow/pdn.tcl,$(FLOORPLAN_DB)))
-$(eval $(call stamp,place,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/picture.tcl,$(PDN_DB)))
+$(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl $(GRADE_FILES),))
+$(eval $(call stamp,floorplan,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/pin_order.tsv flow/scan_swap.tcl $(GRADE_FILES),$(SYNTH_NETLIST)))
+$(eval $(call stamp,pdn,flow/settings.tcl flow/pdn.tcl $(GRADE_FILES),$(FLOORPLAN_DB)))
+$(eval $(call stamp,place,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/picture.tcl $(GRADE_FILES),$(PDN_DB)))
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	mkdir -p $(@D)
@@ -79,7 +92,7 @@ final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS_LIB)
 
-BACKEND_FILES := constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/backend.tcl
+BACKEND_FILES := constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/backend.tcl $(GRADE_FILES)
 KIT := $(FLOW_HOME)/platforms/asap7
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -144,9 +157,9 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) $(VIEWS_LIB)
 	mkdir -p $(BUILD_DIR)/signoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN) \
-	  > $(BUILD_DIR)/signoff/$(DESIGN).log 2>&1 || status=1; \
-	tail -n 1 $(BUILD_DIR)/signoff/$(DESIGN).log; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(LEVEL) \
+	  > $(BUILD_DIR)/signoff/$(LEVEL).log 2>&1 || status=1; \
+	tail -n 1 $(BUILD_DIR)/signoff/$(LEVEL).log; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -156,7 +169,7 @@ own-checks: $(FINAL_DB)
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(PYTHON) scripts/check_vt_mix.py $(BUILD_DIR)/final/$(DESIGN).def || status=1; \
-	$(PYTHON) scripts/check_outline.py $(BUILD_DIR)/final/$(DESIGN).def || status=1; \
+	$(PYTHON) scripts/check_outline.py $(BUILD_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
 	exit $$status
 
@@ -226,7 +239,7 @@ equiv: $(PLACE_DB) $(SYNTH_NETLIST)
 	$(call equiv_run,$(PLACE_DB))
 
 # worst slack of the stream ports, from sign-off's parasitics (make port-paths PORT_SPEF_DIR=...)
-PORT_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
+PORT_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(LEVEL)/parasitics
 .PHONY: port-paths
 port-paths:
 	mkdir -p $(CHECKS_DIR)/port-paths

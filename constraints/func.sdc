@@ -1,5 +1,10 @@
 # clocks
-create_clock -name clk -period 889 [get_ports clk]
+# the period of clk is the grade's: 889 ps (1.125 GHz) unless a grade's period file, read first,
+# sets ::clk_period. It also bounds the register bridge crossings below.
+if {![info exists ::clk_period]} {
+  set ::clk_period 889
+}
+create_clock -name clk -period $::clk_period [get_ports clk]
 create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -74,8 +79,8 @@ if {[info exists ::scan_en_free] && $::scan_en_free} {
 # request fields that it qualifies, the acknowledge level into the cfg-side synchronizer and the
 # holding register that it qualifies into csr_rdata. Each is bounded at one clk period, which
 # lets the qualified data settle before the level that releases them leaves its synchronizer.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # hold is not checked on the asynchronous crossings, which the synchronizers protect
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
