@@ -171,6 +171,7 @@ own-checks: $(FINAL_DB)
 	$(PYTHON) scripts/check_vt_mix.py $(BUILD_DIR)/final/$(DESIGN).def || status=1; \
 	$(PYTHON) scripts/check_outline.py $(BUILD_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
+	if [ -n "$(GRADE)" ]; then $(MAKE) compare-lef || status=1; fi; \
 	exit $$status
 
 # continuous integration
@@ -250,6 +251,12 @@ port-paths:
 	  grep "^port paths:" $$log; \
 	  test "$$(grep -c '^port paths:' $$log)" -eq 8 || exit 1; \
 	done
+
+# a grade's abstract against release 1.0's, which the build without a grade makes in build/views
+REFERENCE_VIEWS ?= build/views
+.PHONY: compare-lef
+compare-lef: $(VIEWS_LIB)
+	$(PYTHON) scripts/compare_lef.py $(BUILD_DIR)/views/$(DESIGN).lef $(REFERENCE_VIEWS)/$(DESIGN).lef
 
 # the hand-off views against the final layout and the block's own timing at SS and FF
 .PHONY: compare-views

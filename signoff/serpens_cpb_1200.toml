@@ -89,3 +89,21 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# the top balances its clock to release 1.0's arrival at the port registers of clk (283.3, 222.5
+# and 190.3 ps at SS, TT and FF), and hold at the return inputs leaves 11 ps, so the grade keeps
+# that arrival within 5 ps
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+min = 0.2783
+max = 0.2883
+
+[[goal]]
+figure = "clock_arrival_clk_func_TT_ns"
+min = 0.2175
+max = 0.2275
+
+[[goal]]
+figure = "clock_arrival_clk_func_FF_ns"
+min = 0.1853
+max = 0.1953
