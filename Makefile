@@ -179,6 +179,7 @@ own-checks: $(FINAL_DB)
 ci: installed-tools
 	$(PYTHON) tests/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function
+	signoff run signoff/$(DESIGN)_1200.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200
 	$(MAKE) place
 	$(MAKE) equiv
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_early
