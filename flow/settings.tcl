@@ -57,6 +57,10 @@ set bank_gap 0.96
 # the pin order (pin_order.tsv) keeps the south pins within this span from the west edge
 set south_pin_span 90.0
 
+# power grid
+# M8 straps between the M7 straps and the M9 supply pins
+set m8_strap_pitch 20.0
+
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
