@@ -146,7 +146,7 @@ $(VIEWS_LIB): $(BUILD_DIR)/views/inputs.sha256 $(FINAL_GDS)
 picture: $(FINAL_DB)
 	STAGE=final $(VIEWER) -log $(BUILD_DIR)/final/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/final/picture.log; exit 1)
-	convert $(BUILD_DIR)/final/$(DESIGN).png -resize 400x -colors 256 -strip PNG8:doc/images/final.png
+	convert $(BUILD_DIR)/final/$(DESIGN).png -resize 400x -colors 256 -strip PNG8:doc/images/final$(if $(GRADE),_$(GRADE)).png
 
 # whole sign-off and the project's own checks
 .PHONY: signoff own-checks

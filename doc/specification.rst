@@ -398,6 +398,54 @@ in func. Every flop is a mux-D scan flop without an asynchronous reset.
 Both resets are active low and synchronous. Each domain registers its reset
 once and fans it out as a buffered tree.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two grades built from the same RTL, SRAMs, outline, pins
+and pin order. The 1.125 GHz block (``serpens_cpb``, release 1.0) is the
+default build. The 1.2 GHz grade (``serpens_cpb_1200``) serves a return port
+behind a 76.8 GB/s memory channel, one 64-byte beat a cycle, and is a
+drop-in for it. Only the period of ``clk`` in func differs in the
+constraints, and with it the bounds of the register bridge crossings.
+
+.. list-table:: Targets of the two grades
+   :header-rows: 1
+
+   * - Target
+     - ``serpens_cpb``
+     - ``serpens_cpb_1200``
+   * - ``clk`` period in func, at SS with 5% OCV
+     - 889 ps
+     - 833 ps
+   * - setup and hold slack in func at SS, TT and FF, and in shift
+     - not negative
+     - not negative
+   * - clock insertion and skew at SS, TT and FF
+     - at most 350 and 80 ps
+     - at most 350 and 80 ps
+   * - mean clock arrival at the port registers of ``clk``
+     - 283.3, 222.5 and 190.3 ps at SS, TT and FF (measured)
+     - within 5 ps of ``serpens_cpb``'s
+   * - power added for each SRAM's array
+     - 6.0 mW
+     - 6.4 mW
+   * - static IR drop inside the block, each rail
+     - at most 3%
+     - at most 1.39%, so that the levels above keep 1.61% of the 3%
+   * - SLVT cells
+     - at most 35%
+     - at most 35%
+   * - die, pins, pin order and M9 supply straps
+     - 251.208 x 296.190 um, ``flow/pin_order.tsv``
+     - equal to ``serpens_cpb``'s
+   * - throughput
+     - at most 48 cycles a cluster
+     - at most 48 cycles a cluster
+
+The arrival at the port registers is fixed because the parent balances the
+L2 slice and the leaf consumer to it, and hold at the return inputs of the
+1.125 GHz block has only 11 ps.
+
 Main reset
 ~~~~~~~~~~
 
@@ -549,8 +597,10 @@ on the east, and the register port, clocks, resets and scan ports on the south
 edge near the southwest corner (see the pin order below). Macros keep 10 um clear of logic in front of
 their pin edge. Signals use M1 to M7, and M8 and M9 carry power.
 
-The core is sized at 46% utilization from the synthesized area. The numbers
-below are those of the floorplan of run bc725f3.
+The core was sized at 46% utilization from the synthesized area at RTL
+freeze, and is a fixed figure since then: core 249.048 x 294.030 um in a die
+of 251.208 x 296.190 um, for every grade. The numbers below are those of the
+floorplan of run bc725f3.
 
 .. list-table:: Core size
    :header-rows: 1
