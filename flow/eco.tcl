@@ -18,6 +18,59 @@ read_spef $out/route.spef
 report_stage eco_start
 
 set block [ord::get_db_block]
+
+# clock arrival at the port registers
+# the top is balanced to release 1.0's clock arrival at the registers that the stream ports
+# reach, so a grade brings their mean late arrival at SS back to it. The leaf buffers of those
+# registers go from SLVT to LVT, those with the most port registers first, until the mean reaches
+# the target. The flavors share their layout, so no wire moves.
+if {$port_arrival_target ne ""} {
+  set port_pins [dict create]
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni [concat $scan_clocks scan_en]} {
+      lappend inputs $port
+    }
+  }
+  set outputs [get_ports -filter "direction == output"]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq ""} continue
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} continue
+    dict set port_pins [get_full_name $cell] $clock_pin
+  }
+  proc port_arrival {port_pins} {
+    set sum 0.0
+    dict for {name pin} $port_pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [dict size $port_pins]}]
+  }
+  set leaf_buffers [dict create]
+  dict for {name pin} $port_pins {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict incr leaf_buffers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set arrival [port_arrival $port_pins]
+  puts [format "eco: %d port registers on %d leaf buffers, mean late clock arrival %.2f ps at SS, target %.2f ps" \
+    [dict size $port_pins] [dict size $leaf_buffers] $arrival $port_arrival_target]
+  set swapped 0
+  foreach {buffer count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $leaf_buffers]] {
+    if {$arrival >= $port_arrival_target} break
+    set inst [$block findInst $buffer]
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master]} continue
+    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_SL _75t_L} $master]]
+    incr swapped
+    set arrival [port_arrival $port_pins]
+  }
+  puts [format "eco: %d leaf buffers to LVT, mean late clock arrival %.2f ps at SS" $swapped $arrival]
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]

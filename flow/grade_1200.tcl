@@ -6,3 +6,8 @@
 # that left 1.48% of drop on VSS at the SRAMs against the grade's 1.39%. M8 straps at half the
 # pitch shorten both runs and take no signal track, since signals stop at M7.
 set m8_strap_pitch 10.0
+
+# eco
+# release 1.0's figure on its final layout, 295.9 ps, where sign-off gives 283.3 ps for the midway
+# arrival. The grade's own tree came out 4 to 7 ps earlier.
+set port_arrival_target 295.9

@@ -61,6 +61,11 @@ set south_pin_span 90.0
 # M8 straps between the M7 straps and the M9 supply pins
 set m8_strap_pitch 20.0
 
+# eco
+# mean late clock arrival at SS that the ECO brings the port registers of clk to, in ps by the
+# router's extraction; empty leaves the tree as built
+set port_arrival_target ""
+
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
