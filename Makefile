@@ -248,6 +248,17 @@ clock-tree-trial: $(PLACE_DB)
 equiv: $(PLACE_DB) $(SYNTH_NETLIST)
 	$(call equiv_run,$(PLACE_DB))
 
+# worst setup slack at SS of each path class (make path-classes STAGE=place, cts or final)
+STAGE ?= final
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(CHECKS_DIR)/path-classes
+	PATHS_LAYOUT=$(BUILD_DIR)/$(STAGE)/$(DESIGN).odb PATHS_TREE=$(if $(filter place,$(STAGE)),0,1) \
+	  PATHS_SPEF=$(if $(filter final,$(STAGE)),$(BUILD_DIR)/final/$(DESIGN).spef) PATHS_OUT=$(CHECKS_DIR)/path-classes/$(STAGE).txt \
+	  $(LAYOUT) -log $(CHECKS_DIR)/path-classes/$(STAGE).log scripts/path_classes.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(CHECKS_DIR)/path-classes/$(STAGE).log; exit 1)
+	$(PYTHON) scripts/path_classes.py $(CHECKS_DIR)/path-classes/$(STAGE).txt
+
 # worst slack of the stream ports, from sign-off's parasitics (make port-paths PORT_SPEF_DIR=...)
 PORT_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(LEVEL)/parasitics
 .PHONY: port-paths

@@ -18,6 +18,7 @@ expect_fail() {
 
 expect_fail outline python3 scripts/check_outline.py tests/cases/checks/tall_die.def
 expect_fail vt_mix python3 scripts/check_vt_mix.py tests/cases/checks/slvt_heavy.def
+expect_fail path_classes python3 scripts/path_classes.py /dev/null
 
 # a placed design with the first bank turned the wrong way
 placed=${BUILD_DIR:-build}/place/serpens_cpb.def
