@@ -58,8 +58,8 @@ set bank_gap 0.96
 set south_pin_span 90.0
 
 # power grid
-# M8 straps between the M7 straps and the M9 supply pins
-set m8_strap_pitch 20.0
+# M7 straps between the M6 straps and the M8 mesh
+set m7_strap_pitch 20.0
 
 # eco
 # mean late clock arrival at SS that the ECO brings the port registers of clk to, in ps by the
