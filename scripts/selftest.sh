@@ -43,6 +43,9 @@ if [ -f "$views/serpens_cpb.lef" ]; then
   sed -E '/^  PIN ret_data\[0\]$/,/^  END ret_data\[0\]$/s/RECT  0 99\.216 0\.084 99\.24 ;/RECT  0 99.408 0.084 99.432 ;/' "$views/serpens_cpb.lef" > "$build/moved_pin.lef"
   expect_fail views_moved_pin python3 scripts/compare_views.py --parts abstract --lef "$build/moved_pin.lef" --work "$build/compare_views"
   expect_fail compare_lef python3 scripts/compare_lef.py "$build/moved_pin.lef" "$views/serpens_cpb.lef"
+  # an M8 obstruction, where the top may route, moved by 10 um
+  sed 's/RECT  5.28 5.28 7.88 6.88 ;/RECT  5.28 15.28 7.88 16.88 ;/' "$views/serpens_cpb.lef" > "$build/moved_strap.lef"
+  expect_fail compare_lef_strap python3 scripts/compare_lef.py "$build/moved_strap.lef" "$views/serpens_cpb.lef"
   sed -E 's/^  (PIN|END) ret_data\[0\]$/  \1 ret_data_0/' "$views/serpens_cpb.lef" > "$build/renamed_pin.lef"
   expect_fail views_renamed_pin python3 scripts/compare_views.py --parts abstract --lef "$build/renamed_pin.lef" --work "$build/compare_views"
 else
