@@ -14,13 +14,6 @@ BUILD_DIR ?= build/grade_$(GRADE)
 GRADE_FILES := constraints/period_$(GRADE).sdc flow/grade_$(GRADE).tcl
 endif
 
-# split of the 350 ps insertion budget between the clock trunk and the tree, in ps. The 1.2 GHz
-# grade's tree is 5 to 6 ps deeper and its trunk 3 ps shorter than release 1.0's.
-ifeq ($(GRADE),1200)
-CLOCK_SPLIT := --trunk 80 --tree 270
-else
-CLOCK_SPLIT := --trunk 85 --tree 265
-endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 LANES ?= 4
 PYTHON ?= python3
@@ -225,7 +218,7 @@ CLOCK_PINS ?= u_gather.u_fetch.word_a\[83\]$$_DFF_P_ u_bounds.g_info\[1\].held\[
   u_bounds.u_triangle.triangle_max\[125\]$$_DFF_P_ u_csr_bridge.csr_rdata\[3\]$$_DFF_P_ u_vb6.u_ram \
   u_fill.in_data\[348\]$$_DFF_P_ u_csr_bridge.reg_wdata\[13\]$$_DFF_P_
 clock-report:
-	$(PYTHON) scripts/clock_report.py --layout "$(CLOCK_LAYOUT)" --settings flow/settings.tcl $(CLOCK_SPLIT) \
+	$(PYTHON) scripts/clock_report.py --layout "$(CLOCK_LAYOUT)" --settings flow/settings.tcl \
 	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)" $(foreach pin,$(CLOCK_PINS),--pin '$(pin)')
 
 # a trial clock tree on the placed database, judged by the clock report with placement estimates

@@ -425,7 +425,7 @@ constraints, and with it the bounds of the register bridge crossings.
      - at most 350 and 80 ps
    * - split of the insertion, trunk and tree
      - 85 and 265 ps
-     - 80 and 270 ps
+     - 85 and 265 ps
    * - mean clock arrival at the port registers of ``clk``
      - 283.3, 222.5 and 190.3 ps at SS, TT and FF (measured)
      - within 5 ps of ``serpens_cpb``'s
@@ -448,11 +448,6 @@ constraints, and with it the bounds of the register bridge crossings.
 The arrival at the port registers is fixed because the parent balances the
 L2 slice and the leaf consumer to it, and hold at the return inputs of the
 1.125 GHz block has only 11 ps.
-
-The grade's tree builder put the root 3 ps nearer the ``clk`` pin and the
-deepest leaf 5 to 6 ps deeper than in release 1.0 (run record Closure of
-the 1.2 GHz grade), so its split of the same 350 ps moves 5 ps from the
-trunk to the tree.
 
 Main reset
 ~~~~~~~~~~
