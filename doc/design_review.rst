@@ -168,3 +168,82 @@ Second review
        path serves L = 3 and L = 5.
      - Stall runs, the record-window assertion.
      - fixed, passed: stall runs, and every run at three and five lanes
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade was reviewed before its first layout, from
+the requirements, the plan, the grade's locked limits and release 1.0's
+constraints, flow, documents and sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The port budgets count from the block's own mean clock arrival, so a
+       rebuilt tree that lands 12 ps later at FF still signs off, while a
+       top balanced to release 1.0's 190.3 ps misses hold on ``ret_data``
+       (11.0 ps inside the block).
+     - breaks integration
+     - The mean arrival at the clk port registers stays within 5 ps of
+       release 1.0's 283.3, 222.5 and 190.3 ps at SS, TT and FF, as goals of
+       the grade's sign-off, and the ECO brings an early tree back to it.
+     - Sign-off clock figures and goals on the grade's final layout, three
+       corners.
+     - fixed, passed: the first layout missed by 1.1 to 1.8 ps; the
+       recording run at 970ecae gives 283.6, 222.4 and
+       189.9 ps, and all eight goals pass
+   * - G2
+     - The floorplan derives the core from the synthesized area, so 3 um2
+       more area after a new synthesis at 833 ps adds a site column: die
+       251.262 um wide, over the die-area goal, east pins moved.
+     - breaks the drop-in
+     - Release 1.0's core and die are fixed figures for every grade, and
+       the outline check holds both dimensions.
+     - Outline check on both grades, seen to fail once on a bad input; LEF
+       comparison with release 1.0.
+     - fixed, passed: outline check of both grades in the closing run
+       (die 251.208 x 296.190 um, core 249.048 x 294.030 um), failing on
+       a DEF with one more site column; abstract comparison equal
+   * - G3
+     - At 1.2 GHz the block draws about 6.6% more current, so its VSS drop
+       rises from 1.39% to about 1.48% and eats into the 1.61% left to the
+       levels above.
+     - misses a budget
+     - The grade's locked limit holds the block's static drop to 1.39% a
+       rail, and the grade's M7 straps lie at half the pitch.
+     - Sign-off ir check of the grade.
+     - fixed, passed: the first layout failed at 1.479% on VSS; the
+       recording run at 970ecae gives 0.95% on VDD and
+       1.02% on VSS
+   * - G4
+     - An RTL change for the grade would rebuild release 1.0 on changed
+       RTL; the worst class, a 23-gate ripple increment with a fully common
+       clock path, is bound by synthesis.
+     - contradicts the plan
+     - The RTL is frozen for both grades, and a change for the grade alone
+       would go into a patch in ``eco/``; the counter is mended by the
+       grade's synthesis at 833 ps.
+     - Path record by class; the default build's final DEF hash against
+       release 1.0's.
+     - fixed: no RTL change and no patch for the grade; the 1.125 GHz
+       final DEF equals release 1.0's (sha256 c9f26bbb...) in the closing
+       run; the grade's counters end at 35.2 ps by the router's extraction
+   * - G5
+     - "make signoff exits 0" for the default grade allows SIGNOFF OPEN with
+       release 1.0's items moved to the pending list.
+     - too kind
+     - The default grade gives SIGNOFF PASS with the release bars at the
+       release commit, and ``signoff/pending`` holds no row of
+       ``serpens_cpb``.
+     - Closing run of both grades.
+     - open: the 1.125 GHz block passed with the release bars at 970ecae
+       and ``signoff/pending`` is empty; the grade's release run is not
+       yet made

@@ -272,6 +272,77 @@ scan-shift`` prints both for each chain. Neither mode's constraints time
 edge of a shift or a capture. The layout timed it as a ``clk`` input with
 400 ps outside the block, which gave it a buffer tree and hold repair.
 
+The 1.2 GHz grade
+-----------------
+
+``serpens_cpb_1200`` is the same block closed at 833 ps (1.2 GHz) at SS, so
+that the return port takes a 64-byte beat each cycle behind a 76.8 GB/s
+channel. It is a drop-in for release 1.0: the RTL, the SRAMs, the outline,
+every pin and pin shape, the pin order and the supply straps on M8 and M9
+are release 1.0's, and the abstract comparison (``make compare-lef
+GRADE=1200``) finds the grade's LEF equal to release 1.0's in outline, pin
+names, directions, layers and shapes, the supply pins included, and in
+every obstruction on M8 and M9. The port budgets outside the block are the
+same in picoseconds. ``make views GRADE=1200 THREADS=8`` writes the grade's
+views to ``build/grade_1200/views/`` under the same file names. The figures
+below come from the grade's whole sign-off run at commit 970ecae, which
+recorded them (run record Closing run of release 1.1). The grade's run with
+the release bars is not yet made.
+
+What differs for integration:
+
+* Timing models and constraints. The grade's ``serpens_cpb_ss.lib`` and
+  ``serpens_cpb_ff.lib`` and its SDC time ``clk`` at 833 ps, and the
+  register bridge's crossings are bounded at 833 ps. On the named ports of
+  each interface the models agree with the grade's own timing within 0.4 ps
+  at SS and FF, once the clock arrival of the reference register is taken
+  off (run record Hand-off views against the final layout, section The 1.2
+  GHz grade).
+* Inside the block the M7 straps lie at a 10 um pitch, against 20 um in
+  release 1.0, and the M1 to M7 wiring is the grade's own. The top routes
+  nothing on M1 to M7 over the block, so neither shows at the top.
+* Clock insertion, skew and the arrival at the port registers:
+
+  .. list-table:: Clock of the grade (``make clock-report GRADE=1200`` and sign-off's clock figures, commit 970ecae)
+     :header-rows: 1
+
+     * - Corner
+       - Insertion
+       - Skew
+       - Mean arrival at the port registers
+       - Release 1.0's arrival
+     * - SS
+       - 339.6 ps
+       - 62.8 ps
+       - 283.6 ps
+       - 283.3 ps
+     * - TT
+       - 262.7 ps
+       - 41.6 ps
+       - 222.4 ps
+       - 222.5 ps
+     * - FF
+       - 225.7 ps
+       - 34.4 ps
+       - 189.9 ps
+       - 190.3 ps
+
+  The arrivals are sign-off's, from the grade's recording run. A top
+  balanced to release 1.0's arrival stays within 0.4 ps of
+  the grade's, inside the 5 ps that hold at the return inputs allows.
+* Power and supply current. The grade draws 114.5 mW on the workload at
+  TT and 1.2 GHz (88.6 mW in the SRAMs, with 6.4 mW each added for
+  the array), 164 mA from the 0.7 V supply, against 106.9 mW for
+  release 1.0.
+* The block's own static drop is 0.95% on VDD and 1.02% on VSS,
+  within release 1.0's 1.39%, so the levels above keep their 1.61% of the
+  3% budget.
+* The scan chains come from the grade's own layout. They have the same
+  count, ports and clocks, and their lengths and polarity are:
+  62 chains of 391 flops and one of 344 on ``clk``, whose data
+  comes out inverted except on the chain of 344, and 86 flops on ``cfg_clk``,
+  as shifted in (closing run, ``make scan-shift GRADE=1200``).
+
 What the figures leave out
 --------------------------
 

@@ -2,7 +2,9 @@ Runs
 ====
 
 Each run is named by its commit and build folder. Timing is at SS in func;
-before the clock tree it is taken with ideal clocks.
+before the clock tree it is taken with ideal clocks. The flow's own figure
+after routing also holds the ``scan_en`` paths, which the layout times at
+the clk period and sign-off times only in shift.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +99,56 @@ before the clock tree it is taken with ideal clocks.
      - 0
      - 20,618 in standard cells (sign-off)
      - closing_run.rst
+   * - 91271aa
+     - build/grade_1200
+     - placement, 1.2 GHz grade
+     - -82.2
+     - -9,863.0
+     - not repaired
+     - not routed
+     - not routed
+     - not read
+     - grade_1200_paths.rst
+   * - 91271aa
+     - build/grade_1200
+     - GDS, 1.2 GHz grade, sign-off timing, power, IR and clocks
+     - 13.6 (sign-off 27.3)
+     - 0
+     - 13.5 at FF (sign-off 12.3)
+     - 0
+     - 0
+     - 20,700 in standard cells (sign-off)
+     - grade_1200_paths.rst, grade_1200_closure.rst
+   * - fc6a3b5
+     - build/grade_1200
+     - GDS, 1.2 GHz grade, M8 at 10 um, port arrival ECO
+     - 8.9
+     - 0
+     - 13.6 at FF
+     - 0
+     - 0
+     - not read
+     - grade_1200_closure.rst
+   * - 61f77dd
+     - build/grade_1200
+     - GDS, 1.2 GHz grade, M7 at 10 um
+     - 0.9 (sign-off 6.2)
+     - 0
+     - 13.5 at FF (sign-off 13.5)
+     - 0
+     - 0
+     - 21,070 in standard cells (sign-off)
+     - grade_1200_closure.rst
+   * - 970ecae
+     - clean clone, build/final and build/grade_1200
+     - GDS, whole sign-off of both grades with the release bars
+     - 28.2 (sign-off 35.8); grade 0.9 (sign-off 6.2)
+     - 0
+     - 14.1 at FF (sign-off 11.0); grade 13.5 (sign-off 13.5)
+     - 0
+     - 0
+     - 20,618; grade 21,070 (sign-off)
+     - closing_run_1_1.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,

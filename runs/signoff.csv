@@ -13,3 +13,17 @@ serpens_cpb,setup_slack_ns,0.035846
 serpens_cpb,synth_cells,97836
 serpens_cpb,timed_endpoints,104478
 serpens_cpb,wire_length_um,1.365e+06
+serpens_cpb_1200,bench_cycles_per_cluster,48
+serpens_cpb_1200,cell_area_um2,21069.6
+serpens_cpb_1200,core_area_um2,73227.6
+serpens_cpb_1200,die_area_um2,74405.3
+serpens_cpb_1200,excepted_endpoints,1064
+serpens_cpb_1200,exceptions,10
+serpens_cpb_1200,hold_slack_ns,0.013463
+serpens_cpb_1200,max_delays_ns,10.833
+serpens_cpb_1200,period_ns,0.833
+serpens_cpb_1200,power_mw,114.524
+serpens_cpb_1200,setup_slack_ns,0.006214
+serpens_cpb_1200,synth_cells,98412
+serpens_cpb_1200,timed_endpoints,104480
+serpens_cpb_1200,wire_length_um,1.35637e+06

@@ -339,3 +339,23 @@ The model at SS without derates::
 
 The path reports behind the trace are ``block_ss_paths.rpt`` and
 ``model_ss_paths.rpt`` in ``/var/cache/views_compare/final``.
+
+The 1.2 GHz grade
+-----------------
+
+The grade's views were compared once in the same way, on the layout that
+commit 61f77dd builds in ``build/grade_1200`` (final DEF sha256 22c5238e,
+the layout of release 1.1)::
+
+  make views GRADE=1200 THREADS=4
+  make compare-views GRADE=1200 THREADS=4
+
+It passed. The abstract, the pin list and the pin order agree with the
+grade's final DEF pin by pin (1,247 pins, both supplies on M9 only). After
+the clock arrival of the reference register is taken off, the models agree
+with the grade's own timing within 0.4 ps on every named port (the worst is
+the output setup of ``leaf_data[255]`` at FF). The models' clock tree paths
+span 238.8 to 309.1 ps at SS and 158.6 to 194.4 ps at FF, within 0.1 ps of
+the block's arrivals without derates. ``make compare-lef GRADE=1200`` then
+found the grade's abstract equal to release 1.0's in outline, every pin
+shape, and every obstruction on M8 and M9.
