@@ -244,6 +244,6 @@ constraints, flow, documents and sign-off reports.
        release commit, and ``signoff/pending`` holds no row of
        ``serpens_cpb``.
      - Closing run of both grades.
-     - open: the 1.125 GHz block passed with the release bars at 970ecae
-       and ``signoff/pending`` is empty; the grade's release run is not
-       yet made
+     - closed: both grades passed with the release bars at b54dd79
+       (``SIGNOFF PASS``, 28 checks each, exit 0), the default grade's DEF
+       unchanged, and ``signoff/pending`` is empty

@@ -287,7 +287,8 @@ same in picoseconds. ``make views GRADE=1200 THREADS=8`` writes the grade's
 views to ``build/grade_1200/views/`` under the same file names. The figures
 below come from the grade's whole sign-off run at commit 970ecae, which
 recorded them (run record Closing run of release 1.1). The grade's run with
-the release bars is not yet made.
+the release bars at commit b54dd79 rebuilt the same layout and passed, its
+record check comparing all 16 figures with those recorded.
 
 What differs for integration:
 

@@ -1,8 +1,13 @@
 Closing run of release 1.1
 ==========================
 
-The closing run was made from a clean clone of commit 970ecae with an empty
-``build/`` (a link to an empty folder). Both layouts were built first, side
+Release 1.1 closed in two steps, each from a clean clone with an empty
+``build/`` (a link to an empty folder): at commit 970ecae the 1.125 GHz
+block's release run and the grade's recording run, and at commit b54dd79,
+which holds the recorded rows, the release runs of both grades (the last
+section).
+
+The first closing run was made from a clean clone of commit 970ecae. Both layouts were built first, side
 by side::
 
   make views THREADS=8
@@ -111,11 +116,63 @@ TT and 1.2 GHz, 88.6 mW of it in the SRAMs. Synthesis gave
 the mutants 29 of 30 and 19 of 20, DRC 0 violations, 97,748 stock markers. All eight goals passed,
 the three clock-arrival bounds among them.
 
-What is not yet run
--------------------
+The release runs at commit b54dd79
+----------------------------------
 
-The grade's run with the release bars needs its recorded figures in
-``runs/signoff.csv`` at the commit it runs on, so it has to follow the
-commit that adds them, and the 1.125 GHz block's run with the release bars
-has to be made again at that same commit. Neither was made in this
-session.
+Commit b54dd79 adds the grade's rows to ``runs/signoff.csv``. A second clean
+clone of it, with ``build/`` a link to an empty folder, built both layouts
+side by side (``make views`` and ``make views GRADE=1200``, both with
+``THREADS=8``, nine minutes together) and then ran the two release runs one
+after the other::
+
+  make signoff THREADS=8 SIGNOFF_FLAGS=--release
+  make signoff GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release
+
+.. list-table:: Final DEFs at b54dd79
+   :header-rows: 1
+
+   * - Build
+     - sha256 of ``final/serpens_cpb.def``
+   * - ``serpens_cpb``
+     - c9f26bbb06738746fc58bb83bdf6f98f3ec131640ee4b44d41b6ff335d84b48e
+   * - ``serpens_cpb_1200``
+     - 22c5238e9a481083013b670524640f95e83ebc7dddc39d632fe4681042124bdb
+
+The 1.125 GHz block's DEF is release 1.0's byte for byte, and the grade's is
+the layout of the recording run above.
+
+The 1.125 GHz block's run took 1 hour 6 minutes, every own check passed
+after it, and the target exited 0::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS serpens_cpb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The grade's run took 1 hour 13 minutes, every own check passed after it,
+and the target exited 0. Excerpt of its log::
+
+  PASS  slack        36 of 36 items passed, 1014 s
+  PASS  ir           2 of 2 items passed, 1977 s
+  PASS  drc          3 of 3 items passed, 3478 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_cycles_per_cluster=48 synth_cells=98412 ... power_mw=114.52 period_ns=0.833 setup_slack_ns=0.006214 hold_slack_ns=0.013463
+  SIGNOFF PASS serpens_cpb_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  ...
+  clock report: PASS
+  FIGURE slvt_pct 10.28
+  floorplan check: 0 misses
+  PASS compare_lef
+
+Its figures equal the recording run's: setup 6.2, 163.0 and 211.5 ps and
+hold 29.5, 21.4 and 13.5 ps at SS, TT and FF in func; setup 5,618.6, 5,714.6
+and 5,769.1 ps and hold 29.5, 21.4 and 13.5 ps in shift; clock arrival at the
+port registers 283.6, 222.4 and 189.9 ps; insertion 339.6, 262.7 and 225.7
+ps and skew 62.8, 41.6 and 34.4 ps from the clock report; all 64 chains
+shifted.
+
+Lock was not applicable in either run, since the clone stands outside the
+folder of the locked limits. ``signoff lock``, given that folder with
+``--shared``, passed on the same clone (0 of 18 locked files missing or
+changed, no pending row off the locked list), and passed in the working
+checkout.

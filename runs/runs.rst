@@ -141,7 +141,17 @@ the clk period and sign-off times only in shift.
      - grade_1200_closure.rst
    * - 970ecae
      - clean clone, build/final and build/grade_1200
-     - GDS, whole sign-off of both grades with the release bars
+     - GDS, release run of the 1.125 GHz block, recording run of the grade
+     - 28.2 (sign-off 35.8); grade 0.9 (sign-off 6.2)
+     - 0
+     - 14.1 at FF (sign-off 11.0); grade 13.5 (sign-off 13.5)
+     - 0
+     - 0
+     - 20,618; grade 21,070 (sign-off)
+     - closing_run_1_1.rst
+   * - b54dd79
+     - clean clone, build/final and build/grade_1200
+     - GDS, release runs of both grades, record compared
      - 28.2 (sign-off 35.8); grade 0.9 (sign-off 6.2)
      - 0
      - 14.1 at FF (sign-off 11.0); grade 13.5 (sign-off 13.5)

@@ -24,40 +24,34 @@ east, and the register port, clocks and scan ports at the southwest corner.
 ## Status
 
 Release 1.0 (commit 6f48eaa) is the 1.125 GHz block `serpens_cpb`, signed
-off, and stays the default build. Release 1.1 adds the 1.2 GHz grade
-`serpens_cpb_1200` beside it. Release 1.1 is **not yet signed off**: both
-grades have passed their whole sign-off runs at commit 970ecae, but the
-grade's run with the release bars is still to be made.
+off, and stays the default build. Release 1.1 (commit b54dd79) adds the
+1.2 GHz grade `serpens_cpb_1200` beside it, and is **signed off**: both
+grades passed their whole sign-off with the release bars at that commit.
 
-At commit 970ecae, from a clean clone with an empty `build/`
+At commit b54dd79, from a clean clone with an empty `build/`
 (`runs/closing_run_1_1.rst`):
 
 * `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt the 1.125 GHz
   block, whose final DEF is release 1.0's byte for byte (sha256
   c9f26bbb0673...), ended with `SIGNOFF PASS serpens_cpb: 28 passed`, passed
   every own check and exited 0.
-* `make signoff GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--record` rebuilt the
-  grade (final DEF sha256 22c5238e9a48...) and ended with
-  `SIGNOFF PASS serpens_cpb_1200: 27 passed` (record not applicable, since the run wrote it); the own checks, the abstract comparison with release
-  1.0's included, all passed, and it exited 0. Its figures are the rows of
-  `serpens_cpb_1200` in `runs/signoff.csv`.
+* `make signoff GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release` rebuilt the
+  grade (final DEF sha256 22c5238e9a48..., the layout of the recording run
+  at commit 970ecae), ended with `SIGNOFF PASS serpens_cpb_1200: 28 passed`,
+  the record check comparing all 16 figures with the rows of
+  `serpens_cpb_1200` in `runs/signoff.csv`; the own checks, the abstract
+  comparison with release 1.0's included, all passed, and it exited 0.
 
-Later commits add documents and the recorded rows, and commit b5708f3 puts
-the grade's clock report back on release 1.0's trunk and tree budgets (85 and
-265 ps), which the recorded layout meets (79.9 and 259.7 ps); the layouts
-are unchanged.
+The grade's figures were recorded by its whole sign-off run with `--record`
+at commit 970ecae, whose layout is the same DEF; the tables name that run
+where a figure comes from it.
 
 Open:
 
-* The grade's run with the release bars. Sign-off compares a release run's
-  figures with `runs/signoff.csv` and will not write them in the same run
-  (`SIGNOFF ERROR: CI and releases compare figures with the record`), so it
-  must run at a commit that already holds the grade's rows, and the 1.125
-  GHz block's release run must be made again at that commit. Neither has
-  been made.
-* Lock had nothing to compare in the clean clone, which stands outside the
-  folder of the locked limits; in the working checkout it passed for both
-  grades.
+* Lock had nothing to compare in the clean clone's release runs, which
+  stand outside the folder of the locked limits; `signoff lock` passed on
+  that clone with the folder given, and in the working checkout, at the
+  same commit.
 * DRC ran the deck on 156 of the die's 780 windows, and does not judge the
   markers in the rules that stock blocks break too. LVS traces the GDS's
   metal and vias to the cells' pins, since the kit has no LVS deck.
@@ -84,8 +78,8 @@ figure of the flow: core 249.048 x 294.030 um, die 251.208 x 296.190 um.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 28 checks, nothing open | closing run of 1.1, 970ecae |
-| Final DEF | release 1.0's | sha256 c9f26bbb..., byte for byte | closing run of 1.1, 970ecae |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 28 checks, nothing open | closing run of 1.1, b54dd79 |
+| Final DEF | release 1.0's | sha256 c9f26bbb..., byte for byte | closing runs of 1.1, 970ecae and b54dd79 |
 | Throughput at four lanes | at most 48 cycles a cluster | 48.00 | closing run of 1.1, 970ecae |
 | Setup in func, routed | no negative slack | 35.8 ps at SS (TT 215.6, FF 234.9) | closing run of 1.1, 970ecae |
 | Hold in func, routed | no negative slack | 11.0 ps at FF (SS 26.4, TT 18.8) | closing run of 1.1, 970ecae |
@@ -108,7 +102,8 @@ figure of the flow: core 249.048 x 294.030 um, die 251.208 x 296.190 um.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 27 checks, recording run without the release bars; the release run is open | recording run, 970ecae |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 28 checks, record included, nothing open | closing run of 1.1, b54dd79 |
+| Final DEF | | sha256 22c5238e..., the recording run's layout | closing run of 1.1, b54dd79 |
 | Throughput at four lanes | at most 48 cycles a cluster | 48.00 | recording run, 970ecae |
 | Setup in func, routed | no negative slack | 6.2 ps at SS (TT 163.0, FF 211.5) | recording run, 970ecae |
 | Hold in func, routed | no negative slack | 13.5 ps at FF (SS 29.5, TT 21.4) | recording run, 970ecae |
