@@ -1,6 +1,7 @@
 THREADS ?= 4
 
 SYNTHESIS = gatesyn tools/synth.tcl
+ECO_SYNTHESIS = gatesyn tools/synth_eco.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 SYNTH_SUMMARY = grep -h "FLOW-040"
