@@ -246,6 +246,13 @@ write.
      - 0
      - cycles in which a staged group waited for record credits
 
+A counter (0x0010 to 0x0024) counts by one in each ``clk`` cycle with its
+event while ``CONTROL`` bit 0 is set, and holds while it is clear. In release
+1.2 a counter stops at 0xFFFFFFFF and stays there until it is written or
+reset. In releases 1.0 and 1.1 it wraps to 0 at 2^32. A write to a counter is
+taken in every release, whatever its value and whether or not ``CONTROL`` bit
+0 is set.
+
 Where requests meet
 -------------------
 
@@ -274,6 +281,13 @@ Where requests meet
        is in its SRAM, and fill writes a slot only after its leaf has left.
    * - A register write to a counter and that counter's event in one cycle
      - The written value is kept and the event is lost.
+   * - An event at a counter that reads 0xFFFFFFFF
+     - The counter stays at 0xFFFFFFFF in release 1.2. In releases 1.0 and 1.1
+       it wraps to 0.
+   * - A register write to a counter that reads 0xFFFFFFFF and that
+       counter's event in one cycle
+     - The written value is kept in every release. A write of 0 restarts the
+       counter, and its next event counts to 1.
    * - A write of 1 to ``ERROR`` bit 0 and an index replacement in one cycle
      - Bit 0 stays set.
    * - A write to ``CONTROL`` and an event in one cycle

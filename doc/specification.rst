@@ -571,9 +571,19 @@ register read as zero and ignore writes.
      - cycles in which a staged group waited for record credits
 
 Counters count by one in each cycle with their event while ``CONTROL`` bit 0 is
-set, and wrap at 2^32. A write to a counter in the same cycle as its event
-takes the written value, and the event of that cycle is lost. A write to
-``ERROR`` in the cycle in which an index is replaced leaves bit 0 set.
+set, and hold while it is clear. From release 1.2 a counter stops at
+0xFFFFFFFF and stays there until it is written or reset. Releases 1.0 and 1.1
+wrap to 0 at 2^32 instead. A counter whose event can occur in every cycle
+wraps after 3.8 s at 1.125 GHz and 3.6 s at 1.2 GHz. Profiling software
+samples the counters every few seconds, and a wrapped counter reads to it as a
+small count.
+
+A write to a counter is taken whatever its value (0xFFFFFFFF included) and
+whether or not ``CONTROL`` bit 0 is set. A write in the same cycle as the
+counter's event takes the written value, and the event of that cycle is lost.
+This holds at 0xFFFFFFFF as well, and a write of 0 restarts a saturated
+counter. A write to ``ERROR`` in the cycle in which an index is replaced
+leaves bit 0 set.
 
 Test structures
 ---------------
@@ -585,6 +595,13 @@ an ICG cell whose test enable is ``scan_en``. Clock gating is one level deep.
 The RTL instantiates a gate for each register group whose load is conditional
 and ORs the domain's registered reset into its enable, so the synchronous
 reset reaches every flop. Synthesis infers no further gates.
+
+A counter's gate is enabled by a write to that counter, by its step (its event
+while ``CONTROL`` bit 0 is set) or by the reset. From release 1.2 a step is
+taken only while the count is not all ones. The gate thus holds a saturated
+counter's clock off until a write or a reset, and saturation adds no flop.
+Release 1.2 brings this change to the signed-off layouts of both grades as an
+ECO, and its RTL is that of release 1.0 with the counter step patched.
 
 Floorplan and clocking
 ----------------------

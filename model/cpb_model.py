@@ -11,6 +11,9 @@ CODES_PER_BEAT = 10
 VERTICES_PER_BEAT = 4
 TRIPLETS_PER_BEAT = 16
 BANKS = 8
+COUNT_MAX = 0xFFFFFFFF
+RELEASES = ("1.0", "1.1", "1.2")
+WRAPPING_RELEASES = ("1.0", "1.1")
 
 
 def ceil_div(a, b):
@@ -343,6 +346,22 @@ def cycle_table(clusters=8):
             rows.append((lanes, "rotated" if rotate else "plain", alone.groups, alone.cycles, alone.replays,
                          steady, stream.replays - shorter.replays, stream.coder_blocked - shorter.coder_blocked))
     return rows
+
+
+# register file
+
+def next_count(count, event, enable, write=False, data=0, reset=False, release="1.2"):
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
+    if reset:
+        return 0
+    if write:
+        return data & COUNT_MAX
+    if not (enable and event):
+        return count
+    if count == COUNT_MAX and release not in WRAPPING_RELEASES:
+        return count
+    return (count + 1) & COUNT_MAX
 
 
 def main(arguments):

@@ -212,6 +212,55 @@ class Scheduler(unittest.TestCase):
                 self.assertEqual(result.replays, expected)
 
 
+class Counter(unittest.TestCase):
+    def test_counting(self):
+        count = 0
+        for event in (1, 1, 0, 1, 0, 0, 1):
+            count = model.next_count(count, event, enable=True)
+        self.assertEqual(count, 4)
+        self.assertEqual(model.next_count(0x7FFFFFFF, True, True), 0x80000000)
+
+    def test_hold_at_all_ones(self):
+        count = 0xFFFFFFFD
+        for _ in range(5):
+            count = model.next_count(count, True, True)
+        self.assertEqual(count, model.COUNT_MAX)
+
+    def test_older_releases_wrap(self):
+        for release in model.WRAPPING_RELEASES:
+            self.assertEqual(model.next_count(0xFFFFFFFF, True, True, release=release), 0)
+            self.assertEqual(model.next_count(0xFFFFFFFE, True, True, release=release), 0xFFFFFFFF)
+        with self.assertRaises(ValueError):
+            model.next_count(0, True, True, release="2.0")
+
+    def test_write_meets_event(self):
+        for release in model.RELEASES:
+            self.assertEqual(model.next_count(7, True, True, write=True, data=5, release=release), 5)
+            self.assertEqual(model.next_count(7, True, True, write=True, data=0xFFFFFFFF, release=release),
+                             0xFFFFFFFF)
+
+    def test_write_at_saturation(self):
+        self.assertEqual(model.next_count(0xFFFFFFFF, False, True, write=True, data=0x1234), 0x1234)
+        self.assertEqual(model.next_count(0xFFFFFFFF, True, True, write=True, data=0x1234), 0x1234)
+        self.assertEqual(model.next_count(0xFFFFFFFF, True, True, write=True, data=0xFFFFFFFF), 0xFFFFFFFF)
+
+    def test_restart_after_zero(self):
+        count = model.next_count(0xFFFFFFFF, True, True, write=True, data=0)
+        self.assertEqual(count, 0)
+        for _ in range(3):
+            count = model.next_count(count, True, True)
+        self.assertEqual(count, 3)
+
+    def test_control_clear(self):
+        for count in (0, 7, 0xFFFFFFFF):
+            for release in model.RELEASES:
+                self.assertEqual(model.next_count(count, True, False, release=release), count)
+        self.assertEqual(model.next_count(7, True, False, write=True, data=5), 5)
+
+    def test_reset(self):
+        self.assertEqual(model.next_count(0xFFFFFFFF, True, True, write=True, data=5, reset=True), 0)
+
+
 class Vectors(unittest.TestCase):
     def test_files_match_generator(self):
         with tempfile.TemporaryDirectory() as scratch:
