@@ -18,6 +18,21 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 LANES ?= 4
 PYTHON ?= python3
 
+# engineering change: with ECO=eco1 the released database of the grade above is built as ever and
+# then changed by flow/eco1.tcl in $(BUILD_DIR)/eco1, from the patches in eco/eco1/ applied to
+# copies of the RTL and the bench. The sign-off level is the release's with _eco1 added.
+ECO ?=
+ifeq ($(strip $(ECO)),)
+RESULT_DIR := $(BUILD_DIR)
+RESULT_STAMP :=
+else
+LEVEL := $(LEVEL)_$(ECO)
+ECO_DIR := $(BUILD_DIR)/$(ECO)
+RESULT_DIR := $(ECO_DIR)
+RESULT_STAMP := $(ECO)/
+CHECKS_DIR := $(ECO_DIR)/checks
+endif
+
 include tools/flow.mk
 
 export BUILD_DIR RTL_FILES THREADS LANES GRADE
@@ -31,8 +46,9 @@ CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
 ROUTE_DB := $(BUILD_DIR)/route/$(DESIGN).odb
 ECO_DB := $(BUILD_DIR)/eco/$(DESIGN).odb
 FINAL_DB := $(BUILD_DIR)/final/$(DESIGN).odb
-FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
-VIEWS_LIB := $(BUILD_DIR)/views/$(DESIGN)_ff.lib
+RESULT_DB := $(RESULT_DIR)/final/$(DESIGN).odb
+FINAL_GDS := $(RESULT_DIR)/final/$(DESIGN).gds
+VIEWS_LIB := $(RESULT_DIR)/views/$(DESIGN)_ff.lib
 
 .PHONY: all synth floorplan pdn place check-floorplan clean FORCE
 
@@ -101,8 +117,8 @@ $(eval $(call stamp,cts,$(BACKEND_FILES) flow/cts.tcl $(LAYOUT_HOOKS),$(PLACE_DB
 $(eval $(call stamp,route,$(BACKEND_FILES) flow/route.tcl flow/picture.tcl,$(CTS_DB)))
 $(eval $(call stamp,eco,$(BACKEND_FILES) flow/eco.tcl,$(ROUTE_DB)))
 $(eval $(call stamp,final,$(BACKEND_FILES) flow/finish.tcl,$(ECO_DB)))
-$(eval $(call stamp,gds,scripts/stream_gds.py,$(FINAL_DB)))
-$(eval $(call stamp,views,$(BACKEND_FILES) constraints/shift.sdc flow/views.tcl,$(FINAL_DB)))
+$(eval $(call stamp,$(RESULT_STAMP)gds,scripts/stream_gds.py,$(RESULT_DB)))
+$(eval $(call stamp,$(RESULT_STAMP)views,$(BACKEND_FILES) constraints/shift.sdc flow/views.tcl,$(RESULT_DB)))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
 	mkdir -p $(@D)
@@ -126,18 +142,18 @@ $(FINAL_DB): $(BUILD_DIR)/final/inputs.sha256
 	grep -h "^final" $(@D)/finish.log
 
 # the stamp lives beside the final database, so the GDS has a folder of its own for it
-$(FINAL_GDS): $(BUILD_DIR)/gds/inputs.sha256
-	$(STREAM_PYTHON) scripts/stream_gds.py --def $(BUILD_DIR)/final/$(DESIGN).def --tech $(KIT)/KLayout/asap7.lyt \
+$(FINAL_GDS): $(BUILD_DIR)/$(RESULT_STAMP)gds/inputs.sha256
+	$(STREAM_PYTHON) scripts/stream_gds.py --def $(RESULT_DIR)/final/$(DESIGN).def --tech $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT)/lef/fakeram7_64x256.lef \
 	  --gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	  --black-box fakeram7_64x256 --out $@
 
-$(VIEWS_LIB): $(BUILD_DIR)/views/inputs.sha256 $(FINAL_GDS)
+$(VIEWS_LIB): $(BUILD_DIR)/$(RESULT_STAMP)views/inputs.sha256 $(FINAL_GDS)
 	mkdir -p $(@D)
-	CORNER=ss $(LAYOUT) -log $(@D)/views_ss.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ss.log; exit 1)
-	CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
-	CORNER=ss VIEW_MODE=shift $(LAYOUT) -log $(@D)/views_shift.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_shift.log; exit 1)
+	BUILD_DIR=$(RESULT_DIR) CORNER=ss $(LAYOUT) -log $(@D)/views_ss.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ss.log; exit 1)
+	BUILD_DIR=$(RESULT_DIR) CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
+	BUILD_DIR=$(RESULT_DIR) CORNER=ss VIEW_MODE=shift $(LAYOUT) -log $(@D)/views_shift.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_shift.log; exit 1)
 	cp flow/pin_order.tsv $(@D)/$(DESIGN)_pin_order.tsv
 	cp $(FINAL_GDS) $(@D)/$(DESIGN).gds
 	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_shift.log
@@ -148,6 +164,56 @@ picture: $(FINAL_DB)
 	STAGE=final $(VIEWER) -log $(BUILD_DIR)/final/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/final/picture.log; exit 1)
 	convert $(BUILD_DIR)/final/$(DESIGN).png -resize 400x -colors 256 -strip PNG8:doc/images/final$(if $(GRADE),_$(GRADE)).png
+
+# an ECO's final layout with its new cells marked
+.PHONY: eco-picture
+eco-picture: $(RESULT_DB)
+	BUILD_DIR=$(RESULT_DIR) $(VIEWER) -log $(RESULT_DIR)/final/picture.log flow/$(ECO)_picture.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(RESULT_DIR)/final/picture.log; exit 1)
+	convert $(RESULT_DIR)/final/$(DESIGN).png -fill none -stroke yellow -strokewidth 4 -draw "$$(cat $(RESULT_DIR)/final/$(DESIGN).marks)" \
+	  -resize 600x -colors 256 -strip PNG8:doc/images/$(LEVEL:$(DESIGN)%=final%).png
+
+# engineering change
+RESULT_RTL := $(RTL_FILES)
+RESULT_SYNTH := $(SYNTH_NETLIST)
+ifneq ($(strip $(ECO)),)
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SDC := $(sort $(wildcard constraints/$(ECO)_*.sdc))
+ECO_BENCH := $(ECO_DIR)/src/tb/serpens_cpb_tb.sv
+RESULT_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+RESULT_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_DIR)/src/patched
+eco-synth: $(RESULT_SYNTH)
+
+# copies of the RTL and the bench, patched
+$(eval $(call stamp,$(ECO)/src,$(ECO_PATCHES) $(RTL_FILES) tb/serpens_cpb_tb.sv,))
+$(ECO_DIR)/src/patched: $(ECO_DIR)/src/inputs.sha256
+	rm -rf $(ECO_DIR)/src/rtl $(ECO_DIR)/src/tb
+	cp --parents $(RTL_FILES) tb/serpens_cpb_tb.sv $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR)/src < $$patch || exit 1; done
+	touch $@
+$(RESULT_RTL) $(ECO_BENCH): $(ECO_DIR)/src/patched ;
+
+# synthesis of the patched RTL with the release's settings
+$(eval $(call stamp,$(ECO)/synth,constraints/func.sdc $(ECO_SDC) flow/settings.tcl tools/synth_eco.tcl $(GRADE_FILES),$(RESULT_RTL)))
+$(RESULT_SYNTH): $(ECO_DIR)/synth/inputs.sha256
+	mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(RESULT_RTL)" ECO_SDC="$(ECO_SDC)" $(ECO_SYNTHESIS) > $(@D)/synth.log 2>&1 \
+	  || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# the changed cones, and the change on the released database
+$(eval $(call stamp,$(ECO)/cone,flow/settings.tcl flow/$(ECO)_cone.tcl constraints/func.sdc $(ECO_SDC) $(GRADE_FILES),$(RESULT_SYNTH)))
+$(ECO_DIR)/cone/cone.tsv: $(ECO_DIR)/cone/inputs.sha256
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/cone.log flow/$(ECO)_cone.tcl > /dev/null 2>&1 || (tail -20 $(@D)/cone.log; exit 1)
+	grep -h "^$(ECO) cone" $(@D)/cone.log
+
+$(eval $(call stamp,$(ECO)/final,$(BACKEND_FILES) flow/$(ECO).tcl,$(FINAL_DB) $(ECO_DIR)/cone/cone.tsv))
+$(RESULT_DB): $(ECO_DIR)/final/inputs.sha256
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/$(ECO).log flow/$(ECO).tcl > /dev/null 2>&1 || (tail -20 $(@D)/$(ECO).log; exit 1)
+	grep -h "^$(ECO)" $(@D)/$(ECO).log
+endif
 
 # whole sign-off and the project's own checks
 .PHONY: signoff own-checks
@@ -164,15 +230,15 @@ signoff: $(FINAL_GDS) $(VIEWS_LIB)
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: $(FINAL_DB)
+own-checks: $(RESULT_DB)
 	status=0; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(PYTHON) scripts/check_vt_mix.py $(BUILD_DIR)/final/$(DESIGN).def || status=1; \
-	$(PYTHON) scripts/check_outline.py $(BUILD_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
-	if [ -n "$(GRADE)" ]; then $(MAKE) compare-lef || status=1; fi; \
+	$(PYTHON) scripts/check_vt_mix.py $(RESULT_DIR)/final/$(DESIGN).def || status=1; \
+	$(PYTHON) scripts/check_outline.py $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
+	if [ -n "$(GRADE)$(ECO)" ]; then $(MAKE) compare-lef || status=1; fi; \
 	exit $$status
 
 # continuous integration
@@ -181,6 +247,10 @@ ci: installed-tools
 	$(PYTHON) tests/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci_function
 	signoff run signoff/$(DESIGN)_1200.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200
+	$(MAKE) eco-sources ECO=eco1
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_eco1
+	$(MAKE) eco-sources ECO=eco1 GRADE=1200
+	signoff run signoff/$(DESIGN)_1200_eco1.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200_eco1
 	$(MAKE) place
 	$(MAKE) equiv
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_early
@@ -197,8 +267,8 @@ clean:
 include tools/checks.mk
 
 CHECK_MODELS := $(sort $(wildcard tb/models/*.sv))
-CHECK_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).odb) $(PLACE_DB))
-CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/cts/$(DESIGN).def))
+CHECK_LAYOUT ?= $(firstword $(wildcard $(RESULT_DB)) $(PLACE_DB))
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(RESULT_DIR)/final/$(DESIGN).def $(BUILD_DIR)/cts/$(DESIGN).def))
 
 .PHONY: scan-shift reset-check clock-report equiv
 
@@ -207,10 +277,10 @@ scan-shift: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan-shift/$(DESIGN).v --settings flow/settings.tcl \
 	  --bench tests/scan/scan_shift_tb.sv --models $(CHECK_MODELS) --work $(CHECKS_DIR)/scan-shift --simulator "$(SCAN_SIMULATOR)"
 
-reset-check: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/reset_check.py --sources $(CHECK_MODELS) $(RTL_FILES) --bench tests/reset/reset_tb.sv \
+reset-check: $(RESULT_SYNTH)
+	$(PYTHON) scripts/reset_check.py --sources $(CHECK_MODELS) $(RESULT_RTL) --bench tests/reset/reset_tb.sv \
 	  --work $(CHECKS_DIR)/reset-check/rtl --simulator "$(RESET_SIMULATOR)"
-	$(PYTHON) scripts/reset_check.py --sources $(CHECK_MODELS) $(SYNTH_NETLIST) --settings flow/settings.tcl \
+	$(PYTHON) scripts/reset_check.py --sources $(CHECK_MODELS) $(RESULT_SYNTH) --settings flow/settings.tcl \
 	  --bench tests/reset/reset_tb.sv --work $(CHECKS_DIR)/reset-check/synth --simulator "$(RESET_SIMULATOR)"
 
 # the named registers are those that sign-off's port skew names, for comparing the arrivals
@@ -265,14 +335,16 @@ port-paths:
 	  test "$$(grep -c '^port paths:' $$log)" -eq 8 || exit 1; \
 	done
 
-# a grade's abstract against release 1.0's, which the build without a grade makes in build/views
+# a grade's or an ECO's abstract against release 1.0's, which the build without a grade or an ECO
+# makes in build/views
 REFERENCE_VIEWS ?= build/views
 .PHONY: compare-lef
 compare-lef: $(VIEWS_LIB)
-	$(PYTHON) scripts/compare_lef.py $(BUILD_DIR)/views/$(DESIGN).lef $(REFERENCE_VIEWS)/$(DESIGN).lef
+	$(MAKE) views GRADE= ECO= BUILD_DIR=$(dir $(REFERENCE_VIEWS)) THREADS=$(THREADS)
+	$(PYTHON) scripts/compare_lef.py $(RESULT_DIR)/views/$(DESIGN).lef $(REFERENCE_VIEWS)/$(DESIGN).lef
 
 # the hand-off views against the final layout and the block's own timing at SS and FF
 .PHONY: compare-views
 compare-views: $(VIEWS_LIB)
-	$(PYTHON) scripts/compare_views.py --views $(BUILD_DIR)/views --layout $(BUILD_DIR)/final/$(DESIGN).def \
+	$(PYTHON) scripts/compare_views.py --views $(RESULT_DIR)/views --layout $(RESULT_DIR)/final/$(DESIGN).def \
 	  --settings flow/settings.tcl --work $(CHECKS_DIR)/compare-views --tool "$(CLOCK_TOOL)"
