@@ -116,3 +116,19 @@ max = 0.2275
 figure = "clock_arrival_clk_func_FF_ns"
 min = 0.1853
 max = 0.1953
+
+# mutants of the change, each planted in the patched RTL copy
+[[fault]]
+name = "eco1_event_wins"
+build = "sh tests/faults/eco1_mutant.sh build event_wins"
+fails = "bench"
+
+[[fault]]
+name = "eco1_write_then_step"
+build = "sh tests/faults/eco1_mutant.sh build write_then_step"
+fails = "bench"
+
+[[fault]]
+name = "eco1_one_counter_wraps"
+build = "sh tests/faults/eco1_mutant.sh build one_counter_wraps"
+fails = "bench"
