@@ -340,7 +340,7 @@ port-paths:
 REFERENCE_VIEWS ?= build/views
 .PHONY: compare-lef
 compare-lef: $(VIEWS_LIB)
-	$(MAKE) views GRADE= ECO= BUILD_DIR=$(dir $(REFERENCE_VIEWS)) THREADS=$(THREADS)
+	$(MAKE) views GRADE= ECO= BUILD_DIR=$(patsubst %/,%,$(dir $(REFERENCE_VIEWS))) THREADS=$(THREADS)
 	$(PYTHON) scripts/compare_lef.py $(RESULT_DIR)/views/$(DESIGN).lef $(REFERENCE_VIEWS)/$(DESIGN).lef
 
 # the hand-off views against the final layout and the block's own timing at SS and FF
