@@ -86,7 +86,7 @@ foreach gate $gates {
     }
   }
   set longest [expr {[dict size $depth] ? [tcl::mathfunc::max {*}[dict values $depth]] : 0}]
-  set counts [llength [lsearch -all [dict keys $registers] {*count*}]]
+  set counts [llength [lsearch -all [dict keys $registers] {*.count\[*}]]
   puts [format "eco1 cone: %s, %d cells, depth %d, %d registers (%d count bits)" [$gate getName] \
     [dict size $depth] $longest [dict size $registers] $counts]
 }
