@@ -27,3 +27,17 @@ serpens_cpb_1200,setup_slack_ns,0.006214
 serpens_cpb_1200,synth_cells,98412
 serpens_cpb_1200,timed_endpoints,104480
 serpens_cpb_1200,wire_length_um,1.35637e+06
+serpens_cpb_eco1,bench_cycles_per_cluster,48
+serpens_cpb_eco1,cell_area_um2,20627.7
+serpens_cpb_eco1,core_area_um2,73227.6
+serpens_cpb_eco1,die_area_um2,74405.3
+serpens_cpb_eco1,excepted_endpoints,1064
+serpens_cpb_eco1,exceptions,10
+serpens_cpb_eco1,hold_slack_ns,0.010481
+serpens_cpb_eco1,max_delays_ns,10.889
+serpens_cpb_eco1,period_ns,0.889
+serpens_cpb_eco1,power_mw,106.892
+serpens_cpb_eco1,setup_slack_ns,0.030805
+serpens_cpb_eco1,synth_cells,98862
+serpens_cpb_eco1,timed_endpoints,104478
+serpens_cpb_eco1,wire_length_um,1.3659e+06
