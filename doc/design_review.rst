@@ -247,3 +247,73 @@ constraints, flow, documents and sign-off reports.
      - closed: both grades passed with the release bars at b54dd79
        (``SIGNOFF PASS``, 28 checks each, exit 0), the default grade's DEF
        unchanged, and ``signoff/pending`` is empty
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (saturating counters on both released layouts) was
+reviewed before its RTL patch, from the requirements, the plan and the
+released design. Each case was worked through the ECO's section of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - At 0xFFFFFFFF the new term blocks the step, so a write of 5 that
+       meets an event reads 5 whichever of the two wins, and a design that
+       gives the event priority passes. The released bench writes counters
+       only while idle, so neither bench meets a write with an event.
+     - leaves a rule untested
+     - The bench places a counter write on an edge with a held event below
+       saturation, driven from the ports, where the write winning, the event
+       winning and a write followed by a step read differently.
+     - The patched bench (``+test=counters``) on the patched RTL and on each
+       ECO's synthesized and final netlists; the mutant that gives the event
+       priority is planted as a sign-off fault.
+     - fixed: the patched bench passes on the patched RTL of both products
+       (bench 15 of 15 items), and the three planted mutants (the event
+       winning, a write followed by a step, one counter left wrapping) each
+       fail it (faults 3 of 3); gate-level runs on the ECOs' netlists are
+       in the closing runs
+   * - E2
+     - Synthesis with ideal clocks may build the all-ones detect from the
+       increment's ripple carry (802 ps) and three gates, while the enable
+       is taken at the gate, 79 ps of tree earlier, with about 45 ps of
+       setup: about -90 ps at SS, where 19 of 23 gates are already SLVT.
+     - misses a budget
+     - The ECO's synthesis bounds the six enables by the period less the
+       gate's lag, the enable setup and the uncertainty, and the ECO stage
+       reports each new cone's depth and slack before insertion.
+     - ECO run record (cone depth and slack before and after insertion);
+       sign-off's gating slack at SS in both ECO configurations.
+     - fixed: the new cones are 5 to 8 cells deep with 260.6 ps (1.125
+       GHz) and 292.0 ps (1.2 GHz) of enable slack before insertion, 445.7
+       and 370.6 ps routed, against 265.3 and 181.7 ps for the released
+       cones; sign-off's slack check, gating included, passes at every corner
+       of both ECOs
+   * - E3
+     - The grade's arrival window is a goal of its release configuration,
+       not of its locked limits, so an ECO configuration that only includes
+       the limits drops it, while the router may move trunk wires (the
+       frozen tree holds cells, not wires) and the grade has 4.6 ps of
+       margin at FF.
+     - breaks integration
+     - Both ECO configurations restate the window (within 5 ps of 283.3,
+       222.5 and 190.3 ps at SS, TT and FF) as goals.
+     - Sign-off goals of both ECO configurations.
+     - fixed: the ECOs' arrivals are 283.2, 222.4 and 190.2 ps (1.125 GHz)
+       and 283.6, 222.4 and 189.9 ps (1.2 GHz) at SS, TT and FF, within the
+       window in both recording runs
+
+The reviewer also noted that repair must come before legalization and the
+incremental route, as the released ECO stage does it, and that each ECO
+configuration needs its own design description naming the patched copies.
+``flow/eco1.tcl`` repairs before it legalizes, and ``design_eco1.json`` and
+``design_1200_eco1.json`` name the copies under ``build/``.

@@ -27,6 +27,20 @@ serpens_cpb_1200,setup_slack_ns,0.006214
 serpens_cpb_1200,synth_cells,98412
 serpens_cpb_1200,timed_endpoints,104480
 serpens_cpb_1200,wire_length_um,1.35637e+06
+serpens_cpb_1200_eco1,bench_cycles_per_cluster,48
+serpens_cpb_1200_eco1,cell_area_um2,21079.1
+serpens_cpb_1200_eco1,core_area_um2,73227.6
+serpens_cpb_1200_eco1,die_area_um2,74405.3
+serpens_cpb_1200_eco1,excepted_endpoints,1064
+serpens_cpb_1200_eco1,exceptions,10
+serpens_cpb_1200_eco1,hold_slack_ns,0.013339
+serpens_cpb_1200_eco1,max_delays_ns,10.833
+serpens_cpb_1200_eco1,period_ns,0.833
+serpens_cpb_1200_eco1,power_mw,114.525
+serpens_cpb_1200_eco1,setup_slack_ns,0.006214
+serpens_cpb_1200_eco1,synth_cells,98019
+serpens_cpb_1200_eco1,timed_endpoints,104480
+serpens_cpb_1200_eco1,wire_length_um,1.35747e+06
 serpens_cpb_eco1,bench_cycles_per_cluster,48
 serpens_cpb_eco1,cell_area_um2,20627.7
 serpens_cpb_eco1,core_area_um2,73227.6
