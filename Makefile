@@ -249,7 +249,7 @@ ci: installed-tools
 	signoff run signoff/$(DESIGN)_1200.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200
 	$(MAKE) eco-sources ECO=eco1
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_eco1
-	$(MAKE) eco-sources ECO=eco1 GRADE=1200
+	$(MAKE) eco-sources ECO=eco1 GRADE=1200 BUILD_DIR=$(BUILD_DIR)/grade_1200
 	signoff run signoff/$(DESIGN)_1200_eco1.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200_eco1
 	$(MAKE) place
 	$(MAKE) equiv
