@@ -280,8 +280,8 @@ released design. Each case was worked through the ECO's section of the plan.
      - fixed: the patched bench passes on the patched RTL of both products
        (bench 15 of 15 items), and the three planted mutants (the event
        winning, a write followed by a step, one counter left wrapping) each
-       fail it (faults 3 of 3); gate-level runs on the ECOs' netlists are
-       in the closing runs
+       fail it (faults 3 of 3, in both closing runs), and it passes on the
+       synthesized and final netlists of both ECOs (gatesim 22 of 22)
    * - E2
      - Synthesis with ideal clocks may build the all-ones detect from the
        increment's ripple carry (802 ps) and three gates, while the enable

@@ -344,6 +344,53 @@ What differs for integration:
   comes out inverted except on the chain of 344, and 86 flops on ``cfg_clk``,
   as shifted in (closing run, ``make scan-shift GRADE=1200``).
 
+Release 1.2: saturating counters
+--------------------------------
+
+Release 1.2 is both products with ECO 1, which makes the six performance
+counters stop at 0xFFFFFFFF (Serpens-CPB interface, section Registers).
+Each ECO is a scripted stage on the release's own final layout:
+``make views ECO=eco1`` and ``make views ECO=eco1 GRADE=1200`` write the
+views of ``serpens_cpb`` and ``serpens_cpb_1200`` at release 1.2 to
+``build/eco1/views/`` and ``build/grade_1200/eco1/views/`` under the same
+file names. Releases 1.0 and 1.1 stay buildable without ``ECO``.
+
+What changes for integration:
+
+* The counters' behaviour. Software that reads a counter of 0xFFFFFFFF must
+  take it as saturated, and clears it by writing 0. ``ID`` is the same in
+  every release, so software cannot tell a wrapping block from a saturating
+  one through the registers.
+* The netlist, GDS, timing models and parasitics, which come from the ECO's
+  layout: about 110 cells added in the register file's corner (108 in the
+  grade), 12 removed (9), and 336 nets routed again.
+
+The views of the 1.125 GHz ECO were compared once with its layout (``make
+compare-views ECO=eco1``, closing clone of commit 19517cf): every pin
+against the pin order and the models' pins against the netlist with no
+miss, and on the named ports of each interface the timing models agree
+with the block's own timing within 0.3 ps at SS and FF once the reference
+register's clock arrival is taken off. The grade's ECO views agree the same way, within 0.4 ps (closing clone of commit
+e27b356).
+
+What stays as released, measured on each ECO's final layout in its closing
+run (run record Closing run of release 1.2):
+
+* The abstract. ``make compare-lef ECO=eco1`` (and with ``GRADE=1200``)
+  finds the LEF equal to release 1.0's in outline, pins, layers, shapes and
+  the M8 and M9 obstructions.
+* The pin order, every pin where ``flow/pin_order.tsv`` puts it (floorplan
+  check), and the supply straps.
+* The clock tree. No clock cell or clock net changed (sign-off's frozen
+  check keeps the tree's cells, places and sinks; the routes compared net by
+  net), so the insertion, skew and the arrival at the port registers are
+  the release's, which sign-off's goals hold within 5 ps of 283.3, 222.5 and
+  190.3 ps.
+* The scan chains: no flop was added or removed, so their count, lengths,
+  order and polarity are the release's (``make scan-shift ECO=eco1``, all 64
+  chains).
+* The port budgets, the constraints and the supply.
+
 What the figures leave out
 --------------------------
 

@@ -125,3 +125,68 @@ router's extraction the worst setup path of the 1.125 GHz block (the ripple
 increment of ``g_counter[2]``) went from 28.2 to 24.0 ps. The grade's worst
 path is elsewhere (the plane coder), 0.94 ps before and 0.85 ps after by the
 same extraction.
+
+Sign-off
+--------
+
+Each ECO was recorded by ``signoff run ... --record`` over every check
+that gives a figure (commits 19517cf and e27b356, working checkout), then
+by ``--only bench --record``, and passed its closing run with the release
+bars (run record Closing run of release 1.2).
+
+.. list-table:: Sign-off figures against each release (ps, mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ``serpens_cpb_eco1``
+     - Release 1.1
+     - ``serpens_cpb_1200_eco1``
+   * - func setup, SS / TT / FF
+     - 35.8 / 215.6 / 234.9
+     - 30.8 / 214.9 / 234.9
+     - 6.2 / 163.0 / 211.5
+     - 6.2 / 163.1 / 211.5
+   * - func hold, FF / SS / TT
+     - 11.0 / 26.4 / 18.8
+     - 10.5 / 26.5 / 18.8
+     - 13.5 / 29.5 / 21.4
+     - 13.3 / 29.5 / 21.4
+   * - shift setup at SS, hold at FF
+     - 5,625.7, 11.0
+     - 5,625.8, 10.5
+     - 5,618.6, 13.5
+     - 5,617.9, 13.3
+   * - mean clock arrival at the clk port registers, SS / TT / FF
+     - 283.3 / 222.5 / 190.3
+     - 283.2 / 222.4 / 190.2
+     - 283.6 / 222.4 / 189.9
+     - 283.6 / 222.4 / 189.9
+   * - power on the workload at TT
+     - 106.9
+     - 106.9
+     - 114.5
+     - 114.5
+
+The 1.125 GHz block's setup at SS fell by 5.0 ps on the counters' ripple
+increment, whose count bits each carry one more pin. Its hold at FF fell by
+0.5 ps. The grade keeps its 6.2 ps, and its arrival at the port registers
+is unchanged to 0.1 ps, since no clock cell or wire moved. Sign-off's
+frozen check passed 7 of 7 items on both, with only the removed cells
+excepted::
+
+  PASS  frozen       7 of 7 items passed, 843 s
+          note: placement: frozen.except allows 12 changes
+
+What went wrong or unchecked
+----------------------------
+
+The first run of the own checks on an ECO built release 1.0's reference
+abstract with ``BUILD_DIR=build/``, whose trailing slash changed the stage
+stamps' text, so the working checkout's release stages began to run again
+at two threads. It was stopped, the slash is dropped since afc0b57, and the
+final DEFs of both releases were not touched. The cone log's count of count
+bits (commit 2cd2a61 on) matches no register name, since the names keep
+their escaped brackets, and prints 0; the cone itself is taken from the
+netlist and is not affected. No SDC bounds the six enables at layout, so
+their slack rests on the clock-gating checks of the flow and sign-off.

@@ -159,8 +159,39 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,618; grade 21,070 (sign-off)
      - closing_run_1_1.rst
+   * - afc0b57
+     - build/eco1 and build/grade_1200/eco1
+     - GDS, ECO 1 on both released layouts
+     - 24.0 (was 28.2); grade 0.85 (was 0.94)
+     - 0
+     - 14.1 at FF; grade 13.5
+     - 0
+     - 0
+     - 110 and 108 cells added, 12 and 9 removed
+     - eco1.rst
+   * - 19517cf, e27b356
+     - build/eco1 and build/grade_1200/eco1
+     - recording runs of both ECOs (figure checks, then the bench)
+     - sign-off 30.8; grade sign-off 6.2
+     - 0
+     - sign-off 10.5 at FF; grade 13.3
+     - 0
+     - 0
+     - 20,628; grade 21,079 (sign-off)
+     - eco1.rst
+   * - 19517cf, e27b356
+     - clean clones, build/eco1 and build/grade_1200/eco1
+     - release runs of both ECOs, record compared
+     - sign-off 30.8; grade sign-off 6.2
+     - 0
+     - sign-off 10.5 at FF; grade 13.3
+     - 0
+     - 0
+     - 20,628; grade 21,079 (sign-off)
+     - closing_run_1_2.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
-``model_cycles.rst`` and ``clock_figures.rst`` (the clock report against
-sign-off's timing).
+``model_cycles.rst``, ``clock_figures.rst`` (the clock report against
+sign-off's timing) and ``sram_grid_vias.rst`` (the grid vias that the
+generator leaves out at two SRAMs).

@@ -12,67 +12,136 @@ is a drop-in for the 1.125 GHz block: same SRAMs, outline, pins, pin order and
 M8 and M9 supply straps. The block is flat, so its only sign-off level is the
 whole design, and that run covers every level.
 
-<img src="doc/images/final.png" width="300" alt="final layout of serpens_cpb"> <img src="doc/images/final_1200.png" width="300" alt="final layout of serpens_cpb_1200">
+Release 1.2 makes the six performance counters stop at 0xFFFFFFFF instead of
+wrapping. It is ECO 1, a scripted stage on the signed-off layout of each
+grade (`serpens_cpb_eco1` and `serpens_cpb_1200_eco1`), with the RTL and
+bench changes as patches in `eco/eco1/`.
 
-The final layouts of `serpens_cpb` (left, release 1.0, first built by commit
-1eb87b5) and of `serpens_cpb_1200` (right, release 1.1), from `make picture`
-and `make picture GRADE=1200`: the vertex banks in two columns facing the
-crossbar, the triangle buffer at the south end of the center channel, the
-return stream's pins in bit order on the west edge, the leaf stream's on the
-east, and the register port, clocks and scan ports at the southwest corner.
+<img src="doc/images/final_eco1.png" width="300" alt="final layout of serpens_cpb at release 1.2"> <img src="doc/images/final_1200_eco1.png" width="300" alt="final layout of serpens_cpb_1200 at release 1.2">
+
+The final layouts of release 1.2, the 1.125 GHz block (left) and the 1.2 GHz
+grade (right), from `make eco-picture ECO=eco1` (and `GRADE=1200`), with a
+yellow ring on each cell that the ECO added, in the register file at the
+southwest corner. The vertex banks stand in two columns facing the crossbar,
+the triangle buffer at the south end of the center channel, the return
+stream's pins on the west edge and the leaf stream's on the east.
 
 ## Status
 
-Release 1.0 (commit 6f48eaa) is the 1.125 GHz block `serpens_cpb`, signed
-off, and stays the default build. Release 1.1 (commit b54dd79) adds the
-1.2 GHz grade `serpens_cpb_1200` beside it, and is **signed off**: both
-grades passed their whole sign-off with the release bars at that commit.
+Release 1.2 (commit e27b356; the 1.125 GHz closing run was at 19517cf, which differs only in the grade's recorded rows and the design review) is ECO 1 on both products.
 
-At commit b54dd79, from a clean clone with an empty `build/`
-(`runs/closing_run_1_1.rst`):
+Both products are **signed off** at release 1.2. From clean clones with an
+empty `build/` (`runs/closing_run_1_2.rst`):
 
-* `make signoff THREADS=8 SIGNOFF_FLAGS=--release` rebuilt the 1.125 GHz
-  block, whose final DEF is release 1.0's byte for byte (sha256
-  c9f26bbb0673...), ended with `SIGNOFF PASS serpens_cpb: 28 passed`, passed
-  every own check and exited 0.
-* `make signoff GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release` rebuilt the
-  grade (final DEF sha256 22c5238e9a48..., the layout of the recording run
-  at commit 970ecae), ended with `SIGNOFF PASS serpens_cpb_1200: 28 passed`,
-  the record check comparing all 16 figures with the rows of
-  `serpens_cpb_1200` in `runs/signoff.csv`; the own checks, the abstract
-  comparison with release 1.0's included, all passed, and it exited 0.
+* `make signoff ECO=eco1 THREADS=8 SIGNOFF_FLAGS=--release` (commit 19517cf)
+  rebuilt release 1.0's final DEF byte for byte (sha256 c9f26bbb0673...),
+  applied the ECO (final DEF sha256 c62040c53f7c...), ended with
+  `SIGNOFF PASS serpens_cpb_eco1: 30 passed` with the frozen, equivalence,
+  rtl, faults and record checks among them, passed every own check and
+  exited 0.
+* `make signoff ECO=eco1 GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release`
+  (commit e27b356) rebuilt release 1.1's final DEF byte for byte (sha256
+  22c5238e9a48...), applied the ECO (final DEF sha256 5bc443d53074...),
+  ended with `SIGNOFF PASS serpens_cpb_1200_eco1: 30 passed`, passed every
+  own check, the abstract comparison with release 1.0's included, and
+  exited 0.
 
-The grade's figures were recorded by its whole sign-off run with `--record`
-at commit 970ecae, whose layout is the same DEF; the tables name that run
-where a figure comes from it.
+`signoff/pending` holds no row, and `signoff lock` passed in the working
+checkout and on the grade's closing clone with the locked folder given.
+
+The figures come from each ECO's recording runs at commits 19517cf and
+e27b356 (`signoff --record` over every check that gives a figure, then the
+bench), on the same final DEFs as the closing runs, and from the closing
+runs' own checks. `runs/eco1.rst` describes the ECO and
+`runs/closing_run_1_2.rst` the closing runs.
 
 Open:
 
-* Lock had nothing to compare in the clean clone's release runs, which
-  stand outside the folder of the locked limits; `signoff lock` passed on
-  that clone with the folder given, and in the working checkout, at the
-  same commit.
+* Lock had nothing to compare in the clean clones' release runs, which
+  stand outside the folder of the locked limits (as in release 1.1).
 * DRC ran the deck on 156 of the die's 780 windows, and does not judge the
   markers in the rules that stock blocks break too. LVS traces the GDS's
   metal and vias to the cells' pins, since the kit has no LVS deck.
 * The SRAM has a typical-only timing view, so every path through an SRAM,
   the power figures and the IR drops are estimates.
-* One mutant of the seed 2 draw stays open: the inverted reset value of the
-  accumulator's open flag shows only from a power-up state that no bench can
-  choose (`runs/mutants.rst`).
-* Throughput meets its limit with no margin in both grades: 48.00 cycles a
-  cluster, against at most 48.
-* The grade's setup slack at SS is 6.2 ps. The ECO's measure of the
-  port registers' clock arrival followed sign-off's only to about 4 ps
-  between layouts; sign-off's goals hold the figure.
+* Throughput meets its limit with no margin: 48.00 cycles a cluster.
+* The grade's setup slack at SS stays 6.2 ps. The 1.125 GHz block's worst
+  path, the counters' ripple increment, lost 5.0 ps to the detect's extra
+  pin on each count bit (35.8 to 30.8 ps).
+* The grid generator leaves out 30 M5 to M6 VSS vias at `u_vb2` and `u_vb6`,
+  because the SRAM grid's M5 straps overlap the M6 strap by 41 nm only, too
+  little for a legal cut; the ECO leaves the grid as released
+  (`runs/sram_grid_vias.rst`).
 
-The grade closed without an RTL change and with no patch in `eco/`: its
-synthesis at 833 ps, the layout's own repair and two grade settings (M7
-supply straps at half the pitch for the IR drop, and an ECO step that brings
-an early clock tree at the port registers back to release 1.0's arrival)
-did it (`runs/grade_1200_paths.rst`, `runs/grade_1200_closure.rst`). The RTL
-is frozen at commit 4274580 for both grades, and the outline is a fixed
-figure of the flow: core 249.048 x 294.030 um, die 251.208 x 296.190 um.
+Releases 1.0 and 1.1 stay as they are and stay buildable: without `ECO`,
+`make signoff` and `make signoff GRADE=1200` rebuild their final DEFs byte
+for byte (sha256 c9f26bbb0673... and 22c5238e9a48..., checked again at the
+start of each ECO run). Their RTL, scripts and sign-off configurations are
+unchanged; `rtl/` is release 1.0's RTL, and release 1.2's is the patched copy
+that `make eco-sources ECO=eco1` writes to `build/eco1/src/`.
+
+### serpens_cpb_eco1, 1.125 GHz (release 1.2)
+
+| Target | Limit | Measured | Release 1.0 | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (faults and record included), nothing open | SIGNOFF PASS | closing run, 19517cf |
+| Start DEF | release 1.0's | sha256 c9f26bbb..., byte for byte | | closing run, 19517cf |
+| ECO size | | 110 cells added, 12 removed, 0 resized, 0 moved, 336 nets routed again | | `make gds ECO=eco1`, afc0b57 |
+| Frozen | ports, pins, pin order, outline, clock tree, placement | 7 of 7 items, the 12 removed cells excepted | | closing run, 19517cf |
+| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | recording run |
+| Setup in func | no negative slack | 30.8 ps at SS (TT 214.9, FF 234.9) | 35.8 (215.6, 234.9) | recording run, 19517cf |
+| Hold in func | no negative slack | 10.5 ps at FF (SS 26.5, TT 18.8) | 11.0 (26.4, 18.8) | recording run, 19517cf |
+| Setup and hold in shift | no negative slack | 5,625.8 and 10.5 ps at worst | 5,625.7 and 11.0 | recording run, 19517cf |
+| Counter gate enables at SS | no negative slack | 445.7 ps at worst, router's extraction | 265.3 | `make gds ECO=eco1` |
+| Clock insertion delay | at most 350 ps | 341.9 ps at SS (TT 262.6, FF 222.9) | 341.9 (262.6, 223.0) | clock report, afc0b57 |
+| Clock skew | at most 80 ps | 52.8 ps at SS (TT 38.8, FF 34.8) | 52.8 (38.8, 34.5) | clock report, afc0b57 |
+| Mean clock arrival at the clk port registers | within 5 ps of 283.3, 222.5, 190.3 ps | 283.2, 222.4 and 190.2 ps | 283.3, 222.5, 190.3 | recording run, sign-off goals |
+| Static IR drop | at most 3% a rail | 1.28% VDD, 1.39% VSS (estimate) | 1.28% VDD, 1.39% VSS | closing run, 19517cf |
+| Power on the workload at TT | | 106.9 mW, 83.2 in the SRAMs (estimate) | 106.9 | recording run, 19517cf |
+| SLVT share | at most 35% of cells | 9.17% | 9.16% | Vt check, afc0b57 |
+| Cells | | 98,862 synthesized, 139,080 placed | 97,836, 138,982 | recording run, 19517cf |
+| Abstract and pins | release 1.0's LEF, every pin where `flow/pin_order.tsv` puts it | equal (1,247 pins, 1,271 shapes, 58 M8 and M9 obstructions); 1,245 of 1,245 pins in order | | closing run, own checks |
+| Scan chains | every chain shifts | all 64 shift | all 64 | scan shift, afc0b57 |
+| Reset | no control output unknown after reset | pass on the patched RTL and its synthesis | pass | reset check, afc0b57 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 19 of 20 | 99.8%, 99.1%; 29 of 30, 19 of 20 | closing run, 19517cf |
+
+### serpens_cpb_1200_eco1, 1.2 GHz (release 1.2)
+
+| Target | Limit | Measured | Release 1.1 | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (faults and record included), nothing open | SIGNOFF PASS | closing run, e27b356 |
+| Start DEF | release 1.1's | sha256 22c5238e..., byte for byte | | closing run, e27b356 |
+| ECO size | | 108 cells added, 9 removed, 0 resized, 0 moved, 336 nets routed again | | `make gds ECO=eco1 GRADE=1200`, afc0b57 |
+| Frozen | ports, pins, pin order, outline, clock tree, placement | 7 of 7 items, the 9 removed cells excepted | | closing run, e27b356 |
+| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | recording run |
+| Setup in func | no negative slack | 6.2 ps at SS (TT 163.1, FF 211.5) | 6.2 (163.0, 211.5) | recording run, e27b356 |
+| Hold in func | no negative slack | 13.3 ps at FF (SS 29.5, TT 21.4) | 13.5 (29.5, 21.4) | recording run, e27b356 |
+| Setup and hold in shift | no negative slack | 5,617.9 and 13.3 ps at worst | 5,618.6 and 13.5 | recording run, e27b356 |
+| Counter gate enables at SS | no negative slack | 370.6 ps at worst, router's extraction | 181.7 | `make gds ECO=eco1 GRADE=1200` |
+| Clock insertion delay | at most 350 ps | 339.6 ps at SS (TT 262.7, FF 225.7) | 339.6 (262.7, 225.7) | closing run, clock report |
+| Clock skew | at most 80 ps | 62.5 ps at SS (TT 41.4, FF 34.2) | 62.8 (41.6, 34.4) | closing run, clock report |
+| Mean clock arrival at the clk port registers | within 5 ps of 283.3, 222.5, 190.3 ps | 283.6, 222.4 and 189.9 ps | 283.6, 222.4, 189.9 | recording run, sign-off goals |
+| Static IR drop | at most 1.39% a rail | 0.95% VDD, 1.02% VSS (estimate) | 0.95% VDD, 1.02% VSS | closing run, e27b356 |
+| Power on the workload at TT, 1.2 GHz | | 114.5 mW, 88.6 in the SRAMs (estimate) | 114.5 | recording run, e27b356 |
+| SLVT share | at most 35% of cells | 10.28% | 10.28% | closing run, Vt check |
+| Cells | | 98,019 synthesized, 144,850 placed | 98,412, 144,751 | recording run, e27b356 |
+| Abstract and pins | release 1.0's LEF, every pin where `flow/pin_order.tsv` puts it | equal (1,247 pins, 1,271 shapes, 58 M8 and M9 obstructions); 1,245 of 1,245 pins in order | | closing run, own checks |
+| Scan chains | every chain shifts | all 64 shift | all 64 | closing run, scan shift |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 19 of 20 | 99.8%, 99.1%; 29 of 30, 19 of 20 | closing run, e27b356 |
+
+## Releases 1.0 and 1.1
+
+Release 1.0 (commit 6f48eaa) is the 1.125 GHz block `serpens_cpb`, and
+release 1.1 (commit b54dd79) adds the 1.2 GHz grade `serpens_cpb_1200`.
+Both were signed off: each grade passed its whole sign-off with the release
+bars at commit b54dd79 (`runs/closing_run_1_1.rst`). Their pictures are
+`doc/images/final.png` and `doc/images/final_1200.png` (`make picture`, and
+with `GRADE=1200`). The grade closed without an RTL change: its synthesis at
+833 ps, the layout's own repair, M7 supply straps at half the pitch and an
+ECO step that brings the port registers' clock arrival back to release
+1.0's (`runs/grade_1200_paths.rst`, `runs/grade_1200_closure.rst`). The
+outline is a fixed figure of the flow: core 249.048 x 294.030 um, die
+251.208 x 296.190 um.
 
 ### serpens_cpb, 1.125 GHz (release 1.0)
 
@@ -127,8 +196,10 @@ figure of the flow: core 249.048 x 294.030 um, die 251.208 x 296.190 um.
 `make views THREADS=8` (part of `make signoff`) writes them to `build/views/`
 from the final database, and `make views GRADE=1200 THREADS=8` writes the
 grade's under the same names to `build/grade_1200/views/`.
+`make views ECO=eco1` (and with `GRADE=1200`) writes release 1.2's to
+`build/eco1/views/` (and `build/grade_1200/eco1/views/`).
 `doc/integration.rst` tells how to place, power, clock and test the macro
-with them, and what differs for the grade. Sizes are those of release 1.0;
+with them, and what differs for the grade and for release 1.2. Sizes are those of release 1.0;
 the grade's LEF is 3.2 MB.
 
 | View | File | Size |
@@ -148,11 +219,12 @@ the grade's LEF is 3.2 MB.
 | `rtl/` | SystemVerilog of the six units and the top, one module a file |
 | `tb/` | the top-level testbench and the simulation models of the SRAM and clock gate |
 | `model/` | the bit-exact Python reference model |
-| `tests/` | the test-case generator and its vectors, the scan and reset benches, and bad inputs for the own checks |
+| `tests/` | the test-case generator and its vectors, the scan and reset benches, bad inputs for the own checks, and the ECO's planted mutants |
 | `constraints/` | `func` and `shift` constraints, the flow's copy, and the 1.2 GHz grade's period |
 | `flow/` | one Tcl script a layout stage, the shared settings, the 1.2 GHz grade's settings and the pin order |
 | `scripts/` | the project's own checks and the GDS merge |
-| `signoff/` | the sign-off configuration of each grade, the locked limits and the open items |
+| `signoff/` | the sign-off configuration of each grade and each ECO, the locked limits and the open items |
+| `eco/` | the RTL and bench patches of each ECO, applied by make to copies under `build/` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | what names the synthesis, layout, simulation and equivalence tools |
@@ -178,7 +250,18 @@ make clock-tree-trial TRIAL=name TRIAL_OPTIONS=...   # a trial clock tree, judge
 make path-classes STAGE=final   # worst setup slack of each path class at a stage
 make signoff GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release   # the 1.2 GHz grade, in build/grade_1200
 make compare-lef GRADE=1200     # the grade's abstract against release 1.0's in build/views
+make signoff ECO=eco1 THREADS=8 SIGNOFF_FLAGS=--release            # release 1.2 of the 1.125 GHz block, in build/eco1
+make signoff ECO=eco1 GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release # release 1.2 of the grade, in build/grade_1200/eco1
+make eco-picture ECO=eco1       # the ECO's final layout with its new cells marked
 ```
+
+With `ECO=eco1` make builds the release's database as ever, applies
+`eco/eco1/*.patch` to copies of the RTL and the bench, synthesizes the
+patched RTL with the release's settings and `constraints/eco1_gate_enable.sdc`
+(`tools/synth_eco.tcl`), lists the changed cones (`flow/eco1_cone.tcl`) and
+takes them into a copy of the released database (`flow/eco1.tcl`). The
+views, the sign-off level (`serpens_cpb_eco1`, `serpens_cpb_1200_eco1`) and
+the own checks then follow the ECO's layout.
 
 Every target takes `GRADE=1200` to work on the 1.2 GHz grade in
 `build/grade_1200`, with `design_1200.json`,
@@ -193,7 +276,7 @@ minutes. The whole sign-off run takes about 1 hour 20 minutes on eight jobs
 exceed the machine's 47 GB.
 
 `make ci` runs the model's unit tests, the sign-off function checks with
-coverage and mutants, the grade's lock and design checks, the flow through placement with its floorplan and scan
+coverage and mutants, the grade's lock and design checks, the lock and design checks of both release 1.2 configurations and the bench of the 1.125 GHz one on the patched copies, the flow through placement with its floorplan and scan
 check, equivalence of the placed netlist with the RTL, the early sign-off run
 on the placed design, and the self-tests of the own checks; CI builds no
 views, so the self-test of the views comparison is reported as not run
