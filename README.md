@@ -280,8 +280,8 @@ coverage and mutants, the grade's lock and design checks, the lock and design ch
 check, equivalence of the placed netlist with the RTL, the early sign-off run
 on the placed design, and the self-tests of the own checks; CI builds no
 views, so the self-test of the views comparison is reported as not run
-there (a local `.ci/run` on a clean clone of commit 55d267a with an empty
-HOME passed in 16 minutes, with that one part not run). `make views`
+there (a local `.ci/run` on a clean clone of commit 52419c1 with an empty
+HOME passed in 18 minutes, with that one part not run). `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
