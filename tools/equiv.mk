@@ -17,7 +17,7 @@ define equiv_run
 	$(call write_netlist,$(1),$(EQUIV_DIR)/layout.v)
 	# scan_out leaves the port list and stays behind as a wire
 	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput\s+\[63:0\]\s+scan_out;/wire [63:0] scan_out;/' $(EQUIV_DIR)/layout.v > $(EQUIV_DIR)/in/$(DESIGN).v
-	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(SOURCE_RTL) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
 	sed -e "s|@DESIGN@|$(DESIGN)|g" -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|" \
 	  -e "s|@HINTS@|$(REAL_BUILD_DIR)/synth/stages|" \
 	  -e "s|@THREADS@|$(THREADS)|" tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
