@@ -189,6 +189,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $out/setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded > $out/hold.rpt
 report_stage cts
+source flow/gate_enable.tcl
+report_gate_enables cts $out/gate_enable.rpt 0 -scenes ss
 report_design_area
 
 write_db $out/$design.odb

@@ -179,7 +179,7 @@ foreach channel $channels {
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set ordered {}
-set order_file [open flow/pin_order.tsv]
+set order_file [open $pin_order]
 foreach line [split [read $order_file] \n] {
   if {[regexp {^\s*(#|$)} $line] || [lindex $line 0] eq "port"} continue
   lassign $line port edge layer position pitch

@@ -16,11 +16,20 @@ global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 
+# spare cells, where the settings give them a grid
+if {$spare_pitch ne ""} {
+  source flow/spares.tcl
+  spare_cells $spare_pitch
+}
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+if {$spare_pitch ne ""} {
+  spare_fix
+}
 
 # scan enable tree
 set scan_loads [llength [[[ord::get_db_block] findNet scan_en] getITerms]]

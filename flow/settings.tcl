@@ -54,12 +54,22 @@ set macro_grid 0.048
 set bank_gap 0.96
 
 # pins
-# the pin order (pin_order.tsv) keeps the south pins within this span from the west edge
+# the pin order keeps the south pins within this span from the west edge
+set pin_order flow/pin_order.tsv
 set south_pin_span 90.0
 
 # power grid
 # M7 straps between the M6 straps and the M8 mesh
 set m7_strap_pitch 20.0
+
+# counter gate enables
+# the tree's lag from the counters' clock gates to the counter flops that feed the saturation
+# detect, in ps, which ECO 1's gate-enable constraint takes off the enables' budget
+set gate_lag 79
+
+# spare cells
+# the pitch in um of the grid of spare-cell groups; empty places none
+set spare_pitch ""
 
 # eco
 # mean late clock arrival at SS that the ECO brings the port registers of clk to, in ps by the
@@ -90,4 +100,12 @@ set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 if {$grade ne ""} {
   source constraints/period_$grade.sdc
   source flow/grade_$grade.tcl
+}
+
+# outline
+# OUTLINE names a derivative with an outline, floorplan, pin order and grid of its own, whose
+# settings add to the ones above: the released blocks are the builds without one
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : ""}]
+if {$outline ne ""} {
+  source flow/outline_$outline.tcl
 }

@@ -13,6 +13,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC)")
 SYNC_FIRST_STAGE = re.compile(r"\.meta(\[|\$|$)")
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
+SPARE_PREFIX = "spare_"
 
 
 def read_settings(path):
@@ -124,7 +125,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--pin-order", default="flow/pin_order.tsv")
+    parser.add_argument("--pin-order", help="pin order file (default: the settings' pin_order)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -209,7 +210,7 @@ def main():
         report.check(pin["layer"] in ("M4", "M5"), f"{name} is on {pin['layer']}")
 
     # pin order
-    order = read_pin_order(args.pin_order)
+    order = read_pin_order(args.pin_order or settings["pin_order"])
     signal_pins = {name: pin for name, pin in pins.items() if not (pin["special"] or pin["net"] in ("VDD", "VSS"))}
     for name in sorted(set(signal_pins) - set(order)):
         report.check(False, f"{name} is not in the pin order")
@@ -270,8 +271,10 @@ def main():
             net = net_of(cell, "CLK") or net_of(cell, "A")
         return None
 
-    flops = {name for name, item in components.items() if SCAN_FLOP.match(item["master"])}
-    plain = {name for name, item in components.items() if FLOP.match(item["master"]) and name not in flops}
+    # spare cells (spare_*) wait unconnected for a metal-only fix: their flops stay off the chains
+    spares = {name for name in components if name.startswith(SPARE_PREFIX)}
+    flops = {name for name, item in components.items() if SCAN_FLOP.match(item["master"]) and name not in spares}
+    plain = {name for name, item in components.items() if FLOP.match(item["master"]) and name not in flops and name not in spares}
     report.check(not plain, f"{len(plain)} flops are not scan flops")
     domains = {name: clock_of(name) for name in flops}
 
@@ -349,6 +352,8 @@ def main():
 
     for miss in report.misses:
         print(f"MISS: {miss}")
+    if spares:
+        print(f"spare cells: {len(spares)} left out of the scan targets")
     print(f"floorplan check: {len(report.misses)} misses")
     return 1 if report.misses else 0
 

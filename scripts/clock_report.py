@@ -2,6 +2,7 @@
 """Reports clock insertion delay and skew of a layout at each corner and holds them to the budget."""
 
 import argparse
+import fnmatch
 import os
 import shlex
 import subprocess
@@ -59,6 +60,8 @@ def main():
     parser.add_argument("--trunk", type=float, default=85.0)
     parser.add_argument("--tree", type=float, default=265.0)
     parser.add_argument("--pin", action="append", default=[], help="instance whose clock pin arrivals are printed")
+    parser.add_argument("--gate", action="append", default=[],
+                        help="clock gates (a glob) whose lag, from the gate's clock input to its registers, is printed")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -124,6 +127,23 @@ def main():
                 continue
             print(f"pin {name} {corner}: late {row['insertion']:.1f} ps, early {row['early']:.1f} ps, "
                   f"midway {(row['insertion'] + row['early']) / 2:.1f} ps")
+
+    # lag of the named clock gates: the registers behind a gate take the clock this much after the
+    # gate's input does, so the gate's enable must settle that much earlier
+    for pattern in args.gate:
+        for corner in CORNERS:
+            path = os.path.join(args.work, f"{corner.lower()}.tsv.gates")
+            if corner not in results or not os.path.exists(path):
+                misses.append(f"no clock gate table at {corner}")
+                continue
+            rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+            chosen = sorted(row for row in rows if fnmatch.fnmatchcase(row[0], pattern))
+            if not chosen:
+                misses.append(f"no clock gate {pattern} at {corner}")
+                continue
+            for name, gate_in, registers, count in chosen:
+                print(f"gate {name} {corner}: clock in {float(gate_in):.1f} ps, {count} registers at {float(registers):.1f} ps, "
+                      f"lag {float(registers) - float(gate_in):.1f} ps")
 
     for miss in misses:
         print(f"MISS: {miss}")

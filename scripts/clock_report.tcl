@@ -108,8 +108,11 @@ foreach clock $scan_clocks {
 
 # sinks
 set table [open $::env(CLOCK_TABLE) w]
+set gate_sinks [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # spare flops wait with their clocks tied low, outside the tree
+  if {[string match spare_* [$inst getName]]} continue
   if {[$master isBlock]} {
     set sink [$inst findITerm clk]
   } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
@@ -139,6 +142,7 @@ foreach inst [$block getInsts] {
     if {$input eq "NULL"} break
     if {[string match ICG* [[$cell getMaster] getName]]} {
       set gate [expr {$gate + [arrival $driver] - [arrival $input]}]
+      dict lappend gate_sinks [$cell getName] [list [arrival $input] [arrival $sink]]
     }
     set net [$input getNet]
   }
@@ -151,3 +155,14 @@ foreach inst [$block getInsts] {
     [arrival $sink min]]
 }
 close $table
+
+# clock gates: arrival at the gate's clock input and the mean arrival at the registers behind it
+set gates [open $::env(CLOCK_TABLE).gates w]
+dict for {name rows} $gate_sinks {
+  set total 0.0
+  foreach row $rows {
+    set total [expr {$total + [lindex $row 1]}]
+  }
+  puts $gates [format "%s\t%.2f\t%.2f\t%d" $name [lindex $rows 0 0] [expr {$total / [llength $rows]}] [llength $rows]]
+}
+close $gates
