@@ -4,14 +4,31 @@ DESIGN := serpens_cpb
 # GRADE=1200 it builds the 1.2 GHz grade serpens_cpb_1200 in build/grade_1200, from the same scripts
 # with the grade's period file and settings added
 GRADE ?=
-ifeq ($(strip $(GRADE)),)
-LEVEL := $(DESIGN)
-BUILD_DIR ?= build
-GRADE_FILES :=
-else
+# outline: with OUTLINE=compact the flow builds the derivative serpens_cpb_compact in build/compact,
+# a new layout from release 1.2's function (release 1.0's RTL with the eco/eco1 patches, applied to
+# copies) in an outline, floorplan, pin order and grid of its own, set by flow/outline_compact.tcl
+OUTLINE ?=
+ifneq ($(strip $(GRADE)),)
+ifneq ($(strip $(OUTLINE)),)
+$(error GRADE and OUTLINE name different products: give one of them)
+endif
+endif
+ifneq ($(strip $(GRADE)),)
 LEVEL := $(DESIGN)_$(GRADE)
 BUILD_DIR ?= build/grade_$(GRADE)
 GRADE_FILES := constraints/period_$(GRADE).sdc flow/grade_$(GRADE).tcl
+PIN_ORDER := flow/pin_order.tsv
+else ifneq ($(strip $(OUTLINE)),)
+LEVEL := $(DESIGN)_$(OUTLINE)
+BUILD_DIR ?= build/$(OUTLINE)
+PIN_ORDER := flow/pin_order_$(OUTLINE).tsv
+GRADE_FILES := flow/outline_$(OUTLINE).tcl $(PIN_ORDER)
+FUNCTION_ECO := eco1
+else
+LEVEL := $(DESIGN)
+BUILD_DIR ?= build
+GRADE_FILES :=
+PIN_ORDER := flow/pin_order.tsv
 endif
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -25,6 +42,8 @@ ECO ?=
 ifeq ($(strip $(ECO)),)
 RESULT_DIR := $(BUILD_DIR)
 RESULT_STAMP :=
+else ifneq ($(strip $(OUTLINE)),)
+$(error an outline is a new layout from RTL, not a change of a released database: give ECO or OUTLINE)
 else
 LEVEL := $(LEVEL)_$(ECO)
 ECO_DIR := $(BUILD_DIR)/$(ECO)
@@ -35,7 +54,7 @@ endif
 
 include tools/flow.mk
 
-export BUILD_DIR RTL_FILES THREADS LANES GRADE
+export BUILD_DIR RTL_FILES THREADS LANES GRADE OUTLINE
 export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
@@ -70,16 +89,53 @@ $(BUILD_DIR)/$(1)/inputs.sha256: FORCE | $(3)
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl $(GRADE_FILES),))
-$(eval $(call stamp,floorplan,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/pin_order.tsv flow/scan_swap.tcl $(GRADE_FILES),$(SYNTH_NETLIST)))
-$(eval $(call stamp,pdn,flow/settings.tcl flow/pdn.tcl $(GRADE_FILES),$(FLOORPLAN_DB)))
-$(eval $(call stamp,place,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/picture.tcl $(GRADE_FILES),$(PDN_DB)))
+# patched sources
+# an ECO, and an outline that carries an ECO's function, build from copies of the RTL and the bench
+# with that ECO's patches applied (in $(PATCH_DIR)/src)
+PATCH_SET := $(or $(strip $(ECO)),$(FUNCTION_ECO))
+RESULT_RTL := $(RTL_FILES)
+SOURCE_RTL := $(RTL_FILES)
+ifneq ($(PATCH_SET),)
+PATCH_DIR := $(if $(strip $(ECO)),$(ECO_DIR),$(BUILD_DIR))
+PATCH_STAMP := $(if $(strip $(ECO)),$(ECO)/src,src)
+ECO_PATCHES := $(sort $(wildcard eco/$(PATCH_SET)/*.patch))
+ECO_SDC := $(sort $(wildcard constraints/$(PATCH_SET)_*.sdc))
+ECO_BENCH := $(PATCH_DIR)/src/tb/serpens_cpb_tb.sv
+RESULT_RTL := $(addprefix $(PATCH_DIR)/src/,$(RTL_FILES))
+.PHONY: eco-sources
+eco-sources: $(PATCH_DIR)/src/patched
 
+$(eval $(call stamp,$(PATCH_STAMP),$(ECO_PATCHES) $(RTL_FILES) tb/serpens_cpb_tb.sv,))
+$(PATCH_DIR)/src/patched: $(PATCH_DIR)/src/inputs.sha256
+	rm -rf $(PATCH_DIR)/src/rtl $(PATCH_DIR)/src/tb
+	cp --parents $(RTL_FILES) tb/serpens_cpb_tb.sv $(PATCH_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(PATCH_DIR)/src < $$patch || exit 1; done
+	touch $@
+$(RESULT_RTL) $(ECO_BENCH): $(PATCH_DIR)/src/patched ;
+endif
+
+ifeq ($(strip $(OUTLINE)),)
+$(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl $(GRADE_FILES),))
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	mkdir -p $(@D)
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 	cat $(@D)/area.rpt
+else
+# an outline's synthesis: the patched RTL, the release's settings and the ECO's gate-enable
+# constraint, with the lag that the outline's settings give
+SOURCE_RTL := $(RESULT_RTL)
+$(eval $(call stamp,synth,constraints/func.sdc $(ECO_SDC) flow/settings.tcl tools/synth_eco.tcl flow/outline_$(OUTLINE).tcl,$(RESULT_RTL)))
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
+	mkdir -p $(@D)
+	RTL_FILES="$(RESULT_RTL)" ECO_SDC="$(ECO_SDC)" $(ECO_SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	cat $(@D)/area.rpt
+endif
+
+$(eval $(call stamp,floorplan,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/floorplan.tcl $(PIN_ORDER) flow/scan_swap.tcl $(GRADE_FILES),$(SYNTH_NETLIST)))
+$(eval $(call stamp,pdn,flow/settings.tcl flow/pdn.tcl $(GRADE_FILES),$(FLOORPLAN_DB)))
+$(eval $(call stamp,place,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/gate_enable.tcl flow/picture.tcl $(GRADE_FILES),$(PDN_DB)))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha256
 	mkdir -p $(@D)
@@ -113,7 +169,7 @@ BACKEND_FILES := constraints/flow.sdc constraints/func.sdc flow/settings.tcl flo
 KIT := $(FLOW_HOME)/platforms/asap7
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(eval $(call stamp,cts,$(BACKEND_FILES) flow/cts.tcl $(LAYOUT_HOOKS),$(PLACE_DB)))
+$(eval $(call stamp,cts,$(BACKEND_FILES) flow/cts.tcl flow/gate_enable.tcl $(LAYOUT_HOOKS),$(PLACE_DB)))
 $(eval $(call stamp,route,$(BACKEND_FILES) flow/route.tcl flow/picture.tcl,$(CTS_DB)))
 $(eval $(call stamp,eco,$(BACKEND_FILES) flow/eco.tcl,$(ROUTE_DB)))
 $(eval $(call stamp,final,$(BACKEND_FILES) flow/finish.tcl,$(ECO_DB)))
@@ -154,7 +210,7 @@ $(VIEWS_LIB): $(BUILD_DIR)/$(RESULT_STAMP)views/inputs.sha256 $(FINAL_GDS)
 	BUILD_DIR=$(RESULT_DIR) CORNER=ss $(LAYOUT) -log $(@D)/views_ss.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ss.log; exit 1)
 	BUILD_DIR=$(RESULT_DIR) CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
 	BUILD_DIR=$(RESULT_DIR) CORNER=ss VIEW_MODE=shift $(LAYOUT) -log $(@D)/views_shift.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_shift.log; exit 1)
-	cp flow/pin_order.tsv $(@D)/$(DESIGN)_pin_order.tsv
+	cp $(PIN_ORDER) $(@D)/$(DESIGN)_pin_order.tsv
 	cp $(FINAL_GDS) $(@D)/$(DESIGN).gds
 	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_shift.log
 
@@ -174,26 +230,11 @@ eco-picture: $(RESULT_DB)
 	  -resize 600x -colors 256 -strip PNG8:doc/images/$(LEVEL:$(DESIGN)%=final%).png
 
 # engineering change
-RESULT_RTL := $(RTL_FILES)
 RESULT_SYNTH := $(SYNTH_NETLIST)
 ifneq ($(strip $(ECO)),)
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_SDC := $(sort $(wildcard constraints/$(ECO)_*.sdc))
-ECO_BENCH := $(ECO_DIR)/src/tb/serpens_cpb_tb.sv
-RESULT_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
 RESULT_SYNTH := $(ECO_DIR)/synth/$(DESIGN).v
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_DIR)/src/patched
+.PHONY: eco-synth
 eco-synth: $(RESULT_SYNTH)
-
-# copies of the RTL and the bench, patched
-$(eval $(call stamp,$(ECO)/src,$(ECO_PATCHES) $(RTL_FILES) tb/serpens_cpb_tb.sv,))
-$(ECO_DIR)/src/patched: $(ECO_DIR)/src/inputs.sha256
-	rm -rf $(ECO_DIR)/src/rtl $(ECO_DIR)/src/tb
-	cp --parents $(RTL_FILES) tb/serpens_cpb_tb.sv $(ECO_DIR)/src/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR)/src < $$patch || exit 1; done
-	touch $@
-$(RESULT_RTL) $(ECO_BENCH): $(ECO_DIR)/src/patched ;
 
 # synthesis of the patched RTL with the release's settings
 $(eval $(call stamp,$(ECO)/synth,constraints/func.sdc $(ECO_SDC) flow/settings.tcl tools/synth_eco.tcl $(GRADE_FILES),$(RESULT_RTL)))
@@ -287,9 +328,12 @@ reset-check: $(RESULT_SYNTH)
 CLOCK_PINS ?= u_gather.u_fetch.word_a\[83\]$$_DFF_P_ u_bounds.g_info\[1\].held\[50\]$$_DFF_P_ \
   u_bounds.u_triangle.triangle_max\[125\]$$_DFF_P_ u_csr_bridge.csr_rdata\[3\]$$_DFF_P_ u_vb6.u_ram \
   u_fill.in_data\[348\]$$_DFF_P_ u_csr_bridge.reg_wdata\[13\]$$_DFF_P_
+# the counters' clock gates, whose lag the gate-enable constraint takes (gate_lag in the settings)
+CLOCK_GATES ?= u_csr.g_counter*.u_gate.u_icg
 clock-report:
 	$(PYTHON) scripts/clock_report.py --layout "$(CLOCK_LAYOUT)" --settings flow/settings.tcl \
-	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)" $(foreach pin,$(CLOCK_PINS),--pin '$(pin)')
+	  --work $(CHECKS_DIR)/clock-report --tool "$(CLOCK_TOOL)" $(foreach pin,$(CLOCK_PINS),--pin '$(pin)') \
+	  $(foreach gate,$(CLOCK_GATES),--gate '$(gate)')
 
 # a trial clock tree on the placed database, judged by the clock report with placement estimates
 # (make clock-tree-trial TRIAL=name TRIAL_OPTIONS=... TRIAL_BUFFERS=... TRIAL_ROOT="x y")
