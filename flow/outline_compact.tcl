@@ -32,3 +32,9 @@ set m7_strap_pitch 10.0
 # about 1% of the cell area: a group of eleven gates and a tie cell every 15 um, a flop in every
 # fourth group
 set spare_pitch 15.0
+
+# counter gate enables
+# the derivative's own clock report on its first layout (run record Compact derivative, layout 1)
+# gives 53.4 to 53.8 ps at SS from a counter gate's clock input to its 32 registers, against 79 ps
+# in release 1.0
+set gate_lag 54
