@@ -135,7 +135,7 @@ endif
 
 $(eval $(call stamp,floorplan,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/floorplan.tcl $(PIN_ORDER) flow/scan_swap.tcl $(GRADE_FILES),$(SYNTH_NETLIST)))
 $(eval $(call stamp,pdn,flow/settings.tcl flow/pdn.tcl $(GRADE_FILES),$(FLOORPLAN_DB)))
-$(eval $(call stamp,place,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/gate_enable.tcl flow/picture.tcl $(GRADE_FILES),$(PDN_DB)))
+$(eval $(call stamp,place,constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/check_setup.tcl flow/gate_enable.tcl flow/picture.tcl $(GRADE_FILES),$(PDN_DB)))
 
 $(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/inputs.sha256
 	mkdir -p $(@D)
@@ -174,7 +174,7 @@ $(eval $(call stamp,route,$(BACKEND_FILES) flow/route.tcl flow/picture.tcl,$(CTS
 $(eval $(call stamp,eco,$(BACKEND_FILES) flow/eco.tcl,$(ROUTE_DB)))
 $(eval $(call stamp,final,$(BACKEND_FILES) flow/finish.tcl,$(ECO_DB)))
 $(eval $(call stamp,$(RESULT_STAMP)gds,scripts/stream_gds.py,$(RESULT_DB)))
-$(eval $(call stamp,$(RESULT_STAMP)views,$(BACKEND_FILES) constraints/shift.sdc flow/views.tcl,$(RESULT_DB)))
+$(eval $(call stamp,$(RESULT_STAMP)views,$(BACKEND_FILES) constraints/shift.sdc flow/views.tcl $(if $(strip $(OUTLINE)),scripts/spare_cells.py),$(RESULT_DB)))
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha256
 	mkdir -p $(@D)
@@ -211,15 +211,19 @@ $(VIEWS_LIB): $(BUILD_DIR)/$(RESULT_STAMP)views/inputs.sha256 $(FINAL_GDS)
 	BUILD_DIR=$(RESULT_DIR) CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
 	BUILD_DIR=$(RESULT_DIR) CORNER=ss VIEW_MODE=shift $(LAYOUT) -log $(@D)/views_shift.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_shift.log; exit 1)
 	cp $(PIN_ORDER) $(@D)/$(DESIGN)_pin_order.tsv
+	$(if $(strip $(OUTLINE)),$(PYTHON) scripts/spare_cells.py $(RESULT_DIR)/final/$(DESIGN).def --out $(@D)/$(DESIGN)_spare_cells.tsv)
 	cp $(FINAL_GDS) $(@D)/$(DESIGN).gds
 	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_shift.log
 
-# the picture of the final layout in the README, scaled to 400 pixels wide
+# the picture of the final layout in the README, at release 1.0's scale: 400 pixels for its die
+# of 251.208 um, so that a smaller outline shows smaller
+PICTURE_WIDTH = $(shell printf 'source flow/settings.tcl\nputs [expr {round(400 * $$die_width / 251.208)}]\n' | tclsh)
 .PHONY: picture
 picture: $(FINAL_DB)
 	STAGE=final $(VIEWER) -log $(BUILD_DIR)/final/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/final/picture.log; exit 1)
-	convert $(BUILD_DIR)/final/$(DESIGN).png -resize 400x -colors 256 -strip PNG8:doc/images/final$(if $(GRADE),_$(GRADE)).png
+	convert $(BUILD_DIR)/final/$(DESIGN).png -resize $(PICTURE_WIDTH)x -colors 256 -strip \
+	  PNG8:doc/images/final$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE)).png
 
 # an ECO's final layout with its new cells marked
 .PHONY: eco-picture
@@ -283,6 +287,11 @@ own-checks: $(RESULT_DB)
 	exit $$status
 
 # continuous integration
+# The derivative in work, serpens_cpb_compact, runs its lock, design and bench checks, and its flow
+# through global placement with the early check and the equivalence of the placed netlist. The
+# released configurations keep their lock, design, bench, coverage and mutants checks; release
+# 1.0's placement, equivalence and early check left CI with release 2.0, to keep CI within 20
+# minutes: its layout is frozen, and its final DEF is rebuilt and compared by hash instead.
 .PHONY: ci selftest
 ci: installed-tools
 	$(PYTHON) tests/test_model.py
@@ -292,9 +301,11 @@ ci: installed-tools
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_eco1
 	$(MAKE) eco-sources ECO=eco1 GRADE=1200 BUILD_DIR=$(BUILD_DIR)/grade_1200
 	signoff run signoff/$(DESIGN)_1200_eco1.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200_eco1
-	$(MAKE) place
-	$(MAKE) equiv
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_early
+	$(MAKE) eco-sources OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
+	signoff run signoff/$(DESIGN)_compact.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact
+	$(MAKE) place OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
+	$(MAKE) equiv OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
+	signoff run signoff/$(DESIGN)_compact.toml --early $(BUILD_DIR)/compact/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_compact_early
 	$(MAKE) selftest
 
 selftest:

@@ -13,28 +13,8 @@ estimate_parasitics -placement
 # every endpoint constrained, no clock or case missing
 set setup_check $build/$stage/check_setup.rpt
 check_setup -verbose > $setup_check
-# the spare flops (spare_*) have their clocks tied low and wait unconnected: a warning that lists
-# only their pins is theirs, and any other line fails the stage
-set handle [open $setup_check]
-set findings {}
-set spare_pins 0
-foreach line [split [read $handle] \n] {
-  if {[string trim $line] eq ""} continue
-  if {[regexp {^\s+spare_\S+$} $line]} {
-    incr spare_pins
-    continue
-  }
-  lappend findings $line
-}
-close $handle
-set header {^Warning: There are ([0-9]+) unclocked register/latch pins\.$}
-if {[llength $findings] == 1 && [regexp $header [lindex $findings 0] -> count] && $count == $spare_pins} {
-  set findings {}
-  puts "$stage: check_setup lists only the $spare_pins unclocked spare flops"
-}
-if {[llength $findings]} {
-  error "$stage: check_setup is not clean, see $setup_check"
-}
+source flow/check_setup.tcl
+check_setup_clean $stage $setup_check
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/$stage/setup.rpt
 report_checks -path_delay min -group_path_count 5 > $build/$stage/hold.rpt

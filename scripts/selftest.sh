@@ -20,17 +20,33 @@ expect_fail outline python3 scripts/check_outline.py tests/cases/checks/tall_die
 expect_fail vt_mix python3 scripts/check_vt_mix.py tests/cases/checks/slvt_heavy.def
 expect_fail path_classes python3 scripts/path_classes.py /dev/null
 
-# a placed design with the first bank turned the wrong way
-placed=${BUILD_DIR:-build}/place/serpens_cpb.def
+# the placement report's check_setup filter lets the spare flops' tied clocks pass, and no other pin
+printf 'Warning: There are 2 unclocked register/latch pins.\n  spare_0_0_11/CLK\n  u_csr.g_counter[0].count[0]$_DFF_P_/CLK\n' \
+  > "$build/check_setup.rpt"
+printf 'source flow/check_setup.tcl\ncheck_setup_clean selftest %s\n' "$build/check_setup.rpt" > "$build/check_setup.tcl"
+expect_fail check_setup tclsh "$build/check_setup.tcl"
+
+# a placed design with the first bank turned the wrong way: the compact derivative's, the design
+# in work, with its own settings
+placed=${BUILD_DIR:-build}/compact/place/serpens_cpb.def
 if [ -f "$placed" ]; then
+  export OUTLINE=compact
   sed -E '/- u_vb0\.u_ram /s/ FN ;/ N ;/' "$placed" > "$build/turned_bank.def"
   expect_fail floorplan python3 scripts/check_floorplan.py --def "$build/turned_bank.def" --settings flow/settings.tcl
   # ret_data[0] moved onto the place of ret_data[1]
-  sed -E 's/FIXED \( 42 99228 \)/FIXED ( 42 99420 )/' "$placed" > "$build/swapped_pin.def"
+  sed -E 's/FIXED \( 42 65196 \)/FIXED ( 42 65388 )/' "$placed" > "$build/swapped_pin.def"
   expect_fail pin_order python3 scripts/check_floorplan.py --def "$build/swapped_pin.def" --settings flow/settings.tcl
+  # a spare flop renamed out of the spare cells is a plain flop off the chains
+  sed -E 's/^( *- )spare_0_0_11 DFFHQN/\1kept_0_0_11 DFFHQN/' "$placed" > "$build/unnamed_spare.def"
+  expect_fail spare_flop python3 scripts/check_floorplan.py --def "$build/unnamed_spare.def" --settings flow/settings.tcl
   # one site column more: the die 0.054 um wider and every row one site longer
   awk '/^DIEAREA/ { $7 = $7 + 54 } /^ROW / { $8 = $8 + 1 } { print }' "$placed" > "$build/wide_die.def"
   expect_fail outline_width python3 scripts/check_outline.py "$build/wide_die.def" --settings flow/settings.tcl
+  # a spare cell left loose, and a layout without spare cells
+  sed -E 's/^( *- spare_0_0_0 \S+ )\+ FIXED/\1+ PLACED/' "$placed" > "$build/loose_spare.def"
+  expect_fail spare_loose python3 scripts/spare_cells.py "$build/loose_spare.def" --out "$build/spare_cells.tsv"
+  expect_fail spare_none python3 scripts/spare_cells.py tests/cases/checks/tall_die.def --out "$build/spare_cells.tsv"
+  unset OUTLINE
 else
   echo "selftest: FAIL floorplan has no placed design at $placed"
   status=1
