@@ -3,7 +3,7 @@
 # the 1.125 GHz block's. The outline, pin order, supply straps and spare cells are its own.
 
 # outline
-# from measured area (doc/specification.rst, "Compact derivative"): release 1.0 placed 34,856 um2
+# from measured area (specification, "Compact derivative"): release 1.0 placed 34,877 um2
 # of cells and SRAMs in its final layout, and the derivative adds about 1% of the cell area in
 # spare cells. The SRAM columns keep release 1.0's strips and channel, so the width drops only in
 # the east strip (90.5 to 66.1 um) and the height only under the columns (105.0 to 71.0 um):
@@ -15,9 +15,9 @@ set die_width 226.800
 set die_height 262.170
 
 # release 1.0's flow stops above 60%, a figure chosen for a core that was fixed before the netlist
-# was. The derivative's core is sized from the measured area to about 61% at the end, and its
-# check allows 65%: the four points above that leave room for repair growth, below the 68% that
-# has routed clean on four signal layers.
+# was. The derivative's core is sized from the measured area to about 60% at the end, and its
+# check allows 65%: five points above that, about a quarter of the cell area, for repair growth
+# beyond the estimate.
 set utilization_ceiling 0.65
 
 # pins
