@@ -355,11 +355,11 @@ def compare_abstract(args, design):
     row("signal pins against the pin order", len(signals), misses)
 
     # the pin order copy
-    committed = os.path.join("flow", "pin_order.tsv")
+    committed = args.committed_pin_order
     misses = []
     if os.path.abspath(args.pin_order) != os.path.abspath(committed) and open(args.pin_order).read() != open(committed).read():
         misses.append(f"{args.pin_order} differs from {committed}")
-    row("pin order copy against flow/pin_order.tsv", 1, misses)
+    row(f"pin order copy against {committed}", 1, misses)
 
     # supplies
     misses = []
@@ -661,6 +661,8 @@ def main():
         design = settings["design"]
         args.lef = args.lef or os.path.join(args.views, f"{design}.lef")
         args.pin_order = args.pin_order or os.path.join(args.views, f"{design}_pin_order.tsv")
+        # the settings name the committed pin order of the product (a derivative has its own)
+        args.committed_pin_order = settings.get("pin_order", os.path.join("flow", "pin_order.tsv"))
         os.makedirs(args.work, exist_ok=True)
         if "abstract" in args.parts:
             rows = compare_abstract(args, design)
