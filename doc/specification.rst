@@ -752,6 +752,139 @@ M4 supply pins. Static drop stays within 3% on each rail, with 6 mW for each
 SRAM. For the analysis each supply is fed over its M9 pin shapes, where the
 parent's grid joins the block.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+``serpens_cpb_compact`` is the 1.125 GHz block with release 1.2's function
+(the saturating counters) in at most 80% of release 1.0's die, for a shader
+engine with less room. It is a new layout from RTL (release 1.0's RTL with
+the ``eco/eco1`` patches, applied to copies), with its own outline,
+floorplan, pin positions, supply straps and abstract, and it carries spare
+cells for a later fix in metal only. It is not a drop-in for releases 1.0 to
+1.2. Clocks, modes, ports, port budgets, throughput and ID are the 1.125 GHz
+block's. ``make OUTLINE=compact`` builds it in ``build/compact`` from the
+settings in ``flow/outline_compact.tcl``, which override release 1.0's.
+
+Outline. The die is sized from measured area, not from the RTL-freeze
+estimate: release 1.0's final layout holds 34,877 um2 of cells and SRAMs
+(47.6% of its 73,228 um2 core), of which 20,872 um2 are standard cells after
+scan, tree and repair, and the spare cells add about 1% of the cell area.
+The derivative keeps release 1.0's columns, strips and channel in the
+direction across the banks, where the crossbar, the keep-outs and the return
+strip fix them, and takes the area out of the two regions that release 1.0
+left partly empty: the east strip and the rows under the columns.
+
+.. list-table:: Outline of the compact derivative, from measured area
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells in release 1.0's final layout (scan, tree and repair
+       included)
+     - 20,872 um2
+   * - nine SRAMs (33.25 x 46.8 um)
+     - 14,005 um2
+   * - spare cells (150 groups, about 1% of the cell area)
+     - 167 um2
+   * - keep-outs in front of the SRAM pin edges (10 um), no cells
+     - 4,212 um2
+   * - core, 4,160 sites by 963 rows
+     - 224.640 x 260.010 um (58,409 um2)
+   * - utilization expected at the end, cells, spares and SRAMs
+     - 60.0%
+   * - die, with release 1.0's 1.08 um margin
+     - 226.800 x 262.170 um = 59,459 um2, 79.9% of 74,405 um2
+   * - aspect (height over width)
+     - 1.16
+   * - west strip, center channel, east strip
+     - 20.0, 72.0 and 66.1 um (release 1.0: 20.0, 72.0 and 90.5 um)
+   * - rows under the bank columns, the triangle buffer among them
+     - 71.0 um (release 1.0: 105.0 um)
+
+Release 1.0's flow stops at 60% utilization, a ceiling chosen for a core
+that was fixed before the netlist was. The derivative's core is sized from
+the netlist to about 60%, so its own settings allow 65%: five points, about
+a quarter of the cell area, for repair and tree growth beyond the estimate.
+
+Floorplan. The regions are release 1.0's, for the same reasons: the return
+stream's input flops and fill in the west strip, the west bank column
+(VB0 to VB3, mirrored, pins facing east), the center channel with the
+scheduler, crossbar, lane registers and bounds, the east bank column (VB4 to
+VB7, pins facing west), and the quantizer, packer and leaf output flops in
+the east strip. The banks face the crossbar from both sides and stay flush
+with the north edge, so every bank-to-crossbar wire keeps release 1.0's
+length. The triangle buffer (TB) sits at the south end of the center channel
+with its pins facing west, 93.1 um from the west edge, east of the south
+pins (which end at 75.3 um) and of their keep-out, so that the register port,
+clock, reset and scan wires run west of it. The denser rows are the risk:
+the crossbar's wires in the channel and the bounds' reduction tree.
+
+Pins. Every port is on release 1.0's edge, layer and pitch, in release 1.0's
+order, and the derivative has a pin order of its own
+(``flow/pin_order_compact.tsv``): the stream pins move down 34.032 um (709 M4
+tracks) with the 34.02 um lower die, and so keep their place against the
+bank columns, which stay flush with the north edge; the south pins keep
+theirs against the southwest corner.
+
+.. list-table:: Pin order of the compact derivative
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer, pitch
+     - Span along the edge
+   * - west
+     - ``ret_valid``, ``ret_ready``, ``ret_data[0]`` to ``[511]``
+     - M4, 0.192 um
+     - 64.812 to 163.308 um
+   * - east
+     - ``leaf_valid``, ``leaf_last``, ``leaf_ready``, ``leaf_data[0]`` to
+       ``[511]``
+     - M4, 0.192 um
+     - 64.716 to 163.404 um
+   * - south
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, the register port,
+       ``scan_en``, ``scan_in[0]`` to ``[63]``, ``scan_out[0]`` to ``[63]``
+     - M5, 0.336 um
+     - 2.076 to 75.324 um
+
+Clock. The clock enters at the southwest corner (``clk`` 1 um east of the
+core's west edge), and the budget is release 1.0's: trunk 85 ps, tree 265
+ps, insertion at most 350 ps and skew at most 80 ps at SS, TT and FF. The
+shorter die shortens the trunk. The port registers' mean clock arrival is
+not held to release 1.0's: the new top balances to the derivative's own
+figure, which the hand-off reports at SS, TT and FF.
+
+Counter gate enables. The derivative's synthesis takes ECO 1's gate-enable
+constraint, with the lag from a counter gate's clock input to its 32
+registers taken from the derivative's own clock report (``gate_lag`` in its
+settings): 54 ps at SS on the first compact layout, against 79 ps in release
+1.0. The six enables' slack is reported at placement (ideal clocks, and less
+the lag) and after the tree.
+
+Power grid. The same current in 80% of the area is held to 1.39% of static
+drop per rail, the share of the 3% that the levels above leave, as for the
+1.2 GHz grade. The grid is release 1.0's with the M7 straps at the grade's
+10 um pitch from the first floorplan on: they shorten the way from the M6
+straps over each SRAM to the M8 mesh, which took the grade from 1.28/1.39%
+to 0.95/1.02%. M8 and M9 keep release 1.0's pitch and width, and the M9
+straps are the supply pins.
+
+Spare cells. A group of eleven gates (two NAND2, two NOR2, two inverters,
+two buffers, an AOI21, an OAI21 and an AO22, which with one of the group's
+inverters serves as the two-input mux that the libraries lack) and one tie
+cell stands every 15 um over the standard-cell area, away from the SRAMs,
+their keep-outs and the blockages, with a flop (DFFHQNx1) in every fourth
+group: 150 groups, 1,846 cells, 46 flops, 167 um2 (0.9% of the cell area).
+They are made after global placement and the scan stitch, so that neither
+the scan swap nor the stitch sees them, named ``spare_*``, legalized with
+the rest and fixed. Each group's inputs, and its flop's data and clock, are
+tied low through the group's tie cell; the outputs are free. Gates and tie
+cells are dont_touch, so that repair neither removes them nor gives each
+tied pin a tie cell; the flops are not, so that the tree builder is never
+stopped by one. The scan and floorplan checks leave them out by name, and the
+integration notes list them for a metal-only fix.
+
 Unit interfaces
 ---------------
 

@@ -41,6 +41,20 @@ serpens_cpb_1200_eco1,setup_slack_ns,0.006214
 serpens_cpb_1200_eco1,synth_cells,98019
 serpens_cpb_1200_eco1,timed_endpoints,104480
 serpens_cpb_1200_eco1,wire_length_um,1.35747e+06
+serpens_cpb_compact,bench_cycles_per_cluster,48
+serpens_cpb_compact,cell_area_um2,20665.6
+serpens_cpb_compact,core_area_um2,58408.6
+serpens_cpb_compact,die_area_um2,59460.2
+serpens_cpb_compact,excepted_endpoints,1064
+serpens_cpb_compact,exceptions,10
+serpens_cpb_compact,hold_slack_ns,0.013545
+serpens_cpb_compact,max_delays_ns,10.889
+serpens_cpb_compact,period_ns,0.889
+serpens_cpb_compact,power_mw,107.152
+serpens_cpb_compact,setup_slack_ns,0.021759
+serpens_cpb_compact,synth_cells,97976
+serpens_cpb_compact,timed_endpoints,104482
+serpens_cpb_compact,wire_length_um,1.36787e+06
 serpens_cpb_eco1,bench_cycles_per_cluster,48
 serpens_cpb_eco1,cell_area_um2,20627.7
 serpens_cpb_eco1,core_area_um2,73227.6
