@@ -317,3 +317,90 @@ incremental route, as the released ECO stage does it, and that each ECO
 configuration needs its own design description naming the patched copies.
 ``flow/eco1.tcl`` repairs before it legalizes, and ``design_eco1.json`` and
 ``design_1200_eco1.json`` name the copies under ``build/``.
+
+Review of the compact derivative
+--------------------------------
+
+The plan of the compact derivative (release 2.0, ``serpens_cpb_compact``)
+was reviewed before its first layout, from the requirements and the plan
+only, by reading and arithmetic. Each case was worked through the
+derivative's section of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - The derivative held to 3% per rail: the same power in 78% of the
+       area gives about 1.8% on VSS, and with the top's 1.61% the cells see
+       about 3.4%.
+     - breaks integration
+     - The limit is locked at 1.39% per rail, and the grid is planned for
+       it from the floorplan on: M7 straps at the grade's 10 um pitch.
+     - Sign-off's IR check of the closing run, per rail.
+     - fixed: static drop 0.95% on VDD and 0.99% on VSS in the recording
+       run of the final layout (commit 79a034f), against 1.39%
+   * - C2
+     - A spare flop made at the floorplan is swapped to a scan flop, and the
+       stitch stops on it with no clock to trace; a plain flop added after
+       the swap fails the floorplan check.
+     - stops the flow
+     - Spares after global placement and the stitch, named ``spare_*``, tied
+       through tie cells, left out of the scan and floorplan checks by name;
+       spare flops outside the chains and free of dont_touch.
+     - Floorplan check and scan shift on the final layout; the self-test's
+       renamed spare flop (a plain flop off the chains fails the check); the
+       spare list, which fails on a loose spare.
+     - fixed: on the final layout 1,846 spare cells (46 flops) stand
+       fixed and off the chains; floorplan check 0 misses, scan shift 64 of
+       64 chains; the renamed spare flop, a loose spare and a layout without
+       spares each fail their check in the self-test; equivalence of the
+       placed netlist passes with the spares dropped
+   * - C3
+     - The main synthesis script does not read ECO 1's gate-enable
+       constraint; the all-ones detect can share the increment's carry and
+       miss at the gate by about 90 ps after the tree, against 30.8 ps of
+       slack.
+     - misses a budget
+     - The derivative's synthesis takes the constraint, with the lag from
+       its own clock report; the enables' slack is reported at placement and
+       after the tree.
+     - Clock report (gate lag), placement and tree reports (enable slack),
+       sign-off's slack check with the gating checks.
+     - fixed: the first compact layout's clock report gave 53.4 to 53.8 ps
+       of lag at SS, and the synthesis takes 54 ps; the enables have 371.7 ps
+       at placement (317.7 ps less the lag) and 367.7 ps after the tree, and
+       sign-off's slack check, gating included, passes at every corner. The
+       final layout's own clock report gives 43.7 to 45.2 ps, so the budget
+       is about 9 ps tighter than needed
+   * - C4
+     - Floorplan, settings, views and floorplan check read release 1.0's pin
+       order, outline and triangle buffer place by name; the derivative
+       forks them or changes a release build, and its views would carry
+       release 1.0's pin order.
+     - breaks a release
+     - Variables with today's defaults (``pin_order``, ``gate_lag``,
+       ``spare_pitch``, and the outline settings); the four released final
+       DEFs rebuilt and compared by hash after each change to a shared
+       script.
+     - Rebuilds of the four released final DEFs in clean clones; the views'
+       pin order.
+     - fixed: the four released final DEFs rebuilt byte for byte in a
+       clean clone of commit 8786b05 and again of the release commit
+       d1a206b (sha256 c9f26bbb..., 22c5238e..., c62040c5...,
+       5bc443d5...); the views' pin order is held to
+       ``flow/pin_order_compact.tsv`` (views comparison)
+   * - C5
+     - The example core is at 61% utilization, above the flow's 60% ceiling
+       that the floorplan check applies to the final DEF.
+     - stops the flow
+     - The derivative's own ceiling (65%) in its settings, with its reason.
+     - Floorplan check of the final layout.
+     - fixed: the derivative's ceiling is 65%; the final layout is at
+       59.7% (recording run)

@@ -391,6 +391,95 @@ run (run record Closing run of release 1.2):
   chains).
 * The port budgets, the constraints and the supply.
 
+Release 2.0: the compact derivative
+-----------------------------------
+
+``serpens_cpb_compact`` is the 1.125 GHz block with release 1.2's function
+in a new, smaller layout (Serpens-CPB specification, section Compact
+derivative). It is not a drop-in for releases 1.0 to 1.2: its outline, pin
+positions, supply straps and abstract are its own, and the GPU top is planned
+for it. ``make views OUTLINE=compact`` writes its views to
+``build/compact/views/`` under the same file names as release 1.0's, with the
+derivative's pin order (``serpens_cpb_pin_order.tsv``, a copy of
+``flow/pin_order_compact.tsv``) and its spare-cell list
+(``serpens_cpb_spare_cells.tsv``) beside them.
+
+What stays as in release 1.2: the function (saturating counters), the ports
+and their names, the port budgets, the clocks and modes, the resets, the
+register map and ``ID``, the scan ports and chains (64, as in release 1.0),
+the SRAMs, and the layers (signals on M1 to M7, M8 and M9 for power).
+
+Outline and pins. The die is 226.800 x 262.170 um (59,459 um2, 79.9% of
+release 1.0's 74,405 um2), origin at the southwest corner, with the same
+orientation rules as release 1.0 (R0, or MX). Every pin is on release 1.0's
+edge and layer, at release 1.0's pitch and in its order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer, pitch
+     - Span along the edge
+   * - west
+     - ``ret_valid``, ``ret_ready``, ``ret_data[0]`` to ``[511]``
+     - M4, 0.192 um
+     - 64.812 to 163.308 um
+   * - east
+     - ``leaf_valid``, ``leaf_last``, ``leaf_ready``, ``leaf_data[0]`` to
+       ``[511]``
+     - M4, 0.192 um
+     - 64.716 to 163.404 um
+   * - south
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, the register port,
+       ``scan_en``, ``scan_in[0]`` to ``[63]``, ``scan_out[0]`` to ``[63]``
+     - M5, 0.336 um
+     - 2.076 to 75.324 um (as in release 1.0)
+
+The stream pins are 34.032 um lower than release 1.0's; the L2 slice and the
+leaf consumer place their pins at these heights.
+
+Supply straps. VDD and VSS are the block's M9 straps, 11 of each, 1.6 um
+wide and 20 um apart, from y = 1.071 to 261.099 um: VDD centered at
+x = 8.68 + 20k um and VSS at x = 6.08 + 20k um (k = 0 to 10), the same
+x positions as release 1.0's first eleven. Inside the block the M7 straps
+stand at 10 um (release 1.0: 20 um); M8 keeps release 1.0's pitch.
+
+Static drop. The block's share is 1.39% per rail, the same as the 1.2 GHz
+grade's, which leaves the levels above 1.61% of the 3%. In the recording run
+of the final layout the drop is 0.95% on VDD and 0.99% on VSS, with each
+supply fed over its 11 M9 straps as ideal sources (an estimate, since the
+SRAM's power is a fixed 6 mW).
+
+Clock. ``clk`` enters at the southwest corner as in release 1.0. The new
+top balances its clock to the derivative's own arrival at the port registers
+of ``clk`` (sign-off's midway arrival, averaged over the port registers, in
+the recording run): 281.5 ps at SS, 219.4 ps at TT and 186.5 ps at FF,
+against release 1.0's 283.3, 222.5 and 190.3 ps. Insertion and skew at the
+flops and SRAMs (clock report): 325.4/37.1 ps at SS, 253.8/30.9 at TT,
+216.5/29.4 at FF.
+
+Spare cells. 150 groups stand on a 15 um grid over the standard-cell area,
+each of two NAND2x1, two NOR2x1, two INVx2, two BUFx2, an AOI21x1, an
+OAI21x1, an AO22x1 (a two-input mux with one of the inverters) and a
+TIELOx1, with a DFFHQNx1 in every fourth group: 1,846 cells, 46 flops, 167
+um2. Their names are ``spare_C_R_N`` (group in grid column C and row R, N the
+cell in the group) and ``spare_C_R_tie``; every input, and each flop's data
+and clock, is tied low through the group's tie cell, and every output is
+free. They are fixed in place; the gates and tie cells are dont_touch, the
+flops are not. ``serpens_cpb_spare_cells.tsv`` in the views lists each one
+with its kind and lower-left corner. A metal-only fix disconnects the pins
+it uses from the tie net, wires them, and reroutes those nets; a spare flop
+needs its clock pin taken from the tie net to a leaf of the ``clk`` tree.
+
+Timing views. The views of the derivative were compared once with its layout
+(``make compare-views OUTLINE=compact`` on the recording run's layout): the
+abstract's size, pins, layers and obstructions, and its pin order copy
+against ``flow/pin_order_compact.tsv``, with no miss, and on the named ports
+of each interface the timing models agree with the block's own timing
+within 0.5 ps at SS and FF once the reference register's clock arrival is
+taken off.
+
 What the figures leave out
 --------------------------
 

@@ -86,3 +86,107 @@ um2, the enables at 193.5 ps or more against the constraint.
 
 Layout 2 is the candidate. Commits after 11799d4 change comments, checks and
 documents only, so the closing run rebuilds the same layout.
+
+Layout 2's own clock report (own checks on the same layout): insertion/skew
+325.4/37.1 ps at SS, 253.8/30.9 at TT, 216.5/29.4 at FF, trunk 75.3 and tree
+250.1 ps at SS; the counter gates' lag is 43.7 to 45.2 ps at SS. The
+settings keep 54 ps, which budgets the enables about 9 ps tighter than this
+layout needs; taking the new figure would resynthesize and move the layout
+again, for no slack that any target needs. One register differs between the
+two syntheses: ``u_gather.u_scheduler.same_word[78]`` is kept at 54 ps and
+was removed at 79 ps (24,673 against 24,672 registers); equivalence passes on
+both.
+
+Recording run (commit 79a034f, clean clone)
+-------------------------------------------
+
+``signoff run signoff/serpens_cpb_compact.toml -j 8 --record`` on the final
+layout of a clean clone of 79a034f (final DEF sha256
+d336005529b280e57ee9..., equal to layout 2's), after ``make final gds
+OUTLINE=compact THREADS=8`` (8.5 minutes to the final database). It ran in
+62 minutes and wrote 14 figures to ``runs/signoff.csv``. Excerpt of its
+report::
+
+  PASS  bench        15 of 15 items passed, 147 s
+  PASS  equiv        6 of 6 items passed, 536 s
+  PASS  lvs          7 of 7 items passed, 982 s
+  PASS  slack        36 of 36 items passed, 1304 s
+  PASS  power        4 of 4 items passed, 1624 s
+  PASS  ir           2 of 2 items passed, 2130 s
+  PASS  routing      6 of 6 items passed, 2598 s
+  PASS  mutants      2 of 2 items passed, 3102 s
+  PASS  drc          3 of 3 items passed, 3161 s
+          note: the deck ran on 125 of the die's 621 windows; --seed draws others
+  PASS  clocks       16 of 16 items passed, 3541 s
+  PASS  faults       3 of 3 items passed, 181 s
+  SIGNOFF PASS serpens_cpb_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+Figures: setup 21.8 ps at SS (TT 203.2, FF 266.1), hold 13.5 ps at FF (SS
+27.8, TT 20.0), shift setup 5,553.8 ps and hold 13.5 ps; the port
+registers' mean clock arrival 281.5, 219.4 and 186.5 ps at SS, TT and FF;
+IR 0.95% VDD and 0.99% VSS; power 107.2 mW at TT (83.2 in the SRAMs);
+97,976 cells synthesized, 140,901 placed, 20,665.6 um2 of cells, 59.7%
+utilization; wire 1,367,866 um on M2 to M7; coverage 99.8% of lines and
+99.1% of branches; mutants 29 of 30 and 19 of 20 (survivors 20,
+``u_bounds.g_info[2].held[106]`` stuck at 1, and 108, the VB chip enable's
+``coder_hold || bank_want`` term stuck at 1, which runs/mutants.rst argues
+changes no port); the three planted ECO 1 faults fail the bench.
+
+The views (``make views OUTLINE=compact``, same clone) compared with the
+layout once (``make compare-views OUTLINE=compact``): pins, layers, the pin
+order copy against ``flow/pin_order_compact.tsv`` and the obstructions with
+no miss, and the timing models within 0.5 ps of the block's own timing on
+the named ports at SS and FF.
+
+Released layouts
+----------------
+
+The shared scripts took the derivative's values through settings with
+today's defaults (``pin_order``, ``gate_lag``, ``spare_pitch``, the
+outline). After those changes the four released final DEFs were rebuilt in
+clean clones, at commit 8786b05 and again at the release commit d1a206b
+(``make build/eco1/final/serpens_cpb.odb ECO=eco1 THREADS=8``, and with
+``GRADE=1200``), and hash as released: c9f26bbb0673... (release 1.0),
+22c5238e9a48... (release 1.1), c62040c53f7c... and 5bc443d53074... (release
+1.2).
+
+Closing run (release commit d1a206b)
+------------------------------------
+
+From a clean clone of d1a206b beside the locked folder, with ``build/``
+linked to an empty folder: ``make signoff OUTLINE=compact THREADS=8
+SIGNOFF_FLAGS=--release``. It synthesized, laid out (final DEF sha256
+d336005529b280e57ee9..., the recording run's, 0 router markers, setup 19.6
+ps and hold 13.6 ps at FF by the router's timing), streamed the GDS, wrote
+the views, ran the whole sign-off with the release bars and the own checks,
+and exited 0 in 5,025 s (1 hour 24 minutes)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 1501 s
+  PASS  ir           2 of 2 items passed, 1723 s
+  PASS  drc          3 of 3 items passed, 2612 s
+  PASS  mutants      2 of 2 items passed, 2670 s
+  PASS  sdc          21 of 21 items passed, 3719 s
+  PASS  faults       3 of 3 items passed, 248 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS serpens_cpb_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Own checks of the same run: scan shift 64 of 64 chains (24,673 flops),
+reset check pass on the patched RTL and its synthesis, clock report pass
+(325.4/37.1 ps at SS), Vt mix 7.58% SLVT, outline pass, floorplan check 0
+misses at 59.7% utilization. The run's figures equal the recording run's
+(record 16 of 16).
+
+What was not run, and what is left open
+---------------------------------------
+
+* DRC ran the deck on 125 of the die's 621 windows; LVS traces metal and
+  vias only (no LVS deck in the kit). The SRAM has a typical-only view, so
+  SRAM paths, power and IR are estimates.
+* Mutant survivor 20 (``u_bounds.g_info[2].held[106]`` stuck at 1) has no
+  argument and no test that kills it; the bench and tests are locked for this
+  release, so it is listed, not mended.
+* Throughput is at its limit, 48.00 cycles a cluster.
+* The gate lag was not iterated to the final layout's 45 ps (see layout 2).
+* The exploratory sign-off of layout 1 read a synthesis netlist that was
+  rebuilt under it; none of its figures is recorded.

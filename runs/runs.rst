@@ -189,9 +189,49 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,628; grade 21,079 (sign-off)
      - closing_run_1_2.rst
+   * - 8786b05
+     - build/compact
+     - final (compact layout 1, lag 79 ps)
+     - +22.2 (placement -71.6)
+     - 0
+     - 13.6 at FF
+     - 0
+     - 0
+     - 21,053 (sign-off)
+     - compact.rst
+   * - 11799d4
+     - build/compact (second folder)
+     - final (compact layout 2, lag 54 ps)
+     - +19.6 (placement +2.6)
+     - 0
+     - 13.6 at FF
+     - 0
+     - 0
+     - 20,666 (sign-off)
+     - compact.rst
+   * - 79a034f
+     - clean clone, build/compact
+     - recording run of serpens_cpb_compact, SIGNOFF PASS, 28 checks
+     - sign-off 21.8
+     - 0
+     - sign-off 13.5 at FF
+     - 0
+     - 0
+     - 20,665.6 (sign-off)
+     - compact.rst
+   * - d1a206b
+     - clean clone, build/compact
+     - closing run of release 2.0, SIGNOFF PASS with the release bars, 30 checks
+     - sign-off 21.8
+     - 0
+     - sign-off 13.5 at FF
+     - 0
+     - 0
+     - 20,665.6 (sign-off)
+     - compact.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
-``model_cycles.rst``, ``clock_figures.rst`` (the clock report against
+``model_cycles.rst``, ``compact.rst`` (the compact derivative's floorplan, layouts and closing run), ``clock_figures.rst`` (the clock report against
 sign-off's timing) and ``sram_grid_vias.rst`` (the grid vias that the
 generator leaves out at two SRAMs).

@@ -4,29 +4,114 @@ Serpens-CPB is the cluster primitive builder of a GPU ray-tracing unit. It
 reads mesh clusters (vertex records and index triplets) from a 512-bit
 read-return stream, keeps four of them in nine 64x256 SRAMs, and writes packed
 leaf nodes (quantized vertex codes, triangle indices and four-triangle group
-boxes) on a 512-bit leaf stream. It is one flat ASAP7 hard macro in two speed
-grades built from the same RTL: `serpens_cpb`, timed at 1.125 GHz (889 ps),
-and `serpens_cpb_1200`, timed at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C
-with 5% OCV, with a 250 MHz register port on its own clock. The 1.2 GHz grade
+boxes) on a 512-bit leaf stream. It is a flat ASAP7 hard macro in three
+products built from the same RTL: `serpens_cpb`, timed at 1.125 GHz (889 ps),
+`serpens_cpb_1200`, timed at 1.2 GHz (833 ps), both at SS, 0.63 V, 100 C with
+5% OCV, with a 250 MHz register port on its own clock, and, from release 2.0,
+`serpens_cpb_compact`, the 1.125 GHz block in a smaller die. The 1.2 GHz grade
 is a drop-in for the 1.125 GHz block: same SRAMs, outline, pins, pin order and
-M8 and M9 supply straps. The block is flat, so its only sign-off level is the
-whole design, and that run covers every level.
+M8 and M9 supply straps. The compact derivative is not: its outline, pin
+positions, supply straps and abstract are its own. The block is flat, so its
+only sign-off level is the whole design, and that run covers every level.
+
+Release 2.0 is `serpens_cpb_compact`: release 1.2's function (saturating
+counters) with every timing, clock, power, pin and throughput target of the
+1.125 GHz block, in a new layout from RTL in 79.9% of release 1.0's die
+(226.800 x 262.170 um, 59,459 um2), with 150 groups of spare cells for a
+metal-only fix. It is built by `make OUTLINE=compact` in `build/compact` from
+release 1.0's RTL with the `eco/eco1/` patches applied to copies, and its
+settings are `flow/outline_compact.tcl`.
+
+<img src="doc/images/final.png" width="400" alt="final layout of serpens_cpb at release 1.0"> <img src="doc/images/final_compact.png" width="361" alt="final layout of serpens_cpb_compact at release 2.0">
+
+Release 1.0's final layout (left) and release 2.0's (right) at the same
+scale (`make picture`, and with `OUTLINE=compact`). Both have the vertex
+banks in two columns facing the crossbar, flush with the north edge, the
+triangle buffer at the south end of the center channel, the return stream's
+pins on the west edge and the leaf stream's on the east; the derivative drops
+release 1.0's empty northeast corner and southeast strip (east strip 90.5 to
+66.1 um, rows under the columns 105.0 to 71.0 um).
+
+## Status
+
+Release 2.0 (commit d1a206b) is the compact derivative `serpens_cpb_compact`.
+It is **signed off**: from a clean clone of d1a206b with an empty `build/`,
+`make signoff OUTLINE=compact THREADS=8 SIGNOFF_FLAGS=--release` rebuilt
+the derivative to GDS (final DEF sha256 d3360055..., the recording run's),
+ended with `SIGNOFF PASS serpens_cpb_compact: 30 passed` (lock, faults and
+record among them; frozen, antenna, rebuilt and levels not applicable),
+passed every own check and exited 0 in 1 hour 24 minutes. `signoff/pending`
+holds no row. At the release commit the four released final DEFs, rebuilt
+in a clean clone, still hash as released (c9f26bbb..., 22c5238e...,
+c62040c5..., 5bc443d5...).
+
+The figures in the table come from the recording run (`signoff --record` of
+every check on the final layout of commit 79a034f in a clean clone, final
+DEF sha256 d3360055...; that run ended `SIGNOFF PASS serpens_cpb_compact: 28
+passed`), from the own checks on the same layout, and from the closing run.
+Commits after 79a034f change comments, checks and documents only; the
+closing run rebuilt the layout from a clean clone. `runs/compact.rst`
+describes the floorplan, the two layouts and the closing run.
+
+Open:
+
+* DRC runs the deck on a sample of windows, and does not judge the markers
+  in the rules that stock blocks break too. LVS traces the GDS's metal and
+  vias to the cells' pins, since the kit has no LVS deck.
+* The SRAM has a typical-only timing view, so every path through an SRAM,
+  the power figures and the IR drops are estimates.
+* Throughput meets its limit with no margin: 48.00 cycles a cluster.
+* The gate-enable budget takes 54 ps of lag from the first compact layout;
+  the final layout's own clock report gives 43.7 to 45.2 ps, so the budget
+  is about 9 ps tighter than needed, and was not iterated again.
+* CI no longer runs release 1.0's placement, equivalence and early check
+  (it runs the derivative's instead, to stay within 20 minutes); release
+  1.0's final DEF is rebuilt and compared by hash after each change to a
+  shared script instead.
+
+
+### serpens_cpb_compact, 1.125 GHz in 80% of the area (release 2.0)
+
+| Target | Limit | Measured | Release 1.0 | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (lock, faults and record included), nothing open | SIGNOFF PASS | closing run, d1a206b |
+| Die | at most 59,500 um2, aspect 1.0 to 1.2 | 226.800 x 262.170 um, 59,460 um2, aspect 1.156 | 251.208 x 296.190 um, 74,405 um2 | recording run, outline check |
+| Area against release 1.0 | at most 80% | 79.9% of the die, 79.8% of the core (58,409 against 73,228 um2) | | recording run |
+| Utilization | the derivative's ceiling of 65% | 59.7% final (cells, spares and SRAMs) | 47.6% | recording run, floorplan check |
+| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | recording run |
+| Setup in func | no negative slack | 21.8 ps at SS (TT 203.2, FF 266.1) | 35.8 (215.6, 234.9) | recording run |
+| Hold in func | no negative slack | 13.5 ps at FF (SS 27.8, TT 20.0) | 11.0 (26.4, 18.8) | recording run |
+| Setup and hold in shift | no negative slack | 5,553.8 and 13.5 ps at worst | 5,625.7 and 11.0 | recording run |
+| Clock gating checks | no negative slack | pass at SS, TT and FF (in the slack check) | pass | recording run |
+| Counter gate enables at SS | reported at placement and after the tree | 371.7 ps at placement (317.7 less the 54 ps lag), 367.7 ps after the tree | | `make place`, `make cts OUTLINE=compact` |
+| Clock insertion delay | at most 350 ps | 325.4 ps at SS (TT 253.8, FF 216.5) | 341.9 (262.6, 223.0) | clock report, own checks |
+| Clock skew | at most 80 ps | 37.1 ps at SS (TT 30.9, FF 29.4) | 52.8 (38.8, 34.5) | clock report, own checks |
+| Insertion split at SS | trunk 85, tree 265 ps | 75.3 and 250.1 ps | 80.1 and 261.8 | clock report, own checks |
+| Mean clock arrival at the clk port registers | reported for integration | 281.5, 219.4 and 186.5 ps at SS, TT, FF | 283.3, 222.5, 190.3 | recording run |
+| Static IR drop | at most 1.39% a rail | 0.95% VDD, 0.99% VSS (estimate) | 1.28% VDD, 1.39% VSS (against 3%) | recording run |
+| SLVT share | at most 35% of cells | 7.58% | 9.16% | Vt check, own checks |
+| Layers | signals on M1 to M7, M8 and M9 for power | M2 to M7 signals, M8 and M9 power only | same | recording run, routing check |
+| Pins | every pin where its pin order puts it | 1,245 of 1,245 (`flow/pin_order_compact.tsv`) | 1,245 of 1,245 | floorplan check, own checks |
+| Power on the workload at TT | | 107.2 mW, 83.2 in the SRAMs (estimate) | 106.9, 83.2 | recording run |
+| Cells | the limits' planned size 100,000 | 97,976 synthesized, 140,901 placed (1,846 of them spare) | 97,836, 138,982 | recording run |
+| Cell area | | 20,665.6 um2 of standard cells | 20,618.2 | recording run |
+| Spare cells | about 1% of the cell area | 150 groups, 1,846 cells, 46 flops, 166.5 um2 (0.91%) | none | placement, spare list |
+| Scan chains | every chain shifts | all 64 shift (24,673 flops; spare flops off the chains) | all 64 | scan shift, own checks |
+| Reset | no control output unknown after reset | pass on the patched RTL and its synthesis | pass | reset check, own checks |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 19 of 20 | 99.8%, 99.1%; 29 of 30, 19 of 20 | recording run |
+| Planted faults | each fails the bench | 3 of 3 (the ECO 1 mutants) | | recording run |
+| Hand-off views against the layout | | pins exact, models within 0.5 ps | within 0.3 ps | `make compare-views OUTLINE=compact` |
+
+
+## Release 1.2
 
 Release 1.2 makes the six performance counters stop at 0xFFFFFFFF instead of
 wrapping. It is ECO 1, a scripted stage on the signed-off layout of each
 grade (`serpens_cpb_eco1` and `serpens_cpb_1200_eco1`), with the RTL and
-bench changes as patches in `eco/eco1/`.
-
-<img src="doc/images/final_eco1.png" width="300" alt="final layout of serpens_cpb at release 1.2"> <img src="doc/images/final_1200_eco1.png" width="300" alt="final layout of serpens_cpb_1200 at release 1.2">
-
-The final layouts of release 1.2, the 1.125 GHz block (left) and the 1.2 GHz
-grade (right), from `make eco-picture ECO=eco1` (and `GRADE=1200`), with a
-yellow ring on each cell that the ECO added, in the register file at the
-southwest corner. The vertex banks stand in two columns facing the crossbar,
-the triangle buffer at the south end of the center channel, the return
-stream's pins on the west edge and the leaf stream's on the east.
-
-## Status
+bench changes as patches in `eco/eco1/`. Its pictures are
+`doc/images/final_eco1.png` and `doc/images/final_1200_eco1.png` (`make
+eco-picture ECO=eco1`, and with `GRADE=1200`), with a yellow ring on each
+cell that the ECO added.
 
 Release 1.2 (commit e27b356; the 1.125 GHz closing run was at 19517cf, which differs only in the grade's recorded rows and the design review) is ECO 1 on both products.
 
@@ -197,7 +282,10 @@ outline is a fixed figure of the flow: core 249.048 x 294.030 um, die
 from the final database, and `make views GRADE=1200 THREADS=8` writes the
 grade's under the same names to `build/grade_1200/views/`.
 `make views ECO=eco1` (and with `GRADE=1200`) writes release 1.2's to
-`build/eco1/views/` (and `build/grade_1200/eco1/views/`).
+`build/eco1/views/` (and `build/grade_1200/eco1/views/`), and
+`make views OUTLINE=compact` writes release 2.0's to `build/compact/views/`,
+with its own pin order and the spare-cell list `serpens_cpb_spare_cells.tsv`
+(the derivative's LEF is 2.7 MB).
 `doc/integration.rst` tells how to place, power, clock and test the macro
 with them, and what differs for the grade and for release 1.2. Sizes are those of release 1.0;
 the grade's LEF is 3.2 MB.
@@ -221,9 +309,9 @@ the grade's LEF is 3.2 MB.
 | `model/` | the bit-exact Python reference model |
 | `tests/` | the test-case generator and its vectors, the scan and reset benches, bad inputs for the own checks, and the ECO's planted mutants |
 | `constraints/` | `func` and `shift` constraints, the flow's copy, and the 1.2 GHz grade's period |
-| `flow/` | one Tcl script a layout stage, the shared settings, the 1.2 GHz grade's settings and the pin order |
+| `flow/` | one Tcl script a layout stage, the shared settings, the 1.2 GHz grade's and the compact derivative's settings, the pin orders and the spare cells |
 | `scripts/` | the project's own checks and the GDS merge |
-| `signoff/` | the sign-off configuration of each grade and each ECO, the locked limits and the open items |
+| `signoff/` | the sign-off configuration of each grade, each ECO and the compact derivative, the locked limits and the open items |
 | `eco/` | the RTL and bench patches of each ECO, applied by make to copies under `build/` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -253,7 +341,20 @@ make compare-lef GRADE=1200     # the grade's abstract against release 1.0's in 
 make signoff ECO=eco1 THREADS=8 SIGNOFF_FLAGS=--release            # release 1.2 of the 1.125 GHz block, in build/eco1
 make signoff ECO=eco1 GRADE=1200 THREADS=8 SIGNOFF_FLAGS=--release # release 1.2 of the grade, in build/grade_1200/eco1
 make eco-picture ECO=eco1       # the ECO's final layout with its new cells marked
+make signoff OUTLINE=compact THREADS=8 SIGNOFF_FLAGS=--release     # release 2.0, the compact derivative, in build/compact
+make views OUTLINE=compact      # its hand-off views, pin order and spare-cell list
+make picture OUTLINE=compact    # its picture, at release 1.0's scale
 ```
+
+With `OUTLINE=compact` make applies `eco/eco1/*.patch` to copies of the RTL
+and the bench in `build/compact/src/`, synthesizes them with the release's
+settings and `constraints/eco1_gate_enable.sdc` (`tools/synth_eco.tcl`), and
+runs the whole flow in `build/compact` with `flow/outline_compact.tcl` added
+to the settings: its outline, pin order (`flow/pin_order_compact.tsv`), M7
+strap pitch, utilization ceiling, gate lag and spare-cell grid. The sign-off
+level is `serpens_cpb_compact` (`signoff/serpens_cpb_compact.toml`,
+`design_compact.json`). `GRADE`, `ECO` and `OUTLINE` exclude one another.
+Releases 1.0 to 1.2 are built as before, without `OUTLINE`.
 
 With `ECO=eco1` make builds the release's database as ever, applies
 `eco/eco1/*.patch` to copies of the RTL and the bench, synthesizes the
@@ -276,12 +377,19 @@ minutes. The whole sign-off run takes about 1 hour 20 minutes on eight jobs
 exceed the machine's 47 GB.
 
 `make ci` runs the model's unit tests, the sign-off function checks with
-coverage and mutants, the grade's lock and design checks, the lock and design checks of both release 1.2 configurations and the bench of the 1.125 GHz one on the patched copies, the flow through placement with its floorplan and scan
-check, equivalence of the placed netlist with the RTL, the early sign-off run
-on the placed design, and the self-tests of the own checks; CI builds no
-views, so the self-test of the views comparison is reported as not run
-there (a local `.ci/run` on a clean clone of commit 52419c1 with an empty
-HOME passed in 18 minutes, with that one part not run). `make views`
+coverage and mutants, the grade's lock and design checks, the lock and
+design checks of both release 1.2 configurations and the bench of the
+1.125 GHz one on the patched copies, the compact derivative's lock, design
+and bench checks, its flow through placement with its floorplan and scan
+check, equivalence of its placed netlist with its patched RTL, the early
+sign-off run on its placed design, and the self-tests of the own checks.
+Release 1.0's placement, equivalence and early check left CI with release
+2.0, to keep it within 20 minutes; its layout is frozen, and its final DEF
+is rebuilt and compared by hash after each change to a shared script. CI
+builds no views, so the self-test of the views comparison is reported as not
+run there (a local `.ci/run` on a clean clone of commit 5863ada with an empty
+HOME passed in 18 minutes, beside a sign-off run, with that one part not
+run). `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
