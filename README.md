@@ -387,9 +387,8 @@ Release 1.0's placement, equivalence and early check left CI with release
 2.0, to keep it within 20 minutes; its layout is frozen, and its final DEF
 is rebuilt and compared by hash after each change to a shared script. CI
 builds no views, so the self-test of the views comparison is reported as not
-run there (a local `.ci/run` on a clean clone of commit 5863ada with an empty
-HOME passed in 18 minutes, beside a sign-off run, with that one part not
-run). `make views`
+run there (a local `.ci/run` on a clean clone of commit 1ab38c8 with an empty
+HOME passed in 17 minutes, with that one part not run). `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
