@@ -42,8 +42,6 @@ ECO ?=
 ifeq ($(strip $(ECO)),)
 RESULT_DIR := $(BUILD_DIR)
 RESULT_STAMP :=
-else ifneq ($(strip $(OUTLINE)),)
-$(error an outline is a new layout from RTL, not a change of a released database: give ECO or OUTLINE)
 else
 LEVEL := $(LEVEL)_$(ECO)
 ECO_DIR := $(BUILD_DIR)/$(ECO)
@@ -91,28 +89,35 @@ endef
 
 # patched sources
 # an ECO, and an outline that carries an ECO's function, build from copies of the RTL and the bench
-# with that ECO's patches applied (in $(PATCH_DIR)/src)
-PATCH_SET := $(or $(strip $(ECO)),$(FUNCTION_ECO))
-RESULT_RTL := $(RTL_FILES)
-SOURCE_RTL := $(RTL_FILES)
-ifneq ($(PATCH_SET),)
-PATCH_DIR := $(if $(strip $(ECO)),$(ECO_DIR),$(BUILD_DIR))
-PATCH_STAMP := $(if $(strip $(ECO)),$(ECO)/src,src)
-ECO_PATCHES := $(sort $(wildcard eco/$(PATCH_SET)/*.patch))
-ECO_SDC := $(sort $(wildcard constraints/$(PATCH_SET)_*.sdc))
-ECO_BENCH := $(PATCH_DIR)/src/tb/serpens_cpb_tb.sv
-RESULT_RTL := $(addprefix $(PATCH_DIR)/src/,$(RTL_FILES))
-.PHONY: eco-sources
-eco-sources: $(PATCH_DIR)/src/patched
+# with the patches applied in order: an outline's in $(BUILD_DIR)/src, and an ECO's, after the
+# outline's own, in $(ECO_DIR)/src
+# $(1) folder under $(BUILD_DIR), $(2) patch sets in the order that they apply
+define patched_sources
+$(eval $(call stamp,$(1),$(foreach set,$(2),$(sort $(wildcard eco/$(set)/*.patch))) $(RTL_FILES) tb/serpens_cpb_tb.sv,))
+$(BUILD_DIR)/$(1)/patched: $(BUILD_DIR)/$(1)/inputs.sha256
+	rm -rf $$(@D)/rtl $$(@D)/tb
+	cp --parents $(RTL_FILES) tb/serpens_cpb_tb.sv $$(@D)/
+	for patch in $(foreach set,$(2),$(sort $(wildcard eco/$(set)/*.patch))); do patch -p1 -s -d $$(@D) < $$$$patch || exit 1; done
+	touch $$@
+$(addprefix $(BUILD_DIR)/$(1)/,$(RTL_FILES) tb/serpens_cpb_tb.sv): $(BUILD_DIR)/$(1)/patched ;
+endef
 
-$(eval $(call stamp,$(PATCH_STAMP),$(ECO_PATCHES) $(RTL_FILES) tb/serpens_cpb_tb.sv,))
-$(PATCH_DIR)/src/patched: $(PATCH_DIR)/src/inputs.sha256
-	rm -rf $(PATCH_DIR)/src/rtl $(PATCH_DIR)/src/tb
-	cp --parents $(RTL_FILES) tb/serpens_cpb_tb.sv $(PATCH_DIR)/src/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(PATCH_DIR)/src < $$patch || exit 1; done
-	touch $@
-$(RESULT_RTL) $(ECO_BENCH): $(PATCH_DIR)/src/patched ;
+BASE_RTL := $(RTL_FILES)
+ifneq ($(strip $(FUNCTION_ECO)),)
+BASE_RTL := $(addprefix $(BUILD_DIR)/src/,$(RTL_FILES))
+$(eval $(call patched_sources,src,$(FUNCTION_ECO)))
 endif
+SOURCE_RTL := $(BASE_RTL)
+RESULT_RTL := $(BASE_RTL)
+BASE_SDC := $(foreach set,$(FUNCTION_ECO),$(sort $(wildcard constraints/$(set)_*.sdc)))
+ECO_SDC := $(BASE_SDC)
+ifneq ($(strip $(ECO)),)
+RESULT_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+ECO_SDC := $(foreach set,$(FUNCTION_ECO) $(ECO),$(sort $(wildcard constraints/$(set)_*.sdc)))
+$(eval $(call patched_sources,$(ECO)/src,$(FUNCTION_ECO) $(ECO)))
+endif
+.PHONY: eco-sources
+eco-sources: $(firstword $(RESULT_RTL))
 
 ifeq ($(strip $(OUTLINE)),)
 $(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl $(GRADE_FILES),))
@@ -124,11 +129,10 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 else
 # an outline's synthesis: the patched RTL, the release's settings and the ECO's gate-enable
 # constraint, with the lag that the outline's settings give
-SOURCE_RTL := $(RESULT_RTL)
-$(eval $(call stamp,synth,constraints/func.sdc $(ECO_SDC) flow/settings.tcl tools/synth_eco.tcl flow/outline_$(OUTLINE).tcl,$(RESULT_RTL)))
+$(eval $(call stamp,synth,constraints/func.sdc $(BASE_SDC) flow/settings.tcl tools/synth_eco.tcl flow/outline_$(OUTLINE).tcl,$(BASE_RTL)))
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	mkdir -p $(@D)
-	RTL_FILES="$(RESULT_RTL)" ECO_SDC="$(ECO_SDC)" $(ECO_SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	RTL_FILES="$(BASE_RTL)" ECO_SDC="$(BASE_SDC)" $(ECO_SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 	cat $(@D)/area.rpt
 endif
@@ -211,7 +215,8 @@ $(VIEWS_LIB): $(BUILD_DIR)/$(RESULT_STAMP)views/inputs.sha256 $(FINAL_GDS)
 	BUILD_DIR=$(RESULT_DIR) CORNER=ff $(LAYOUT) -log $(@D)/views_ff.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_ff.log; exit 1)
 	BUILD_DIR=$(RESULT_DIR) CORNER=ss VIEW_MODE=shift $(LAYOUT) -log $(@D)/views_shift.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_shift.log; exit 1)
 	cp $(PIN_ORDER) $(@D)/$(DESIGN)_pin_order.tsv
-	$(if $(strip $(OUTLINE)),$(PYTHON) scripts/spare_cells.py $(RESULT_DIR)/final/$(DESIGN).def --out $(@D)/$(DESIGN)_spare_cells.tsv)
+	$(if $(strip $(OUTLINE)),$(PYTHON) scripts/spare_cells.py $(RESULT_DIR)/final/$(DESIGN).def --out $(@D)/$(DESIGN)_spare_cells.tsv \
+	  $(if $(strip $(ECO)),--mark-used))
 	cp $(FINAL_GDS) $(@D)/$(DESIGN).gds
 	grep -h "^views" $(@D)/views_ss.log $(@D)/views_ff.log $(@D)/views_shift.log
 
@@ -225,7 +230,7 @@ picture: $(FINAL_DB)
 	convert $(BUILD_DIR)/final/$(DESIGN).png -resize $(PICTURE_WIDTH)x -colors 256 -strip \
 	  PNG8:doc/images/final$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE)).png
 
-# an ECO's final layout with its new cells marked
+# an ECO's final layout with its new cells, or the spares that it uses, marked
 .PHONY: eco-picture
 eco-picture: $(RESULT_DB)
 	BUILD_DIR=$(RESULT_DIR) $(VIEWER) -log $(RESULT_DIR)/final/picture.log flow/$(ECO)_picture.tcl > /dev/null 2>&1 \
@@ -248,6 +253,7 @@ $(RESULT_SYNTH): $(ECO_DIR)/synth/inputs.sha256
 	  || (tail -20 $(@D)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 
+ifeq ($(ECO),eco1)
 # the changed cones, and the change on the released database
 $(eval $(call stamp,$(ECO)/cone,flow/settings.tcl flow/$(ECO)_cone.tcl constraints/func.sdc $(ECO_SDC) $(GRADE_FILES),$(RESULT_SYNTH)))
 $(ECO_DIR)/cone/cone.tsv: $(ECO_DIR)/cone/inputs.sha256
@@ -258,6 +264,30 @@ $(eval $(call stamp,$(ECO)/final,$(BACKEND_FILES) flow/$(ECO).tcl,$(FINAL_DB) $(
 $(RESULT_DB): $(ECO_DIR)/final/inputs.sha256
 	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/$(ECO).log flow/$(ECO).tcl > /dev/null 2>&1 || (tail -20 $(@D)/$(ECO).log; exit 1)
 	grep -h "^$(ECO)" $(@D)/$(ECO).log
+else
+# a change in metal only: the spares and taps are found on the released layout, which must be the
+# layout released (its final DEF's hash in flow/$(ECO)_start.sha256); the changed nets are routed in
+# a scratch copy in which every other wire is fixed, and their routing is spliced into the layout
+START_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+check_start = echo "$$(cat flow/$(ECO)_start.sha256)  $(START_DEF)" | sha256sum --check --strict --quiet \
+  || { echo "$(START_DEF) is not the released layout" >&2; exit 1; }
+$(eval $(call stamp,$(ECO)/cone,flow/settings.tcl flow/$(ECO)_cone.tcl flow/$(ECO)_start.sha256 $(GRADE_FILES),$(FINAL_DB)))
+$(ECO_DIR)/cone/cone.tsv: $(ECO_DIR)/cone/inputs.sha256
+	$(check_start)
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/cone.log flow/$(ECO)_cone.tcl > /dev/null 2>&1 || (tail -20 $(@D)/cone.log; exit 1)
+	grep -h "^$(ECO) cone" $(@D)/cone.log
+
+ECO_STEPS := flow/$(ECO).tcl flow/$(ECO)_route.tcl scripts/splice_routes.py flow/$(ECO)_finish.tcl
+$(eval $(call stamp,$(ECO)/final,$(BACKEND_FILES) flow/$(ECO)_start.sha256 $(ECO_STEPS),$(FINAL_DB) $(ECO_DIR)/cone/cone.tsv))
+$(RESULT_DB): $(ECO_DIR)/final/inputs.sha256
+	$(check_start)
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/$(ECO).log flow/$(ECO).tcl > /dev/null 2>&1 || (tail -20 $(@D)/$(ECO).log; exit 1)
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/route.log flow/$(ECO)_route.tcl > /dev/null 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	$(PYTHON) scripts/splice_routes.py --base $(@D)/patched.def --routed $(@D)/routed.def --nets $(@D)/rerouted.txt \
+	  --out $(@D)/spliced.def
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/finish.log flow/$(ECO)_finish.tcl > /dev/null 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
+	grep -h "^$(ECO)" $(@D)/$(ECO).log $(@D)/route.log $(@D)/finish.log
+endif
 endif
 
 # whole sign-off and the project's own checks
@@ -266,7 +296,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 # the own checks run even when sign-off fails, and either failure fails the target
-signoff: $(FINAL_GDS) $(VIEWS_LIB)
+signoff: $(FINAL_GDS) $(VIEWS_LIB) $(RESULT_SYNTH)
 	mkdir -p $(BUILD_DIR)/signoff
 	status=0; \
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(LEVEL) \
@@ -390,12 +420,12 @@ port-paths:
 	  test "$$(grep -c '^port paths:' $$log)" -eq 8 || exit 1; \
 	done
 
-# a grade's or an ECO's abstract against release 1.0's, which the build without a grade or an ECO
-# makes in build/views
-REFERENCE_VIEWS ?= build/views
+# a grade's or an ECO's abstract against the release that it stands in for: release 1.0's, which the
+# build without a grade, outline or ECO makes in build/views, or an outline's own
+REFERENCE_VIEWS ?= $(if $(strip $(OUTLINE)),$(BUILD_DIR)/views,build/views)
 .PHONY: compare-lef
 compare-lef: $(VIEWS_LIB)
-	$(MAKE) views GRADE= ECO= BUILD_DIR=$(patsubst %/,%,$(dir $(REFERENCE_VIEWS))) THREADS=$(THREADS)
+	$(MAKE) views GRADE= ECO= OUTLINE=$(OUTLINE) BUILD_DIR=$(patsubst %/,%,$(dir $(REFERENCE_VIEWS))) THREADS=$(THREADS)
 	$(PYTHON) scripts/compare_lef.py $(RESULT_DIR)/views/$(DESIGN).lef $(REFERENCE_VIEWS)/$(DESIGN).lef
 
 # the hand-off views against the final layout and the block's own timing at SS and FF

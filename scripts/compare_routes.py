@@ -20,6 +20,26 @@ def net_routes(path):
     return routes
 
 
+def layer_shapes(routing):
+    """Per layer, the wire segments, patches and vias of one net's routing, vias under their cut layer."""
+    shapes = {}
+    for piece in re.split(r"\+ ROUTED |NEW ", routing)[1:]:
+        tokens = piece.replace("(", " ( ").replace(")", " ) ").split()
+        layer = tokens[0]
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", " ".join(tokens[1:]))
+        via = re.search(r"\) (VIA\S+)", " ".join(tokens))
+        rect = re.search(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", " ".join(tokens))
+        if via:
+            cut = re.match(r"VIA(\d)", via.group(1))
+            name = f"V{cut.group(1)}" if cut else via.group(1)
+            shapes.setdefault(name, []).append((via.group(1), points[-1]))
+        if rect:
+            shapes.setdefault(layer, []).append(("rect", points[0], rect.groups()))
+        elif len(points) > 1:
+            shapes.setdefault(layer, []).append(("wire", tuple(points)))
+    return {layer: sorted(items) for layer, items in shapes.items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
@@ -44,6 +64,13 @@ def main():
     if not clocks:
         sys.exit("compare_routes: no net matches the clock pattern")
     print(f"clock nets rewired: {len([name for name in changed if clock.search(name)])} of {len(clocks)}")
+    layers = set()
+    for name in changed | (after.keys() - before.keys()):
+        old = layer_shapes(before.get(name, ""))
+        new = layer_shapes(after[name])
+        layers.update(layer for layer in old.keys() | new.keys() if old.get(layer) != new.get(layer))
+    order = lambda layer: (int(re.sub(r"\D", "", layer) or 0), layer.startswith("V"))
+    print(f"layers changed: {' '.join(sorted(layers, key=order)) if layers else 'none'}")
     for name in others[:20]:
         print(f"  neighbour {name}")
 
