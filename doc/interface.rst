@@ -245,13 +245,60 @@ write.
      - RW
      - 0
      - cycles in which a staged group waited for record credits
+   * - 0x0028
+     - ``REVISION``
+     - RO
+     - 0x00000201
+     - 15:8 base layout, 7:0 metal revision, from release 2.1 on
 
 A counter (0x0010 to 0x0024) counts by one in each ``clk`` cycle with its
-event while ``CONTROL`` bit 0 is set, and holds while it is clear. In release
-1.2 a counter stops at 0xFFFFFFFF and stays there until it is written or
-reset. In releases 1.0 and 1.1 it wraps to 0 at 2^32. A write to a counter is
-taken in every release, whatever its value and whether or not ``CONTROL`` bit
-0 is set.
+event while ``CONTROL`` bit 0 is set, and holds while it is clear. From
+release 1.2 on a counter stops at 0xFFFFFFFF and stays there until it is
+written or reset. In releases 1.0 and 1.1 it wraps to 0 at 2^32. A write to a
+counter is taken in every release, whatever its value and whether or not
+``CONTROL`` bit 0 is set.
+
+``ID`` reads 0x43504200 + LANES in every release, and ``REVISION`` exists
+from release 2.1 on. Software tells the releases apart as below.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Product
+     - ``clk``
+     - Counters
+     - 0x0028 reads
+   * - 1.0
+     - ``serpens_cpb``
+     - 1.125 GHz
+     - wrap
+     - 0, no register
+   * - 1.1
+     - ``serpens_cpb_1200``
+     - 1.2 GHz
+     - wrap
+     - 0, no register
+   * - 1.2
+     - ``serpens_cpb_eco1``, ``serpens_cpb_1200_eco1``
+     - 1.125 GHz, 1.2 GHz
+     - saturate
+     - 0, no register
+   * - 2.0
+     - ``serpens_cpb_compact``
+     - 1.125 GHz
+     - saturate
+     - 0, no register
+   * - 2.1
+     - ``serpens_cpb_compact_eco2``
+     - 1.125 GHz
+     - saturate
+     - 0x00000201, metal revision 1 of base layout 2 (the compact derivative)
+
+No register tells releases 1.0 to 2.0 apart. Counter behaviour and speed
+grade separate releases 1.0, 1.1 and 1.2. Release 2.0 has the function and
+speed of the 1.125 GHz product of release 1.2 and differs from it in layout
+only, which software cannot see.
 
 Where requests meet
 -------------------
@@ -282,14 +329,17 @@ Where requests meet
    * - A register write to a counter and that counter's event in one cycle
      - The written value is kept and the event is lost.
    * - An event at a counter that reads 0xFFFFFFFF
-     - The counter stays at 0xFFFFFFFF in release 1.2. In releases 1.0 and 1.1
-       it wraps to 0.
+     - The counter stays at 0xFFFFFFFF from release 1.2 on. In releases 1.0
+       and 1.1 it wraps to 0.
    * - A register write to a counter that reads 0xFFFFFFFF and that
        counter's event in one cycle
      - The written value is kept in every release. A write of 0 restarts the
        counter, and its next event counts to 1.
    * - A write of 1 to ``ERROR`` bit 0 and an index replacement in one cycle
      - Bit 0 stays set.
+   * - A register write to ``REVISION``
+     - Ignored, and acknowledged like any write. ``REVISION`` still reads
+       0x00000201.
    * - A write to ``CONTROL`` and an event in one cycle
      - The event counts under the enable that held before the edge.
    * - A register access during a main reset

@@ -569,6 +569,12 @@ register read as zero and ignore writes.
      - RW
      - 0
      - cycles in which a staged group waited for record credits
+   * - 0x0028
+     - ``REVISION``
+     - RO
+     - 0x00000201
+     - from release 2.1 on, bits 7:0 metal revision, bits 15:8 base layout,
+       other bits read 0
 
 Counters count by one in each cycle with their event while ``CONTROL`` bit 0 is
 set, and hold while it is clear. From release 1.2 a counter stops at
@@ -584,6 +590,12 @@ counter's event takes the written value, and the event of that cycle is lost.
 This holds at 0xFFFFFFFF as well, and a write of 0 restarts a saturated
 counter. A write to ``ERROR`` in the cycle in which an index is replaced
 leaves bit 0 set.
+
+``ID`` reads the same in every release. ``REVISION`` gives the base layout
+and its metal revision, and reads 0x00000201 in release 2.1 (metal revision 1
+of base layout 2, the compact derivative). Releases 1.0, 1.1, 1.2 and 2.0 have
+no register at 0x0028, so it reads 0 in them. A write to ``REVISION`` is
+ignored and acknowledged like any other write.
 
 Test structures
 ---------------
@@ -884,6 +896,15 @@ cells are dont_touch, so that repair neither removes them nor gives each
 tied pin a tie cell; the flops are not, so that the tree builder is never
 stopped by one. The scan and floorplan checks leave them out by name, and the
 integration notes list them for a metal-only fix.
+
+Metal revision (release 2.1)
+----------------------------
+
+``serpens_cpb_compact_eco2`` is a metal-only change to release 2.0 and a
+drop-in for it. Its one function change is the read-only ``REVISION``
+register at 0x0028, which reads 0x00000201 (section "Register map"). No
+other register is added, and every other address reads and writes as in
+release 2.0.
 
 Unit interfaces
 ---------------

@@ -12,8 +12,24 @@ VERTICES_PER_BEAT = 4
 TRIPLETS_PER_BEAT = 16
 BANKS = 8
 COUNT_MAX = 0xFFFFFFFF
-RELEASES = ("1.0", "1.1", "1.2")
+RELEASES = ("1.0", "1.1", "1.2", "2.0", "2.1")
 WRAPPING_RELEASES = ("1.0", "1.1")
+LANE_COUNTS = (3, 4, 5)
+ID_BASE = 0x43504200
+REVISION_ADDRESS = 0x0028
+REVISION_VALUES = {"2.1": 0x00000201}
+REGISTERS = {
+    0x0000: ("ID", "RO"),
+    0x0004: ("CONTROL", "RW"),
+    0x0008: ("STATUS", "RO"),
+    0x000C: ("ERROR", "RW1C"),
+    0x0010: ("CLUSTERS", "RW"),
+    0x0014: ("LEAVES", "RW"),
+    0x0018: ("REPLAYS", "RW"),
+    0x001C: ("STALLS", "RW"),
+    0x0020: ("CODER", "RW"),
+    0x0024: ("CREDIT_WAITS", "RW"),
+}
 
 
 def ceil_div(a, b):
@@ -350,9 +366,39 @@ def cycle_table(clusters=8):
 
 # register file
 
-def next_count(count, event, enable, write=False, data=0, reset=False, release="1.2"):
+def check_release(release):
     if release not in RELEASES:
         raise ValueError(f"unknown release {release}")
+
+
+def register_at(address, release):
+    check_release(release)
+    if address == REVISION_ADDRESS and release in REVISION_VALUES:
+        return "REVISION", "RO"
+    return REGISTERS.get(address)
+
+
+def constant_read(address, release, lanes=4):
+    if lanes not in LANE_COUNTS:
+        raise ValueError(f"unsupported lane count {lanes}")
+    register = register_at(address, release)
+    if register is None:
+        return 0
+    name, _ = register
+    if name == "ID":
+        return ID_BASE + lanes
+    if name == "REVISION":
+        return REVISION_VALUES[release]
+    raise ValueError(f"{name} at {address:#06x} is not a constant register")
+
+
+def write_taken(address, release):
+    register = register_at(address, release)
+    return register is not None and register[1] != "RO"
+
+
+def next_count(count, event, enable, write=False, data=0, reset=False, release="1.2"):
+    check_release(release)
     if reset:
         return 0
     if write:

@@ -129,8 +129,8 @@ IR 0.95% VDD and 0.99% VSS; power 107.2 mW at TT (83.2 in the SRAMs);
 utilization; wire 1,367,866 um on M2 to M7; coverage 99.8% of lines and
 99.1% of branches; mutants 29 of 30 and 19 of 20 (survivors 20,
 ``u_bounds.g_info[2].held[106]`` stuck at 1, and 108, the VB chip enable's
-``coder_hold || bank_want`` term stuck at 1, which runs/mutants.rst argues
-changes no port); the three planted ECO 1 faults fail the bench.
+``coder_hold || bank_want`` term stuck at 1, both of which the run record
+Mutants argues change no port); the three planted ECO 1 faults fail the bench.
 
 The views (``make views OUTLINE=compact``, same clone) compared with the
 layout once (``make compare-views OUTLINE=compact``): pins, layers, the pin
@@ -183,9 +183,13 @@ What was not run, and what is left open
 * DRC ran the deck on 125 of the die's 621 windows; LVS traces metal and
   vias only (no LVS deck in the kit). The SRAM has a typical-only view, so
   SRAM paths, power and IR are estimates.
-* Mutant survivor 20 (``u_bounds.g_info[2].held[106]`` stuck at 1) has no
-  argument and no test that kills it; the bench and tests are locked for this
-  release, so it is listed, not mended.
+* Mutant survivor 20 (``u_bounds.g_info[2].held[106]`` stuck at 1) holds
+  bit 1 of a group's triangle count high in the third bounds stage. As the
+  run record Mutants argues, it changes no port in any cycle, because at four
+  lanes the count still closes the record and the lanes that it adds carry
+  index 0 and take no part in the box. ECO 1 patches only the register file
+  and the bench, so the derivative's bounds are release 1.0's, the argument
+  holds here and no test can kill the survivor.
 * Throughput is at its limit, 48.00 cycles a cluster.
 * The gate lag was not iterated to the final layout's 45 ps (see layout 2).
 * The exploratory sign-off of layout 1 read a synthesis netlist that was

@@ -93,9 +93,8 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# engineering change
-# the ECO starts from the release's final layout, whose cells, clock tree and pins stay where they
-# are. Only the cells that the change leaves without a load go.
+# ECO 1's mutants, planted in the derivative's own patched RTL copy (build/compact/src), because
+# the derivative carries ECO 1's function
 [[fault]]
 name = "eco1_event_wins"
 build = "sh tests/faults/eco1_mutant.sh build/compact event_wins"

@@ -231,7 +231,12 @@ class Counter(unittest.TestCase):
             self.assertEqual(model.next_count(0xFFFFFFFF, True, True, release=release), 0)
             self.assertEqual(model.next_count(0xFFFFFFFE, True, True, release=release), 0xFFFFFFFF)
         with self.assertRaises(ValueError):
-            model.next_count(0, True, True, release="2.0")
+            model.next_count(0, True, True, release="2.2")
+
+    def test_later_releases_saturate(self):
+        for release in ("1.2", "2.0", "2.1"):
+            self.assertEqual(model.next_count(0xFFFFFFFF, True, True, release=release), 0xFFFFFFFF)
+            self.assertEqual(model.next_count(0xFFFFFFFE, True, True, release=release), 0xFFFFFFFF)
 
     def test_write_meets_event(self):
         for release in model.RELEASES:
@@ -259,6 +264,42 @@ class Counter(unittest.TestCase):
 
     def test_reset(self):
         self.assertEqual(model.next_count(0xFFFFFFFF, True, True, write=True, data=5, reset=True), 0)
+
+
+class Registers(unittest.TestCase):
+    def test_identifier(self):
+        for release in model.RELEASES:
+            for lanes in (3, 4, 5):
+                self.assertEqual(model.constant_read(0x0000, release, lanes), 0x43504200 + lanes)
+        with self.assertRaises(ValueError):
+            model.constant_read(0x0000, "2.1", lanes=6)
+
+    def test_revision(self):
+        self.assertEqual(model.constant_read(0x0028, "2.1"), 0x00000201)
+        for release in ("1.0", "1.1", "1.2", "2.0"):
+            self.assertEqual(model.constant_read(0x0028, release), 0)
+        with self.assertRaises(ValueError):
+            model.constant_read(0x0028, "2.2")
+
+    def test_revision_fields(self):
+        value = model.constant_read(0x0028, "2.1")
+        self.assertEqual((field(value, 0, 8), field(value, 8, 8), value >> 16), (1, 2, 0))
+
+    def test_writes(self):
+        for release in model.RELEASES:
+            self.assertFalse(model.write_taken(0x0028, release))
+            self.assertFalse(model.write_taken(0x0000, release))
+            self.assertFalse(model.write_taken(0x002C, release))
+            for address in (0x0004, 0x000C, 0x0010, 0x0024):
+                self.assertTrue(model.write_taken(address, release))
+
+    def test_no_other_register(self):
+        for address in (0x002C, 0x0030, 0x0029, 0x0002, 0xFFFC):
+            self.assertEqual(model.constant_read(address, "2.1"), 0)
+        mapped = [address for address in range(0, 0x10000, 4) if model.register_at(address, "2.1")]
+        self.assertEqual(mapped, list(range(0, 0x002C, 4)))
+        with self.assertRaises(ValueError):
+            model.constant_read(0x0010, "2.1")
 
 
 class Vectors(unittest.TestCase):
