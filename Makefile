@@ -268,9 +268,12 @@ else
 # a change in metal only: the spares and taps are found on the released layout, which must be the
 # layout released (its final DEF's hash in flow/$(ECO)_start.sha256); the changed nets are routed in
 # a scratch copy in which every other wire is fixed, and their routing is spliced into the layout
-START_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+START_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
 check_start = echo "$$(cat flow/$(ECO)_start.sha256)  $(START_DEF)" | sha256sum --check --strict --quiet \
   || { echo "$(START_DEF) is not the released layout" >&2; exit 1; }
+.PHONY: check-start
+check-start:
+	$(check_start)
 $(eval $(call stamp,$(ECO)/cone,flow/settings.tcl flow/$(ECO)_cone.tcl flow/$(ECO)_start.sha256 $(GRADE_FILES),$(FINAL_DB)))
 $(ECO_DIR)/cone/cone.tsv: $(ECO_DIR)/cone/inputs.sha256
 	$(check_start)
@@ -317,11 +320,13 @@ own-checks: $(RESULT_DB)
 	exit $$status
 
 # continuous integration
-# The derivative in work, serpens_cpb_compact, runs its lock, design and bench checks, and its flow
-# through global placement with the early check and the equivalence of the placed netlist. The
-# released configurations keep their lock, design, bench, coverage and mutants checks; release
-# 1.0's placement, equivalence and early check left CI with release 2.0, to keep CI within 20
-# minutes: its layout is frozen, and its final DEF is rebuilt and compared by hash instead.
+# Release 2.1 (serpens_cpb_compact_eco2) runs its lock, design and bench checks. Release 2.0, the
+# derivative, runs its lock and design checks, and its flow through global placement with the early
+# check and the equivalence of the placed netlist; its bench is ECO 1's, on patched copies that CI
+# shows equal to ECO 1's, so ECO 1's run stands for it. The released configurations keep their
+# lock, design, bench, coverage and mutants checks; release 1.0's placement, equivalence and early
+# check left CI with release 2.0, to keep CI within 20 minutes: its layout is frozen, and its final
+# DEF is rebuilt and compared by hash instead.
 .PHONY: ci selftest
 ci: installed-tools
 	$(PYTHON) tests/test_model.py
@@ -332,7 +337,11 @@ ci: installed-tools
 	$(MAKE) eco-sources ECO=eco1 GRADE=1200 BUILD_DIR=$(BUILD_DIR)/grade_1200
 	signoff run signoff/$(DESIGN)_1200_eco1.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200_eco1
 	$(MAKE) eco-sources OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
-	signoff run signoff/$(DESIGN)_compact.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact
+	signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_compact
+	diff -r $(BUILD_DIR)/eco1/src/rtl $(BUILD_DIR)/compact/src/rtl
+	cmp $(BUILD_DIR)/eco1/src/tb/serpens_cpb_tb.sv $(BUILD_DIR)/compact/src/tb/serpens_cpb_tb.sv
+	$(MAKE) eco-sources OUTLINE=compact ECO=eco2 BUILD_DIR=$(BUILD_DIR)/compact
+	signoff run signoff/$(DESIGN)_compact_eco2.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact_eco2
 	$(MAKE) place OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
 	$(MAKE) equiv OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
 	signoff run signoff/$(DESIGN)_compact.toml --early $(BUILD_DIR)/compact/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_compact_early

@@ -47,6 +47,11 @@ if [ -f "$placed" ]; then
   expect_fail spare_loose python3 scripts/spare_cells.py "$build/loose_spare.def" --out "$build/spare_cells.tsv"
   expect_fail spare_none python3 scripts/spare_cells.py tests/cases/checks/tall_die.def --out "$build/spare_cells.tsv"
   unset OUTLINE
+  # a start layout other than the one released, and a splice of a net that the router left unrouted
+  expect_fail eco_start make -s check-start OUTLINE=compact ECO=eco2 START_DEF="$placed"
+  echo "_027559_" > "$build/unrouted_net.txt"
+  expect_fail splice_unrouted python3 scripts/splice_routes.py --base "$placed" --routed "$placed" \
+    --nets "$build/unrouted_net.txt" --out "$build/spliced.def"
 else
   echo "selftest: FAIL floorplan has no placed design at $placed"
   status=1
