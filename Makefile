@@ -429,6 +429,20 @@ port-paths:
 	  test "$$(grep -c '^port paths:' $$log)" -eq 8 || exit 1; \
 	done
 
+# the paths through the spares that a metal-only change wired in, from sign-off's parasitics
+# (make spare-paths OUTLINE=compact ECO=eco2)
+.PHONY: spare-paths
+spare-paths:
+	mkdir -p $(CHECKS_DIR)/spare-paths
+	for corner in SS TT FF; do \
+	  log=$(CHECKS_DIR)/spare-paths/$$corner.log; \
+	  SPARE_CORNER=$$corner SPARE_LAYOUT=$(RESULT_DIR)/final/$(DESIGN).def SPARE_SPEF=$(PORT_SPEF_DIR)/$$corner.spef \
+	    SPARE_REPORT=$(CHECKS_DIR)/spare-paths/$$corner $(CLOCK_TOOL) scripts/spare_paths.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep "^spare paths:" $$log; \
+	  test "$$(grep -c '^spare paths:' $$log)" -ge 2 || exit 1; \
+	done
+
 # a grade's or an ECO's abstract against the release that it stands in for: release 1.0's, which the
 # build without a grade, outline or ECO makes in build/views, or an outline's own
 REFERENCE_VIEWS ?= $(if $(strip $(OUTLINE)),$(BUILD_DIR)/views,build/views)
