@@ -404,3 +404,86 @@ derivative's section of the specification.
      - Floorplan check of the final layout.
      - fixed: the derivative's ceiling is 65%; the final layout is at
        59.7% (recording run)
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2 (release 2.1, ``serpens_cpb_compact_eco2``: ``REVISION``
+in metal only on release 2.0) was reviewed before its first run, from the
+requirements and the plan only, by reading. Each case was worked through the
+Makefile, the spare cells of release 2.0 and the register bridge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - V1
+     - ``OUTLINE=compact ECO=eco2`` stops at the guard that keeps outline and
+       ECO apart. Without it only ``eco/eco2/`` is applied, ECO 1's
+       gate-enable constraint is dropped, the base is synthesized from the
+       ECO's copies so that the start already holds the change, and the LEF
+       is compared with release 1.0's views.
+     - breaks a release
+     - Both ECOs' patches and constraints apply in order to the ECO's
+       copies; the base keeps release 2.0's sources and constraint; the ECO
+       stage checks the start DEF's hash; the LEF is compared with release
+       2.0's views.
+     - The closing run's rebuild of release 2.0's final DEF; ``make
+       check-start`` on a wrong layout; ``compare-lef``.
+     - fixed: the base rebuilds to release 2.0's final DEF (sha256
+       d3360055...) and the ECO refuses any other start (selftest
+       ``eco_start``); the ECO's synthesis reads
+       ``constraints/eco1_gate_enable.sdc``; the abstract equals release
+       2.0's
+   * - V2
+     - Every spare gate, tie cell and tie net is dont_touch, and the
+       database refuses to connect or disconnect their pins; clearing it
+       everywhere, as ECO 1's stage ends, leaves the unused spares open to
+       the next repair.
+     - breaks the next fix
+     - dont_touch is cleared only on the spares used and the tie nets they
+       leave, and set again after routing; the stage counts both.
+     - The ECO's log (before and after counts).
+     - fixed: 1,800 spare cells and 150 tie nets dont_touch before the
+       change, 7 spares and 2 tie nets cleared for it, 1,800 and 150 again
+       after routing
+   * - V3
+     - 0x0028 has sixteen one-bit neighbours; a decode that ignores bit 12
+       reads 0x201 at 0x1028, and one that ignores bit 3 makes ``CODER``
+       read its count ORed with 0x201, invisible at 0xFFFFFFFF.
+     - escapes the bench
+     - The bench reads all sixteen, each while the register there has bits
+       0 and 9 clear (``CODER`` holds 0xFFFFFDFE with the counters off,
+       ``STATUS`` is idle).
+     - The bench's registers run; the planted fault that ignores bit 12.
+     - fixed: the fault fails the bench at 0x1028. In a trial with a
+       simulation-only decode (not kept), a decode that ignores any one of
+       the sixteen bits, in either form, failed the sweep
+   * - V4
+     - An OR of the decode at ``hold_data``'s input, past its load enable,
+       lets ``hold_data[0]`` and ``[9]`` sample ``reg_addr`` changing at the
+       next request (``cfg_clk`` to ``clk``).
+     - breaks a crossing
+     - The term enters at the read data input of each bit's load-enable
+       mux (AO32 pin A1, ANDed with the enable on A2 and A3), behind the
+       enable.
+     - Sign-off's crossings check on the ECO's netlist; the read path's
+       slack against its 889 ps bound.
+     - fixed: crossings pass (``hold_data`` qualified, 32 crossings); the
+       new path from ``reg_addr`` has 211.7 ps against its bound at SS by
+       the router's extraction
+   * - V5
+     - A third run of a 2.5-minute bench, and a synthesis for an early
+       check, bring CI near or past 20 minutes.
+     - breaks CI
+     - Release 2.0's bench runs on copies equal to ECO 1's, so CI shows them
+       equal and runs ECO 2's bench in its place; no early check is added,
+       since the ECO has no placement of its own.
+     - Local CI runs.
+     - fixed: see the README for CI's time

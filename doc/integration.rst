@@ -480,6 +480,51 @@ of each interface the timing models agree with the block's own timing
 within 0.5 ps at SS and FF once the reference register's clock arrival is
 taken off.
 
+Release 2.1: the metal revision
+-------------------------------
+
+``serpens_cpb_compact_eco2`` is release 2.0 with the read-only ``REVISION``
+register at 0x0028, which reads 0x00000201 (Serpens-CPB specification,
+section Register map). It is a drop-in for release 2.0. Every cell keeps its
+master, place and orientation, the base layers are release 2.0's, and so are
+M5 and every layer above it. The abstract equals release 2.0's LEF, and the
+ports, pins and pin order, port budgets, clocks and modes, supply straps and
+the clock arrival at the port registers of ``clk`` (281.5, 219.4 and 186.5 ps
+at SS, TT and FF in its recording run) are unchanged. ``make views
+OUTLINE=compact ECO=eco2`` writes its views to ``build/compact/eco2/views/``
+under the same file names.
+
+The revision changes six masks: V1, M2, V2, M3, V3 and M4. It uses seven
+spare gates, all at the southwest corner beside the register bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Use
+   * - ``spare_0_0_0``
+     - NAND2x1
+     - decode of 0x0028, address bits 15:4
+   * - ``spare_0_0_5``
+     - INVx2
+     - decode of 0x0028, address bits 3:0
+   * - ``spare_0_0_2``
+     - NOR2x1
+     - decode of 0x0028
+   * - ``spare_0_0_3``, ``spare_0_0_4``
+     - NOR2x1, INVx2
+     - bit 0 of the read data
+   * - ``spare_1_0_2``, ``spare_1_0_5``
+     - NOR2x1, INVx2
+     - bit 9 of the read data
+
+1,839 spares are left for a later revision: 299 NAND2x1, 297 NOR2x1, 297
+INVx2, 300 BUFx2, 150 each of AOI21x1, OAI21x1 and AO22x1, the 46 flops and
+the 150 tie cells. The spare list in the views marks each cell ``used`` or
+``free``. Groups ``spare_0_0`` and ``spare_1_0`` keep their other cells, tied
+as before.
+
 What the figures leave out
 --------------------------
 

@@ -229,9 +229,19 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,665.6 (sign-off)
      - compact.rst
+   * - fb73ff2
+     - build/compact/eco2
+     - ECO 2 on release 2.0's final layout, recording run, SIGNOFF PASS (30 checks, without the release bars)
+     - sign-off 21.8
+     - 0
+     - sign-off 13.5 at FF
+     - 0 (14 nets routed in a scratch copy)
+     - 0
+     - 20,665.6 (sign-off)
+     - eco2.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
-``model_cycles.rst``, ``compact.rst`` (the compact derivative's floorplan, layouts and closing run), ``clock_figures.rst`` (the clock report against
+``model_cycles.rst``, ``compact.rst`` (the compact derivative's floorplan, layouts and closing run), ``eco2.rst`` (release 2.1's metal revision), ``clock_figures.rst`` (the clock report against
 sign-off's timing) and ``sram_grid_vias.rst`` (the grid vias that the
 generator leaves out at two SRAMs).

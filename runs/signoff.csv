@@ -55,6 +55,20 @@ serpens_cpb_compact,setup_slack_ns,0.021759
 serpens_cpb_compact,synth_cells,97976
 serpens_cpb_compact,timed_endpoints,104482
 serpens_cpb_compact,wire_length_um,1.36787e+06
+serpens_cpb_compact_eco2,bench_cycles_per_cluster,48
+serpens_cpb_compact_eco2,cell_area_um2,20665.6
+serpens_cpb_compact_eco2,core_area_um2,58408.6
+serpens_cpb_compact_eco2,die_area_um2,59460.2
+serpens_cpb_compact_eco2,excepted_endpoints,1064
+serpens_cpb_compact_eco2,exceptions,10
+serpens_cpb_compact_eco2,hold_slack_ns,0.013546
+serpens_cpb_compact_eco2,max_delays_ns,10.889
+serpens_cpb_compact_eco2,period_ns,0.889
+serpens_cpb_compact_eco2,power_mw,107.152
+serpens_cpb_compact_eco2,setup_slack_ns,0.021759
+serpens_cpb_compact_eco2,synth_cells,98772
+serpens_cpb_compact_eco2,timed_endpoints,104482
+serpens_cpb_compact_eco2,wire_length_um,1.36791e+06
 serpens_cpb_eco1,bench_cycles_per_cluster,48
 serpens_cpb_eco1,cell_area_um2,20627.7
 serpens_cpb_eco1,core_area_um2,73227.6

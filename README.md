@@ -11,8 +11,25 @@ products built from the same RTL: `serpens_cpb`, timed at 1.125 GHz (889 ps),
 `serpens_cpb_compact`, the 1.125 GHz block in a smaller die. The 1.2 GHz grade
 is a drop-in for the 1.125 GHz block: same SRAMs, outline, pins, pin order and
 M8 and M9 supply straps. The compact derivative is not: its outline, pin
-positions, supply straps and abstract are its own. The block is flat, so its
-only sign-off level is the whole design, and that run covers every level.
+positions, supply straps and abstract are its own. Release 2.1,
+`serpens_cpb_compact_eco2`, is a metal-only revision of the derivative and a
+drop-in for it. The block is flat, so its only sign-off level is the whole
+design, and that run covers every level.
+
+Release 2.1 adds the read-only `REVISION` register at 0x0028 (0x00000201:
+metal revision 1 of base layout 2), so that software can tell the releases
+apart. It is ECO 2 on release 2.0's final layout, made with seven of its
+spare cells and six metal and via masks (V1, M2, V2, M3, V3, M4): every cell
+keeps its master and place, and the base layers and everything from V4 up
+are release 2.0's. It is built by `make OUTLINE=compact ECO=eco2` in
+`build/compact/eco2`, with the RTL and bench changes as patches in
+`eco/eco2/` applied after `eco/eco1/`.
+
+<img src="doc/images/final_compact_eco2.png" width="361" alt="final layout of serpens_cpb_compact_eco2 at release 2.1, with the two spare groups that it uses ringed">
+
+Release 2.1's final layout at release 1.0's scale (`make eco-picture
+OUTLINE=compact ECO=eco2`): release 2.0's layout with yellow rings on the two
+spare groups at the southwest corner whose gates the change uses.
 
 Release 2.0 is `serpens_cpb_compact`: release 1.2's function (saturating
 counters) with every timing, clock, power, pin and throughput target of the
@@ -33,6 +50,72 @@ release 1.0's empty northeast corner and southeast strip (east strip 90.5 to
 66.1 um, rows under the columns 105.0 to 71.0 um).
 
 ## Status
+
+Release 2.1 is `serpens_cpb_compact_eco2`. The recording run (`make signoff
+OUTLINE=compact ECO=eco2 THREADS=8 SIGNOFF_FLAGS=--record` on the layout of
+commit fb73ff2 in the working checkout) ended with `SIGNOFF PASS
+serpens_cpb_compact_eco2: 30 passed` (frozen, equivalence, crossings and
+faults among them; antenna, rebuilt, levels and record not applicable), and
+every own check passed on the same layout. The closing run with the release
+bars, from a clean clone of the release commit, is still to be made, so
+release 2.1 is not yet signed off. `runs/eco2.rst` describes the change, the
+spares, the routing and the runs; `doc/images/final_compact_eco2.png` (`make
+eco-picture OUTLINE=compact ECO=eco2`) rings the two spare groups that it
+uses.
+
+Open:
+
+* The closing run of release 2.1.
+* DRC runs the deck on a sample of windows (125 of 621), and does not judge
+  the markers in the rules that stock blocks break too. LVS traces the GDS's
+  metal and vias to the cells' pins, since the kit has no LVS deck.
+* The SRAM has a typical-only timing view, so every path through an SRAM,
+  the power figures and the IR drops are estimates.
+* Throughput meets its limit with no margin: 48.00 cycles a cluster.
+* Mutant survivors 20 and 108 stay; the run record Mutants argues that
+  neither changes a port.
+* CI runs release 2.1's lock, design and bench, but not its layout: the ECO
+  starts from release 2.0's final layout, which CI does not build.
+
+### serpens_cpb_compact_eco2, REVISION in metal only (release 2.1)
+
+| Target | Limit | Measured | Release 2.0 | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks, without the release bars; closing run to be made | SIGNOFF PASS | recording run, fb73ff2 |
+| Start DEF | release 2.0's | sha256 d3360055..., byte for byte | | recording run, start check |
+| Frozen | 0 cells added, removed, moved or resized; ports, pins, pin order, outline, clock tree, placement, base layers, V4 to M9 | 0, 0, 0, 0; 17 of 17 items; 14 nets routed again | | recording run |
+| Layers changed (masks) | M6 and above as released | V1, M2, V2, M3, V3, M4; no route above M4 | | `scripts/compare_routes.py` |
+| Spares | used and left reported | 7 used (1 NAND2, 3 NOR2, 3 INV, listed below), 1,839 left | 1,846 free | cone step, spare list |
+| Setup in func | no negative slack | 21.8 ps at SS (TT 203.2, FF 266.1) | 21.8 (203.2, 266.1) | recording run |
+| Hold in func | no negative slack | 13.5 ps at FF (SS 27.8, TT 20.0) | 13.5 (27.8, 20.0) | recording run |
+| Setup and hold in shift | no negative slack | 5,553.8 and 13.5 ps at worst | 5,553.8 and 13.5 | recording run |
+| Clock gating checks | no negative slack | pass at SS, TT and FF (in the slack check) | pass | recording run |
+| New read path at SS | within its 889 ps bound | 227.7 ps of slack (TT 426.1, FF 538.8) | | `make spare-paths`, sign-off's parasitics |
+| Clock insertion delay | at most 350 ps | 325.4 ps at SS (TT 253.8, FF 216.5) | 325.4 (253.8, 216.5) | clock report, own checks |
+| Clock skew | at most 80 ps | 37.1 ps at SS (TT 30.9, FF 29.4) | 37.1 (30.9, 29.4) | clock report, own checks |
+| Mean clock arrival at the clk port registers | within 5 ps of 281.5, 219.4, 186.5 ps | 281.5, 219.4 and 186.5 ps | 281.5, 219.4, 186.5 | recording run, sign-off goals |
+| Static IR drop | at most 1.39% a rail | 0.95% VDD, 0.99% VSS (estimate) | 0.95%, 0.99% | recording run |
+| SLVT share | at most 35% of cells | 7.58% | 7.58% | Vt check, own checks |
+| Layers | signals on M1 to M7, M8 and M9 for power | M2 to M7 signals, M8 and M9 power only | same | recording run, routing check |
+| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | recording run |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 29 of 30 and 19 of 20 | same | recording run |
+| Planted faults | each fails the bench | 3 of 3 (wrong bit, decode that ignores bit 12, write that changes the value) | | recording run |
+| Scan chains | every chain shifts | all 64 shift on the ECO's netlist | all 64 | scan shift, own checks |
+| Reset | no control output unknown after reset | pass on the patched RTL and its synthesis | pass | reset check, own checks |
+| Crossings | every crossing with its scheme | pass on the ECO's netlist (`hold_data` qualified, 32 crossings) | pass | recording run |
+| Pins | every pin where release 2.0's pin order puts it | 1,245 of 1,245 (`flow/pin_order_compact.tsv`) | 1,245 of 1,245 | floorplan check, own checks |
+| Abstract | equal to release 2.0's LEF | equal | | `compare-lef`, own checks |
+| Power on the workload at TT | | 107.2 mW, 83.2 in the SRAMs (estimate) | 107.2, 83.2 | recording run |
+| Hand-off views against the layout | | no miss, models within 0.2 ps | within 0.5 ps | `make compare-views OUTLINE=compact ECO=eco2` |
+
+The seven spares are `spare_0_0_0` (NAND2), `spare_0_0_2` and `spare_0_0_3`
+(NOR2), `spare_0_0_4` and `spare_0_0_5` (INV), `spare_1_0_2` (NOR2) and
+`spare_1_0_5` (INV). Left: 299 NAND2, 297 NOR2, 297 INV, 300 BUF, 150 each of
+AOI21, OAI21 and AO22, 46 flops and 150 tie cells. The decode enters each bit
+at the read data input of `hold_data`'s load-enable mux (AO32 pin A1), behind
+the enable.
+
+## Release 2.0
 
 Release 2.0 (commit d1a206b) is the compact derivative `serpens_cpb_compact`.
 It is **signed off**: from a clean clone of d1a206b with an empty `build/`,
@@ -344,7 +427,26 @@ make eco-picture ECO=eco1       # the ECO's final layout with its new cells mark
 make signoff OUTLINE=compact THREADS=8 SIGNOFF_FLAGS=--release     # release 2.0, the compact derivative, in build/compact
 make views OUTLINE=compact      # its hand-off views, pin order and spare-cell list
 make picture OUTLINE=compact    # its picture, at release 1.0's scale
+make signoff OUTLINE=compact ECO=eco2 THREADS=8 SIGNOFF_FLAGS=--release  # release 2.1, in build/compact/eco2
+make views OUTLINE=compact ECO=eco2        # its hand-off views, with the used spares marked in the spare list
+make eco-picture OUTLINE=compact ECO=eco2  # its picture, with the spare groups that it uses ringed
+make spare-paths OUTLINE=compact ECO=eco2  # slack of the paths through the used spares, from sign-off's parasitics
 ```
+
+With `OUTLINE=compact ECO=eco2` make builds release 2.0's final layout as
+`make OUTLINE=compact` does, from release 2.0's patched sources, and refuses
+to go on unless its DEF hashes as released (`flow/eco2_start.sha256`). It
+applies `eco/eco1/*.patch` and then `eco/eco2/*.patch` to copies of the RTL
+and the bench in `build/compact/eco2/src/`, synthesizes them with both ECOs'
+constraints for equivalence, finds the decode terms, the tap and the spares
+on the released layout (`flow/eco2_cone.tcl`), wires the spares
+(`flow/eco2.tcl`), routes the changed nets on M2 to M4 in a scratch copy in
+which every other wire is fixed (`flow/eco2_route.tcl`), splices their
+routing into the layout (`scripts/splice_routes.py`) and checks and writes
+it (`flow/eco2_finish.tcl`). The sign-off level is
+`serpens_cpb_compact_eco2` (`signoff/serpens_cpb_compact_eco2.toml`,
+`design_compact_eco2.json`), and its abstract is compared with release
+2.0's views in `build/compact/views`.
 
 With `OUTLINE=compact` make applies `eco/eco1/*.patch` to copies of the RTL
 and the bench in `build/compact/src/`, synthesizes them with the release's
@@ -376,19 +478,25 @@ minutes. The whole sign-off run takes about 1 hour 20 minutes on eight jobs
 (`SIGNOFF_JOBS`, 8 by default); run one at a time, since two side by side
 exceed the machine's 47 GB.
 
-`make ci` runs the model's unit tests, the sign-off function checks with
-coverage and mutants, the grade's lock and design checks, the lock and
-design checks of both release 1.2 configurations and the bench of the
-1.125 GHz one on the patched copies, the compact derivative's lock, design
-and bench checks, its flow through placement with its floorplan and scan
-check, equivalence of its placed netlist with its patched RTL, the early
-sign-off run on its placed design, and the self-tests of the own checks.
-Release 1.0's placement, equivalence and early check left CI with release
-2.0, to keep it within 20 minutes; its layout is frozen, and its final DEF
-is rebuilt and compared by hash after each change to a shared script. CI
-builds no views, so the self-test of the views comparison is reported as not
-run there (a local `.ci/run` on a clean clone of commit 1ab38c8 with an empty
-HOME passed in 17 minutes, with that one part not run). `make views`
+`make ci` runs these checks, on these levels:
+
+| Level | Checks in CI |
+| --- | --- |
+| `serpens_cpb` (1.0) | the model's unit tests; sign-off's lock, design, bench, coverage and mutants |
+| `serpens_cpb_1200` (1.1) | lock, design |
+| `serpens_cpb_eco1` (1.2) | lock, design, bench on the patched copies |
+| `serpens_cpb_1200_eco1` (1.2) | lock, design |
+| `serpens_cpb_compact` (2.0) | lock, design; its patched copies compared with ECO 1's (equal, so ECO 1's bench run stands for its bench); the flow through placement with the floorplan and scan check; equivalence of the placed netlist with the patched RTL; the early sign-off run on the placed design |
+| `serpens_cpb_compact_eco2` (2.1) | lock, design, bench on the patched copies |
+| every level | the self-tests of the own checks |
+
+CI leaves out every layout after placement, and so the layouts of releases
+1.0, 1.1 and 1.2 and release 2.1's ECO, which starts from release 2.0's
+final layout: a layout and its sign-off take over an hour. Release 1.0's
+placement, equivalence and early check left CI with release 2.0, to keep it
+within 20 minutes; the released final DEFs are rebuilt and compared by hash
+after each change to a shared script instead. CI builds no views, so the
+self-test of the views comparison is reported as not run there. `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
