@@ -436,11 +436,12 @@ Makefile, the spare cells of release 2.0 and the register bridge.
        2.0's views.
      - The closing run's rebuild of release 2.0's final DEF; ``make
        check-start`` on a wrong layout; ``compare-lef``.
-     - fixed: the base rebuilds to release 2.0's final DEF (sha256
-       d3360055...) and the ECO refuses any other start (selftest
-       ``eco_start``); the ECO's synthesis reads
+     - fixed: the closing run's base rebuilt release 2.0's final DEF
+       byte for byte (sha256 d3360055...) and the ECO refuses any other
+       start (selftest ``eco_start``); the ECO's synthesis reads
        ``constraints/eco1_gate_enable.sdc``; the abstract equals release
-       2.0's
+       2.0's; the four other released final DEFs rebuilt in a clean clone
+       of 8cb1975 hash as released
    * - V2
      - Every spare gate, tie cell and tie net is dont_touch, and the
        database refuses to connect or disconnect their pins; clearing it
@@ -486,4 +487,5 @@ Makefile, the spare cells of release 2.0 and the register bridge.
        equal and runs ECO 2's bench in its place; no early check is added,
        since the ECO has no placement of its own.
      - Local CI runs.
-     - fixed: see the README for CI's time
+     - fixed: a local ``.ci/run`` on a clean clone of the release commit
+       8cb1975 passed in 1,048 s (17 minutes), beside the closing run

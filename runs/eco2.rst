@@ -192,3 +192,43 @@ The abstract equals release 2.0's (``compare-lef``), and the views compared
 once with the layout (``make compare-views OUTLINE=compact ECO=eco2``): no
 miss in the abstract, the pin order copy or the model pins, and the timing
 models agree with the layout's own timing within 0.2 ps at SS and FF.
+
+The closing run
+---------------
+
+From a clean clone of the release commit 8cb1975 with an empty ``build/``,
+``make signoff OUTLINE=compact ECO=eco2 THREADS=8 SIGNOFF_FLAGS=--release``
+synthesized and laid out release 2.0 again (final DEF sha256 d3360055...,
+byte for byte, so the start check passed), ran the ECO (final DEF sha256
+a838c518..., equal to the recording run's), and ended:
+
+.. code-block:: text
+
+   PASS  frozen       17 of 17 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS serpens_cpb_compact_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed (scan shift through all 64 chains, the reset check on
+the patched RTL and its synthesis, the clock report, the Vt mix, the outline,
+the floorplan and the LEF against release 2.0's views), and make exited 0 in
+1 hour 31 minutes (5,431 s). A clean clone of the same commit rebuilt the final DEFs of
+releases 1.0, 1.1 and both 1.2 products in 22 minutes on 4 threads, each
+equal to its release (c9f26bbb..., 22c5238e..., c62040c5..., 5bc443d5...).
+
+What was not run, and what is left open
+---------------------------------------
+
+* DRC ran the deck on 125 of the die's 621 windows; LVS traces metal and
+  vias only (no LVS deck in the kit). The SRAM has a typical-only view, so
+  SRAM paths, power and IR are estimates.
+* The cone is not copied from the patched RTL's synthesis. The term's
+  address and value come from the register map, and its pieces are found on
+  release 2.0's layout; sign-off's equivalence check proves the result equal
+  to the patched RTL's synthesis.
+* A detailed route on the whole database was not tried.
+* The bench patch lists 0x0030 in place of 0x0028 among the unmapped
+  addresses of the registers test, since 0x0028 now names a register. The
+  sign-off bench time rose to 35 to 41 s, about the 40 s that sign-off asks
+  for all runs together.
+* Mutant survivors 20 and 108 stay, as in release 2.0 (run record Mutants).
+* Throughput is at its limit, 48.00 cycles a cluster.

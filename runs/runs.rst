@@ -239,6 +239,16 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,665.6 (sign-off)
      - eco2.rst
+   * - 8cb1975
+     - clean clone, build/compact/eco2
+     - closing run of release 2.1, SIGNOFF PASS with the release bars, 31 checks
+     - sign-off 21.8
+     - 0
+     - sign-off 13.5 at FF
+     - 0
+     - 0
+     - 20,665.6 (sign-off)
+     - eco2.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,

@@ -51,21 +51,27 @@ release 1.0's empty northeast corner and southeast strip (east strip 90.5 to
 
 ## Status
 
-Release 2.1 is `serpens_cpb_compact_eco2`. The recording run (`make signoff
+Release 2.1 (commit 8cb1975) is `serpens_cpb_compact_eco2`. It is **signed
+off**: from a clean clone of 8cb1975 with an empty `build/`, `make signoff
+OUTLINE=compact ECO=eco2 THREADS=8 SIGNOFF_FLAGS=--release` rebuilt release
+2.0's final DEF byte for byte (sha256 d3360055...), applied the ECO (final
+DEF sha256 a838c518..., the recording run's), ended with `SIGNOFF PASS
+serpens_cpb_compact_eco2: 31 passed` (frozen, equivalence, crossings, lock,
+faults and record among them; antenna, rebuilt and levels not applicable),
+passed every own check and exited 0 in 1 hour 31 minutes (5,431 s).
+`signoff/pending` holds no row. At the release commit the four other
+released final DEFs, rebuilt in a clean clone, still hash as released
+(c9f26bbb..., 22c5238e..., c62040c5..., 5bc443d5...).
+
+The figures in the table come from the recording run (`make signoff
 OUTLINE=compact ECO=eco2 THREADS=8 SIGNOFF_FLAGS=--record` on the layout of
-commit fb73ff2 in the working checkout) ended with `SIGNOFF PASS
-serpens_cpb_compact_eco2: 30 passed` (frozen, equivalence, crossings and
-faults among them; antenna, rebuilt, levels and record not applicable), and
-every own check passed on the same layout. The closing run with the release
-bars, from a clean clone of the release commit, is still to be made, so
-release 2.1 is not yet signed off. `runs/eco2.rst` describes the change, the
-spares, the routing and the runs; `doc/images/final_compact_eco2.png` (`make
-eco-picture OUTLINE=compact ECO=eco2`) rings the two spare groups that it
-uses.
+commit fb73ff2 in the working checkout, the same final DEF; it ended
+`SIGNOFF PASS serpens_cpb_compact_eco2: 30 passed`), from the own checks on
+the same layout, and from the closing run. `runs/eco2.rst` describes the
+change, the spares, the routing and the runs.
 
 Open:
 
-* The closing run of release 2.1.
 * DRC runs the deck on a sample of windows (125 of 621), and does not judge
   the markers in the rules that stock blocks break too. LVS traces the GDS's
   metal and vias to the cells' pins, since the kit has no LVS deck.
@@ -81,8 +87,8 @@ Open:
 
 | Target | Limit | Measured | Release 2.0 | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks, without the release bars; closing run to be made | SIGNOFF PASS | recording run, fb73ff2 |
-| Start DEF | release 2.0's | sha256 d3360055..., byte for byte | | recording run, start check |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks (frozen, lock, faults and record included), nothing open | SIGNOFF PASS | closing run, 8cb1975 |
+| Start DEF | release 2.0's | sha256 d3360055..., byte for byte | | closing run, start check |
 | Frozen | 0 cells added, removed, moved or resized; ports, pins, pin order, outline, clock tree, placement, base layers, V4 to M9 | 0, 0, 0, 0; 17 of 17 items; 14 nets routed again | | recording run |
 | Layers changed (masks) | M6 and above as released | V1, M2, V2, M3, V3, M4; no route above M4 | | `scripts/compare_routes.py` |
 | Spares | used and left reported | 7 used (1 NAND2, 3 NOR2, 3 INV, listed below), 1,839 left | 1,846 free | cone step, spare list |
@@ -496,7 +502,10 @@ final layout: a layout and its sign-off take over an hour. Release 1.0's
 placement, equivalence and early check left CI with release 2.0, to keep it
 within 20 minutes; the released final DEFs are rebuilt and compared by hash
 after each change to a shared script instead. CI builds no views, so the
-self-test of the views comparison is reported as not run there. `make views`
+self-test of the views comparison is reported as not run there. A local
+`.ci/run` on a clean clone of commit 8cb1975 with an empty HOME passed in 17
+minutes (1,048 s, beside the closing run's sign-off), with that one part not
+run. `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
