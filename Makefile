@@ -8,9 +8,18 @@ GRADE ?=
 # a new layout from release 1.2's function (release 1.0's RTL with the eco/eco1 patches, applied to
 # copies) in an outline, floorplan, pin order and grid of its own, set by flow/outline_compact.tcl
 OUTLINE ?=
+# variant: with OUTLINE=compact VARIANT=lp the flow builds serpens_cpb_compact_lp in build/compact_lp,
+# a new layout in release 2.0's outline of release 2.1's function (the eco/eco1 and eco/eco2
+# patches) with the low-power changes of eco/lp, set by flow/variant_lp.tcl
+VARIANT ?=
 ifneq ($(strip $(GRADE)),)
 ifneq ($(strip $(OUTLINE)),)
 $(error GRADE and OUTLINE name different products: give one of them)
+endif
+endif
+ifneq ($(strip $(VARIANT)),)
+ifeq ($(strip $(OUTLINE)),)
+$(error VARIANT names a product of an outline: give OUTLINE too)
 endif
 endif
 ifneq ($(strip $(GRADE)),)
@@ -19,11 +28,12 @@ BUILD_DIR ?= build/grade_$(GRADE)
 GRADE_FILES := constraints/period_$(GRADE).sdc flow/grade_$(GRADE).tcl
 PIN_ORDER := flow/pin_order.tsv
 else ifneq ($(strip $(OUTLINE)),)
-LEVEL := $(DESIGN)_$(OUTLINE)
-BUILD_DIR ?= build/$(OUTLINE)
+PRODUCT := $(OUTLINE)$(if $(strip $(VARIANT)),_$(VARIANT))
+LEVEL := $(DESIGN)_$(PRODUCT)
+BUILD_DIR ?= build/$(PRODUCT)
 PIN_ORDER := flow/pin_order_$(OUTLINE).tsv
-GRADE_FILES := flow/outline_$(OUTLINE).tcl $(PIN_ORDER)
-FUNCTION_ECO := eco1
+GRADE_FILES := flow/outline_$(OUTLINE).tcl $(PIN_ORDER) $(if $(strip $(VARIANT)),flow/variant_$(VARIANT).tcl)
+FUNCTION_ECO := eco1 $(if $(strip $(VARIANT)),eco2 $(VARIANT))
 else
 LEVEL := $(DESIGN)
 BUILD_DIR ?= build
@@ -52,7 +62,7 @@ endif
 
 include tools/flow.mk
 
-export BUILD_DIR RTL_FILES THREADS LANES GRADE OUTLINE
+export BUILD_DIR RTL_FILES THREADS LANES GRADE OUTLINE VARIANT
 export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
@@ -129,7 +139,7 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 else
 # an outline's synthesis: the patched RTL, the release's settings and the ECO's gate-enable
 # constraint, with the lag that the outline's settings give
-$(eval $(call stamp,synth,constraints/func.sdc $(BASE_SDC) flow/settings.tcl tools/synth_eco.tcl flow/outline_$(OUTLINE).tcl,$(BASE_RTL)))
+$(eval $(call stamp,synth,constraints/func.sdc $(BASE_SDC) flow/settings.tcl tools/synth_eco.tcl flow/outline_$(OUTLINE).tcl $(if $(strip $(VARIANT)),flow/variant_$(VARIANT).tcl),$(BASE_RTL)))
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	mkdir -p $(@D)
 	RTL_FILES="$(BASE_RTL)" ECO_SDC="$(BASE_SDC)" $(ECO_SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -228,7 +238,7 @@ picture: $(FINAL_DB)
 	STAGE=final $(VIEWER) -log $(BUILD_DIR)/final/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/final/picture.log; exit 1)
 	convert $(BUILD_DIR)/final/$(DESIGN).png -resize $(PICTURE_WIDTH)x -colors 256 -strip \
-	  PNG8:doc/images/final$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE)).png
+	  PNG8:doc/images/final$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(PRODUCT)).png
 
 # an ECO's final layout with its new cells, or the spares that it uses, marked
 .PHONY: eco-picture
@@ -316,7 +326,8 @@ own-checks: $(RESULT_DB)
 	$(PYTHON) scripts/check_vt_mix.py $(RESULT_DIR)/final/$(DESIGN).def || status=1; \
 	$(PYTHON) scripts/check_outline.py $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
-	if [ -n "$(GRADE)$(ECO)" ]; then $(MAKE) compare-lef || status=1; fi; \
+	if [ -n "$(GRADE)$(ECO)$(VARIANT)" ]; then $(MAKE) compare-lef || status=1; fi; \
+	if [ -n "$(VARIANT)" ]; then $(MAKE) check-sram-gates || status=1; fi; \
 	exit $$status
 
 # continuous integration
@@ -443,13 +454,19 @@ spare-paths:
 	  test "$$(grep -c '^spare paths:' $$log)" -ge 2 || exit 1; \
 	done
 
-# a grade's or an ECO's abstract against the release that it stands in for: release 1.0's, which the
-# build without a grade, outline or ECO makes in build/views, or an outline's own
-REFERENCE_VIEWS ?= $(if $(strip $(OUTLINE)),$(BUILD_DIR)/views,build/views)
+# a grade's, an ECO's or a variant's abstract against the release that it stands in for: release
+# 1.0's, which the build without a grade, outline or ECO makes in build/views, or an outline's own,
+# which a variant's build builds beside its own folder (build/compact for build/compact_lp)
+REFERENCE_VIEWS ?= $(if $(strip $(VARIANT)),$(dir $(BUILD_DIR))$(OUTLINE)/views,$(if $(strip $(OUTLINE)),$(BUILD_DIR)/views,build/views))
 .PHONY: compare-lef
 compare-lef: $(VIEWS_LIB)
-	$(MAKE) views GRADE= ECO= OUTLINE=$(OUTLINE) BUILD_DIR=$(patsubst %/,%,$(dir $(REFERENCE_VIEWS))) THREADS=$(THREADS)
+	$(MAKE) views GRADE= ECO= VARIANT= OUTLINE=$(OUTLINE) BUILD_DIR=$(patsubst %/,%,$(dir $(REFERENCE_VIEWS))) THREADS=$(THREADS)
 	$(PYTHON) scripts/compare_lef.py $(RESULT_DIR)/views/$(DESIGN).lef $(REFERENCE_VIEWS)/$(DESIGN).lef
+
+# each SRAM clock pin behind exactly one clock gate, in a variant whose SRAMs take gated clocks
+.PHONY: check-sram-gates
+check-sram-gates: $(RESULT_DB)
+	$(PYTHON) scripts/check_sram_gates.py $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl
 
 # the hand-off views against the final layout and the block's own timing at SS and FF
 .PHONY: compare-views

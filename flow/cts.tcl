@@ -36,13 +36,29 @@ puts "cts: $port_buffers port buffers"
 
 # SRAM clock pins
 # the tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
-# registers, so they leave the clock net here and join the register tree afterwards
+# registers, so they leave the clock net here and join the register tree afterwards. Where each
+# SRAM takes its clock through a clock gate of its own (sram_clock_gates), the gate's clock input
+# leaves the net instead, and the gate drives the pin as before.
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set pin [$inst findITerm clk]
   lappend sram_pins $pin
-  $pin disconnect
+  if {$sram_clock_gates} {
+    set drivers [lmap iterm [[$pin getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    set gate [lindex $drivers 0]
+    if {[llength $drivers] != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/clk is not driven by a clock gate"
+    }
+    lappend sram_gates $gate
+    [$gate findITerm CLK] disconnect
+  } else {
+    $pin disconnect
+  }
 }
 
 # clock tree
@@ -139,27 +155,37 @@ proc pick_net {candidates x y target offset} {
 
 set buffer_delay 20.0
 set sram_buffers {}
-foreach pin $sram_pins {
+foreach pin $sram_pins gate $sram_gates {
   set inst [$pin getInst]
   set box [$pin getBBox]
   set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $side * 12.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  lassign [pick_net $candidates $x $y $target $buffer_delay] net estimate distance
-  $pin connect $net
-  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx8_ASAP7_75t_SL \
-    -location [list $x $y] -buffer_name clk_sram -net_name clk_sram]
-  lappend sram_buffers [list $pin [get_full_name $buffer] $x $y $estimate]
+  if {$gate eq ""} {
+    lassign [pick_net $candidates $x $y $target $buffer_delay] net estimate distance
+    $pin connect $net
+    set buffer [insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx8_ASAP7_75t_SL \
+      -location [list $x $y] -buffer_name clk_sram -net_name clk_sram]
+    lappend sram_buffers [list $pin [get_full_name $buffer] A $x $y $estimate $buffer_delay]
+  } else {
+    # the gate stands where the buffer would, with the gate's delay in the offset
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    lassign [pick_net $candidates $x $y $target $sram_gate_delay] net estimate distance
+    [$gate findITerm CLK] connect $net
+    lappend sram_buffers [list $pin [$gate getName] CLK $x $y $estimate $sram_gate_delay]
+  }
 }
 
-# the second pass moves each buffer's input by what the first pass missed
+# the second pass moves each buffer's or gate's input by what the first pass missed
 estimate_parasitics -placement
 foreach entry $sram_buffers {
-  lassign $entry pin buffer x y estimate
+  lassign $entry pin buffer input_name x y estimate delay
   set name [[$pin getInst] getName]
-  set offset [expr {$buffer_delay + [get_property [get_pins $name/clk] arrival_max_rise] - $estimate}]
+  set offset [expr {$delay + [get_property [get_pins $name/clk] arrival_max_rise] - $estimate}]
   lassign [pick_net $candidates $x $y $target $offset] net estimate distance
-  set input [[$block findInst $buffer] findITerm A]
+  set input [[$block findInst $buffer] findITerm $input_name]
   $input disconnect
   $input connect $net
   puts [format "cts: %s clock from %s, %.1f um away" $name [$net getName] $distance]

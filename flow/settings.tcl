@@ -76,6 +76,14 @@ set spare_pitch ""
 # router's extraction; empty leaves the tree as built
 set port_arrival_target ""
 
+# SRAM clock gates
+# with sram_clock_gates each SRAM's clock comes through a clock gate of its own, which the tree step
+# places beside the SRAM's clock pin and feeds from the register tree: the cell that it takes and
+# a rough figure for its delay at SS in ps. The released blocks have no such gate.
+set sram_clock_gates 0
+set sram_gate_cell ICGx2_ASAP7_75t_SL
+set sram_gate_delay 30.0
+
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -108,4 +116,12 @@ if {$grade ne ""} {
 set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : ""}]
 if {$outline ne ""} {
   source flow/outline_$outline.tcl
+}
+
+# variant
+# VARIANT names a product of an outline whose settings add to the outline's: lp, the low-power
+# layout of the compact derivative (serpens_cpb_compact_lp)
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
+if {$variant ne ""} {
+  source flow/variant_$variant.tcl
 }
