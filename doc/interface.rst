@@ -248,7 +248,7 @@ write.
    * - 0x0028
      - ``REVISION``
      - RO
-     - 0x00000201
+     - 0x00000201 (2.1), 0x00000300 (3.0)
      - 15:8 base layout, 7:0 metal revision, from release 2.1 on
 
 A counter (0x0010 to 0x0024) counts by one in each ``clk`` cycle with its
@@ -294,11 +294,17 @@ from release 2.1 on. Software tells the releases apart as below.
      - 1.125 GHz
      - saturate
      - 0x00000201, metal revision 1 of base layout 2 (the compact derivative)
+   * - 3.0
+     - ``serpens_cpb_compact_lp``
+     - 1.125 GHz
+     - saturate
+     - 0x00000300, metal revision 0 of base layout 3 (the low-power layout)
 
 No register tells releases 1.0 to 2.0 apart. Counter behaviour and speed
 grade separate releases 1.0, 1.1 and 1.2. Release 2.0 has the function and
 speed of the 1.125 GHz product of release 1.2 and differs from it in layout
-only, which software cannot see.
+only, which software cannot see. Release 3.0 differs from release 2.1 at the
+ports and registers only in the value of ``REVISION``.
 
 Where requests meet
 -------------------
@@ -338,8 +344,8 @@ Where requests meet
    * - A write of 1 to ``ERROR`` bit 0 and an index replacement in one cycle
      - Bit 0 stays set.
    * - A register write to ``REVISION``
-     - Ignored, and acknowledged like any write. ``REVISION`` still reads
-       0x00000201.
+     - Ignored, and acknowledged like any write. ``REVISION`` keeps its
+       value (0x00000201 in release 2.1, 0x00000300 in release 3.0).
    * - A write to ``CONTROL`` and an event in one cycle
      - The event counts under the enable that held before the edge.
    * - A register access during a main reset

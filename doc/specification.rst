@@ -268,7 +268,9 @@ Memories
 
 All nine buffers are ``fakeram7_64x256`` (64 words of 256 bits, one read or
 write a cycle, read data 218 ps after the clock, typical view only) behind
-``cpb_sram_64x256``.
+``cpb_sram_64x256``. From release 3.0 the wrapper also holds a clock gate in
+front of the SRAM's clock pin, open in the cycles of an access (section
+"Low-power layout (release 3.0)").
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +574,7 @@ register read as zero and ignore writes.
    * - 0x0028
      - ``REVISION``
      - RO
-     - 0x00000201
+     - 0x00000201 in release 2.1, 0x00000300 in release 3.0
      - from release 2.1 on, bits 7:0 metal revision, bits 15:8 base layout,
        other bits read 0
 
@@ -592,10 +594,11 @@ counter. A write to ``ERROR`` in the cycle in which an index is replaced
 leaves bit 0 set.
 
 ``ID`` reads the same in every release. ``REVISION`` gives the base layout
-and its metal revision, and reads 0x00000201 in release 2.1 (metal revision 1
-of base layout 2, the compact derivative). Releases 1.0, 1.1, 1.2 and 2.0 have
-no register at 0x0028, so it reads 0 in them. A write to ``REVISION`` is
-ignored and acknowledged like any other write.
+and its metal revision. It reads 0x00000201 in release 2.1 (metal revision 1
+of base layout 2, the compact derivative) and 0x00000300 in release 3.0
+(metal revision 0 of base layout 3, the low-power layout). Releases 1.0, 1.1,
+1.2 and 2.0 have no register at 0x0028, so it reads 0 in them. A write to
+``REVISION`` is ignored and acknowledged like any other write.
 
 Test structures
 ---------------
@@ -606,7 +609,9 @@ and no chain ends on a synchronizer's first stage. Every ``cpb_clock_gate`` is
 an ICG cell whose test enable is ``scan_en``. Clock gating is one level deep.
 The RTL instantiates a gate for each register group whose load is conditional
 and ORs the domain's registered reset into its enable, so the synchronous
-reset reaches every flop. Synthesis infers no further gates.
+reset reaches every flop. From release 3.0 each SRAM wrapper holds one more
+gate, whose enable is the SRAM's chip enable with no reset term, because the
+SRAMs are not reset. Synthesis infers no further gates.
 
 A counter's gate is enabled by a write to that counter, by its step (its event
 while ``CONTROL`` bit 0 is set) or by the reset. From release 1.2 a step is
@@ -905,6 +910,124 @@ drop-in for it. Its one function change is the read-only ``REVISION``
 register at 0x0028, which reads 0x00000201 (section "Register map"). No
 other register is added, and every other address reads and writes as in
 release 2.0.
+
+Low-power layout (release 3.0)
+------------------------------
+
+``serpens_cpb_compact_lp`` is a new base layout of the compact derivative
+with release 2.1's function, in which each of the nine SRAMs takes its clock
+through a clock gate of its own. Its one change of function is the value of
+``REVISION``, which reads 0x00000300 (base layout 3, metal revision 0),
+because a new base layout is a new set of masks. Writes to ``REVISION`` are
+ignored as before. The RTL is release 2.1's (release 1.0's RTL with the
+``eco/eco1`` and ``eco/eco2`` patches) with the ``eco/lp`` patches applied
+on top. ``make OUTLINE=compact VARIANT=lp`` builds it in ``build/compact_lp``,
+with ``flow/variant_lp.tcl`` added to the compact derivative's settings.
+
+The outline, pins, pin order (``flow/pin_order_compact.tsv``), M8 and M9
+supply mesh, spare cells, clocks, modes, clock and port budgets and abstract
+are release 2.0's, so the block is a drop-in for releases 2.0 and 2.1. The
+mean clock arrival at the port registers of ``clk`` is held within 10 ps of
+release 2.0's (281.5, 219.4 and 186.5 ps at SS, TT and FF). Sign-off takes the
+compact derivative's limits and adds a goal of at most 92.0 mW at TT on the
+bench's workload (``+test=workload``).
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The gate is a ``cpb_clock_gate`` (``u_gate``) inside ``cpb_sram_64x256``,
+between the ``clk`` input and the SRAM's clock pin. Gather drives each
+gate's enable, which is the ``clock_enable`` input of the wrapper.
+
+.. list-table:: SRAM clock gates
+   :header-rows: 1
+
+   * - SRAM
+     - Gate
+     - Enable
+     - Terms (ORed)
+   * - ``u_vb0`` to ``u_vb7`` (bank N)
+     - ``u_vbN.u_gate.u_icg``
+     - ``vb_clock_enable[N]``
+     - ``coder_hold[N]`` (vertex coder read), ``bank_want[N]`` (scheduler
+       gather read), ``vb_write_req[N]`` (fill write request)
+   * - ``u_tb``
+     - ``u_tb.u_gate.u_icg``
+     - ``tb_clock_enable``
+     - ``tb_read`` (triangle fetch read), ``tb_write_req`` (fill write
+       request)
+
+Each enable is formed by the same logic as the SRAM's chip enable
+(``vb_ce[N]`` or ``tb_ce``) and equals it. The gate is therefore open in
+exactly the cycles in which the SRAM reads or writes, and no enable closes a
+gate in a cycle with an access. A fill write request that loses arbitration
+opens the gate only in a cycle in which the winner reads the same SRAM.
+
+The enables settle in time because they are formed from registered state
+(the scheduler's pending requests, the vertex coder's request and the fill
+queues) and not from the scheduler's grant. In release 2.0 the chip enables
+reached the SRAM pins with 205 to 319 ps of setup slack at SS. The gate's
+latch closes at the gate's own clock edge, which comes one gate delay (about
+30 ps at SS) ahead of the edge at the SRAM pin. Sign-off times each enable as
+a clock gating check.
+
+The test enable of every gate is ``scan_en``, so every SRAM clock runs in
+shift, as in release 2.0.
+
+The tree step places each gate (``ICGx2_ASAP7_75t_SL``) about 12 um out
+from its SRAM's clock pin, past the 10 um keep-out in front of the pin edge,
+where release 2.0 places the SRAM's clock buffer. It feeds the gate from the
+net of the register tree that brings the SRAM pin closest to the registers'
+mean clock arrival, counting the gate's delay in that estimate. The
+insertion and skew budgets cover the SRAM clock pins behind the gates as
+they cover the flops.
+
+Power
+~~~~~
+
+The SRAM view (``fakeram7_64x256``) charges 1.345 pJ on each clock edge,
+rising and falling, whatever ``ce_in`` is: 3.026 mW for each SRAM with its
+clock running at 1.125 GHz. The gates remove that charge in the cycles
+without an access. Note that a compiled SRAM with a chip enable draws less
+on an idle edge, so on silicon the saving would be smaller.
+
+On the workload every SRAM access falls in the streaming phase, so every
+gate stays closed through the start-up and the idle tail. The first
+layout (run 1d37360, ``build/compact_lp``) lets the clock through in 0.396
+of the cycles at ``u_vb0``, 0.276 at ``u_vb6``, 0.264 at each of the other
+six banks and 0.384 at ``u_tb``. Over the nine SRAMs the duties add up to
+2.640, so the gates are expected to save 3.026 x (9 - 2.640) = 19.2 mW
+against release 2.0's 107.2 mW.
+
+.. list-table:: Power at TT on the workload, in mW
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - total
+     - 107.2
+     - 88.1 (first layout, power check only)
+   * - SRAMs' share of the total
+     - 77.7%
+     - not yet measured
+   * - clock
+     - 5.8
+     - not yet measured
+   * - sequential
+     - 9.9
+     - not yet measured
+   * - combinational
+     - 8.2
+     - not yet measured
+   * - macro (SRAM view and the fixed 6.0 mW for each SRAM)
+     - 83.2
+     - not yet measured
+
+Release 2.0's figures are those of its closing sign-off run (run record
+"Release 3.0 baseline: where release 2.0's power goes"). Release 3.0's total
+is that of its first layout, from sign-off's power check alone (run 1d37360,
+``build/compact_lp``).
 
 Unit interfaces
 ---------------

@@ -234,7 +234,7 @@ class Counter(unittest.TestCase):
             model.next_count(0, True, True, release="2.2")
 
     def test_later_releases_saturate(self):
-        for release in ("1.2", "2.0", "2.1"):
+        for release in ("1.2", "2.0", "2.1", "3.0"):
             self.assertEqual(model.next_count(0xFFFFFFFF, True, True, release=release), 0xFFFFFFFF)
             self.assertEqual(model.next_count(0xFFFFFFFE, True, True, release=release), 0xFFFFFFFF)
 
@@ -285,6 +285,13 @@ class Registers(unittest.TestCase):
         value = model.constant_read(0x0028, "2.1")
         self.assertEqual((field(value, 0, 8), field(value, 8, 8), value >> 16), (1, 2, 0))
 
+    def test_low_power_revision(self):
+        value = model.constant_read(0x0028, "3.0")
+        self.assertEqual(value, 0x00000300)
+        self.assertEqual((field(value, 0, 8), field(value, 8, 8), value >> 16), (0, 3, 0))
+        reads = {release: model.constant_read(0x0028, release) for release in model.RELEASES}
+        self.assertEqual(reads, {"1.0": 0, "1.1": 0, "1.2": 0, "2.0": 0, "2.1": 0x00000201, "3.0": 0x00000300})
+
     def test_writes(self):
         for release in model.RELEASES:
             self.assertFalse(model.write_taken(0x0028, release))
@@ -294,12 +301,13 @@ class Registers(unittest.TestCase):
                 self.assertTrue(model.write_taken(address, release))
 
     def test_no_other_register(self):
-        for address in (0x002C, 0x0030, 0x0029, 0x0002, 0xFFFC):
-            self.assertEqual(model.constant_read(address, "2.1"), 0)
-        mapped = [address for address in range(0, 0x10000, 4) if model.register_at(address, "2.1")]
-        self.assertEqual(mapped, list(range(0, 0x002C, 4)))
-        with self.assertRaises(ValueError):
-            model.constant_read(0x0010, "2.1")
+        for release in ("2.1", "3.0"):
+            for address in (0x002C, 0x0030, 0x0029, 0x0002, 0xFFFC):
+                self.assertEqual(model.constant_read(address, release), 0)
+            mapped = [address for address in range(0, 0x10000, 4) if model.register_at(address, release)]
+            self.assertEqual(mapped, list(range(0, 0x002C, 4)))
+            with self.assertRaises(ValueError):
+                model.constant_read(0x0010, release)
 
 
 class Vectors(unittest.TestCase):
