@@ -331,13 +331,14 @@ own-checks: $(RESULT_DB)
 	exit $$status
 
 # continuous integration
-# Release 2.1 (serpens_cpb_compact_eco2) runs its lock, design and bench checks. Release 2.0, the
-# derivative, runs its lock and design checks, and its flow through global placement with the early
-# check and the equivalence of the placed netlist; its bench is ECO 1's, on patched copies that CI
-# shows equal to ECO 1's, so ECO 1's run stands for it. The released configurations keep their
-# lock, design, bench, coverage and mutants checks; release 1.0's placement, equivalence and early
-# check left CI with release 2.0, to keep CI within 20 minutes: its layout is frozen, and its final
-# DEF is rebuilt and compared by hash instead.
+# Release 3.0 (serpens_cpb_compact_lp) runs its lock, design and bench checks, and its flow through
+# global placement with the early check and the equivalence of the placed netlist. Release 2.1
+# (serpens_cpb_compact_eco2) runs its lock, design and bench checks. Release 2.0, the derivative,
+# runs its lock and design checks; its bench is ECO 1's, on patched copies that CI shows equal to
+# ECO 1's, so ECO 1's run stands for it. The released configurations keep their lock, design,
+# bench, coverage and mutants checks. To keep CI within 20 minutes, release 1.0's placement,
+# equivalence and early check left CI with release 2.0, and release 2.0's with release 3.0: their
+# layouts are frozen, and their final DEFs are rebuilt and compared by hash instead.
 .PHONY: ci selftest
 ci: installed-tools
 	$(PYTHON) tests/test_model.py
@@ -353,9 +354,11 @@ ci: installed-tools
 	cmp $(BUILD_DIR)/eco1/src/tb/serpens_cpb_tb.sv $(BUILD_DIR)/compact/src/tb/serpens_cpb_tb.sv
 	$(MAKE) eco-sources OUTLINE=compact ECO=eco2 BUILD_DIR=$(BUILD_DIR)/compact
 	signoff run signoff/$(DESIGN)_compact_eco2.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact_eco2
-	$(MAKE) place OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
-	$(MAKE) equiv OUTLINE=compact BUILD_DIR=$(BUILD_DIR)/compact
-	signoff run signoff/$(DESIGN)_compact.toml --early $(BUILD_DIR)/compact/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_compact_early
+	$(MAKE) eco-sources OUTLINE=compact VARIANT=lp BUILD_DIR=$(BUILD_DIR)/compact_lp
+	signoff run signoff/$(DESIGN)_compact_lp.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact_lp
+	$(MAKE) place OUTLINE=compact VARIANT=lp BUILD_DIR=$(BUILD_DIR)/compact_lp
+	$(MAKE) equiv OUTLINE=compact VARIANT=lp BUILD_DIR=$(BUILD_DIR)/compact_lp
+	signoff run signoff/$(DESIGN)_compact_lp.toml --early $(BUILD_DIR)/compact_lp/place/$(DESIGN).def --out $(BUILD_DIR)/signoff/ci_compact_lp_early
 	$(MAKE) selftest
 
 selftest:

@@ -26,11 +26,11 @@ printf 'Warning: There are 2 unclocked register/latch pins.\n  spare_0_0_11/CLK\
 printf 'source flow/check_setup.tcl\ncheck_setup_clean selftest %s\n' "$build/check_setup.rpt" > "$build/check_setup.tcl"
 expect_fail check_setup tclsh "$build/check_setup.tcl"
 
-# a placed design with the first bank turned the wrong way: the compact derivative's, the design
-# in work, with its own settings
-placed=${BUILD_DIR:-build}/compact/place/serpens_cpb.def
+# a placed design with the first bank turned the wrong way: the low-power layout of the compact
+# derivative, the design in work, with its own settings
+placed=${BUILD_DIR:-build}/compact_lp/place/serpens_cpb.def
 if [ -f "$placed" ]; then
-  export OUTLINE=compact
+  export OUTLINE=compact VARIANT=lp
   sed -E '/- u_vb0\.u_ram /s/ FN ;/ N ;/' "$placed" > "$build/turned_bank.def"
   expect_fail floorplan python3 scripts/check_floorplan.py --def "$build/turned_bank.def" --settings flow/settings.tcl
   # ret_data[0] moved onto the place of ret_data[1]
@@ -46,10 +46,19 @@ if [ -f "$placed" ]; then
   sed -E 's/^( *- spare_0_0_0 \S+ )\+ FIXED/\1+ PLACED/' "$placed" > "$build/loose_spare.def"
   expect_fail spare_loose python3 scripts/spare_cells.py "$build/loose_spare.def" --out "$build/spare_cells.tsv"
   expect_fail spare_none python3 scripts/spare_cells.py tests/cases/checks/tall_die.def --out "$build/spare_cells.tsv"
-  unset OUTLINE
+  # the first bank's clock pin moved from its gate's output onto the gate's clock input
+  python3 - "$placed" "$build/ungated_bank.def" <<'EOF'
+import sys
+text = open(sys.argv[1]).read()
+text = text.replace(" ( u_vb0.u_ram clk )", "", 1)
+text = text.replace("( u_vb0.u_gate.u_icg CLK )", "( u_vb0.u_gate.u_icg CLK ) ( u_vb0.u_ram clk )", 1)
+open(sys.argv[2], "w").write(text)
+EOF
+  expect_fail sram_gates python3 scripts/check_sram_gates.py "$build/ungated_bank.def" --settings flow/settings.tcl
+  unset OUTLINE VARIANT
   # a start layout other than the one released, and a splice of a net that the router left unrouted
   expect_fail eco_start make -s check-start OUTLINE=compact ECO=eco2 START_DEF="$placed"
-  echo "_027559_" > "$build/unrouted_net.txt"
+  grep -m 1 "( u_vb0.u_ram ce_in )" "$placed" | awk '{ print $2 }' > "$build/unrouted_net.txt"
   expect_fail splice_unrouted python3 scripts/splice_routes.py --base "$placed" --routed "$placed" \
     --nets "$build/unrouted_net.txt" --out "$build/spliced.def"
 else
