@@ -430,6 +430,17 @@ path-classes:
 	  || (tail -20 $(CHECKS_DIR)/path-classes/$(STAGE).log; exit 1)
 	$(PYTHON) scripts/path_classes.py $(CHECKS_DIR)/path-classes/$(STAGE).txt
 
+# setup slack at SS of the clock gates' enables: the issue path's gates, the SRAM gates and the
+# worst of all (make gate-slack STAGE=place, cts or final)
+.PHONY: gate-slack
+gate-slack:
+	mkdir -p $(CHECKS_DIR)/gate-slack
+	GATES_LAYOUT=$(BUILD_DIR)/$(STAGE)/$(DESIGN).odb GATES_TREE=$(if $(filter place,$(STAGE)),0,1) \
+	  GATES_SPEF=$(if $(filter final,$(STAGE)),$(BUILD_DIR)/final/$(DESIGN).spef) GATES_OUT=$(CHECKS_DIR)/gate-slack/$(STAGE).txt \
+	  $(LAYOUT) -log $(CHECKS_DIR)/gate-slack/$(STAGE).log scripts/gate_slack.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(CHECKS_DIR)/gate-slack/$(STAGE).log; exit 1)
+	cat $(CHECKS_DIR)/gate-slack/$(STAGE).txt
+
 # worst slack of the stream ports, from sign-off's parasitics (make port-paths PORT_SPEF_DIR=...)
 PORT_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(LEVEL)/parasitics
 .PHONY: port-paths
