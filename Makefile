@@ -441,6 +441,15 @@ gate-slack:
 	  || (tail -20 $(CHECKS_DIR)/gate-slack/$(STAGE).log; exit 1)
 	cat $(CHECKS_DIR)/gate-slack/$(STAGE).txt
 
+# power while clusters stream: sign-off's power check alone, over the workload's streaming cycles
+# (make stream-power OUTLINE=compact, with VARIANT=lp for release 3.0)
+.PHONY: stream-power
+stream-power: $(RESULT_DB)
+	mkdir -p $(BUILD_DIR)/signoff
+	signoff run signoff/$(LEVEL)_stream.toml --only power -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(LEVEL)_stream \
+	  > $(BUILD_DIR)/signoff/$(LEVEL)_stream.log 2>&1 || (tail -20 $(BUILD_DIR)/signoff/$(LEVEL)_stream.log; exit 1)
+	grep -h "^figures:\|power " $(BUILD_DIR)/signoff/$(LEVEL)_stream.log
+
 # worst slack of the stream ports, from sign-off's parasitics (make port-paths PORT_SPEF_DIR=...)
 PORT_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(LEVEL)/parasitics
 .PHONY: port-paths
