@@ -42,7 +42,8 @@ in the order in which their clusters arrived.
        buffer, slot table
    * - Buffers
      - ``cpb_sram_64x256`` (9 instances)
-     - wrapper around ``fakeram7_64x256``
+     - wrapper around ``fakeram7_64x256``; from release 3.0 with the
+       SRAM's clock gate
    * - Gather
      - ``cpb_gather``
      - triangle fetch, bank ports, issue scheduler, replay mask, crossbar,
@@ -720,7 +721,8 @@ either side, to keep other signals off the wires next to them.
 The clock enters at the southwest corner. A trunk of three buffers, routed on
 M6 and M7, carries it to the tree root, and the tree builder places the root
 near the centroid of the registers. The SRAM clock pins hang on the register
-tree. Gated and ungated branches leave the same tree. A gated branch passes
+tree, from release 3.0 each behind its own clock gate (section "Low-power
+layout (release 3.0)"). Gated and ungated branches leave the same tree. A gated branch passes
 its clock gate on the way to its leaf buffers, and the tree builder gives an
 ungated branch buffers in the gate's place to balance the two.
 
@@ -1095,7 +1097,10 @@ Gather
 
 Gather owns the nine SRAM ports (``vb_ce``, ``vb_we``, ``vb_addr``,
 ``vb_wdata`` to the banks and ``vb_rdata`` back, and the same for ``tb_``),
-and arbitrates them between the vertex coder, the scheduler and fill.
+and arbitrates them between the vertex coder, the scheduler and fill. From
+release 3.0 it also drives each SRAM's clock enable (``vb_clock_enable``,
+``tb_clock_enable``), which the top connects, with ``scan_en``, to the
+wrapper's clock gate.
 
 .. list-table::
    :header-rows: 1
