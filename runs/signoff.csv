@@ -69,6 +69,20 @@ serpens_cpb_compact_eco2,setup_slack_ns,0.021759
 serpens_cpb_compact_eco2,synth_cells,98772
 serpens_cpb_compact_eco2,timed_endpoints,104482
 serpens_cpb_compact_eco2,wire_length_um,1.36791e+06
+serpens_cpb_compact_lp,bench_cycles_per_cluster,48
+serpens_cpb_compact_lp,cell_area_um2,20815
+serpens_cpb_compact_lp,core_area_um2,58408.6
+serpens_cpb_compact_lp,die_area_um2,59460.2
+serpens_cpb_compact_lp,excepted_endpoints,1064
+serpens_cpb_compact_lp,exceptions,10
+serpens_cpb_compact_lp,hold_slack_ns,0.009391
+serpens_cpb_compact_lp,max_delays_ns,10.889
+serpens_cpb_compact_lp,period_ns,0.889
+serpens_cpb_compact_lp,power_mw,88.1178
+serpens_cpb_compact_lp,setup_slack_ns,0.03625
+serpens_cpb_compact_lp,synth_cells,98211
+serpens_cpb_compact_lp,timed_endpoints,104504
+serpens_cpb_compact_lp,wire_length_um,1.34956e+06
 serpens_cpb_eco1,bench_cycles_per_cluster,48
 serpens_cpb_eco1,cell_area_um2,20627.7
 serpens_cpb_eco1,core_area_um2,73227.6
