@@ -489,3 +489,72 @@ Makefile, the spare cells of release 2.0 and the register bridge.
      - Local CI runs.
      - fixed: a local ``.ci/run`` on a clean clone of the release commit
        8cb1975 passed in 1,048 s (17 minutes), beside the closing run
+
+Review of the low-power layout
+------------------------------
+
+The plan of release 3.0 (``serpens_cpb_compact_lp``: release 2.1's function
+in a new layout of the compact derivative, with each SRAM clocked through a
+gate of its own) was reviewed before its first run, from the requirements and
+the plan only, by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - With a gate in the RTL, the SRAM's clock pin is driven by the gate
+       after synthesis, but the tree step disconnects every SRAM clock pin
+       and feeds it through a buffer of its own from the ungated register
+       tree. The nine gates then drive nothing, every SRAM is clocked on
+       every edge, and the power stays near 107 mW. CI stops at placement,
+       so it stays green.
+     - misses the goal
+     - With ``sram_clock_gates`` (``flow/variant_lp.tcl``) the tree step
+       takes each gate's clock input off the clock net instead of the SRAM
+       pin, places the gate beside the pin and feeds it from the picked
+       tree net, with the gate's delay in the offset. The released
+       products keep the step as it was.
+     - ``make check-sram-gates`` (exactly one gate on each SRAM clock
+       path) and its selftest; the power report's SRAM share; the six
+       released final DEFs rebuilt and hashed.
+     - fixed: the check finds exactly one gate on each of the nine SRAM
+       clock paths of the final layout and none on release 2.0's (selftest
+       ``sram_gates``); the SRAMs' view power fell from 29.2 to 9.9 mW and
+       the total to 88.1 mW (recording run); the six released final DEFs,
+       rebuilt in a clean clone of 1d37360, hash as released
+   * - P2
+     - Gates moved up the tree take their enables one lag earlier, about
+       39 ps a buffer level at SS. The scheduler's gate (``take``), the
+       crossbar's (``leave``) and the fetch's (``load_a``) end the issue
+       path, which has 21.8 ps of slack, and synthesis and placement time
+       these enables with ideal clocks, so a miss shows only after the
+       tree.
+     - breaks setup
+     - No register gate moves: the release changes only the SRAMs' clocks,
+       and the three gates stay beside their leaves. The SRAM gates stand
+       at the SRAM pins, one gate delay ahead of the edge there.
+     - ``make gate-slack`` at placement, after the tree and on the final
+       layout; sign-off's gating checks.
+     - fixed: worst of the three enables 94.1 ps at placement, 37.5 ps
+       after the tree and 95.0 ps on the final layout (``load_a``); the
+       worst SRAM enable 59.9 ps after the tree; sign-off's gating checks
+       pass at SS, TT and FF
+   * - P3
+     - CI took 1,048 s at release 2.1. Release 3.0's RTL differs from every
+       released copy, so it needs its own bench, synthesis, placement,
+       equivalence and early check, and the plan moved nothing out.
+     - breaks CI
+     - Release 2.0's placement, equivalence and early check leave CI for
+       release 3.0's, since release 2.0's final DEF is rebuilt and hashed
+       after every change to a shared script.
+     - A local ``.ci/run`` before the first landing.
+     - open: a local ``.ci/run`` on a clean clone of 4118b6f with an
+       empty HOME passed in 1,203 s, 3 s over 20 minutes, beside the
+       recording sign-off and two power runs (load about 20 on 15 cores)

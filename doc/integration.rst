@@ -525,6 +525,63 @@ the 150 tie cells. The spare list in the views marks each cell ``used`` or
 ``free``. Groups ``spare_0_0`` and ``spare_1_0`` keep their other cells, tied
 as before.
 
+Release 3.0: the low-power layout
+---------------------------------
+
+``serpens_cpb_compact_lp`` is a new base layout of the compact derivative
+with release 2.1's function, and a drop-in for release 2.1 (Serpens-CPB
+specification, section Low-power layout). ``REVISION`` reads 0x00000300
+(base layout 3, metal revision 0); every other register, port and behaviour
+at the ports is release 2.1's. ``make views OUTLINE=compact VARIANT=lp``
+writes its views to ``build/compact_lp/views/`` under the same file names,
+with the pin order and the spare-cell list (150 groups of release 2.0's
+kinds on its 15 um grid, new cells of a new layout, none in use).
+
+What stays: the ports and their names, the port budgets, the clocks and
+modes, the resets, the scan ports and chains, the outline (226.800 x 262.170
+um), the pins and pin order, the M8 and M9 straps and the abstract. Its LEF
+equals release 2.0's: 1,247 pins with 1,267 shapes and 50 obstructions on M8
+and M9. The mean clock arrival at the port registers of ``clk`` is 284.8,
+222.0 and 188.7 ps at SS, TT and FF (recording run), within 3.3 ps of
+release 2.0's 281.5, 219.4 and 186.5 ps, to which the top is balanced.
+
+The views were compared once with the layout and its own timing at SS and
+FF (``make compare-views OUTLINE=compact VARIANT=lp``): every pin where the
+pin order puts it, and the models within 0.3 ps of the block's timing.
+
+Each SRAM takes its clock through a clock gate of its own, placed beside its
+clock pin and open in exactly the cycles in which the SRAM is accessed, and
+in every cycle of shift. Nothing of this reaches the ports.
+
+.. list-table:: Power at TT, in mW (recording run and ``make stream-power``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - whole workload
+     - 107.2
+     - 88.1
+   * - SRAMs (view and the fixed 6 mW each)
+     - 83.2
+     - 63.9
+   * - standard cells (clock, sequential, combinational)
+     - 23.9
+     - 24.2
+   * - while clusters stream
+     - 117.7
+     - 103.4
+   * - energy of the workload (nJ)
+     - 95.4
+     - 78.4
+
+The figures rest on the SRAM view, which charges 1.345 pJ on each clock edge
+whatever its chip enable, and on the fixed 6 mW for each SRAM in the
+specification. A compiled SRAM with a chip enable draws less on an idle
+edge, so on silicon the gates would save less than these 19 mW. The static
+drop inside the block is 0.76% on VDD and 0.79% on VSS (release 2.0: 0.95%
+and 0.99%).
+
 What the figures leave out
 --------------------------
 

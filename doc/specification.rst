@@ -1009,27 +1009,31 @@ against release 2.0's 107.2 mW.
      - Release 3.0
    * - total
      - 107.2
-     - 88.1 (first layout, power check only)
-   * - SRAMs' share of the total
+     - 88.1
+   * - SRAMs' share of the total (view and fixed charge)
      - 77.7%
-     - not yet measured
+     - 72.6%
    * - clock
      - 5.8
-     - not yet measured
+     - 5.9
    * - sequential
      - 9.9
-     - not yet measured
+     - 9.9
    * - combinational
      - 8.2
-     - not yet measured
-   * - macro (SRAM view and the fixed 6.0 mW for each SRAM)
+     - 8.4
+   * - macro (SRAM view and the fixed 54.0)
      - 83.2
-     - not yet measured
+     - 63.9
+   * - while clusters stream (cycles 17 to 656)
+     - 117.7
+     - 103.4
 
 Release 2.0's figures are those of its closing sign-off run (run record
-"Release 3.0 baseline: where release 2.0's power goes"). Release 3.0's total
-is that of its first layout, from sign-off's power check alone (run 1d37360,
-``build/compact_lp``).
+"Release 3.0 baseline: where release 2.0's power goes"), release 3.0's those
+of its recording run (run record "Release 3.0: the low-power layout"). The
+streaming row is sign-off's power check alone over the workload's streaming
+cycles (``make stream-power``).
 
 Unit interfaces
 ---------------

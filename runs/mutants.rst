@@ -199,3 +199,28 @@ follows::
   PASS  design       14 of 14 items passed, 11 s
   PASS  bench        14 of 14 items passed, 68 s
   PASS  coverage     3 of 3 items passed, 72 s
+
+Release 3.0
+-----------
+
+The recording run of ``serpens_cpb_compact_lp`` caught 28 of 30 mutants and
+19 of 20 in control logic (bars 85% and 70%), and set mutant 108 of the
+control draw aside by rule. Three survive, and none changes a port:
+
+* Survivor 17 holds ``coder_hold[bank] || bank_want[bank]`` high in a
+  bank's clock enable (``cpb_gather.sv``, ``vb_clock_enable``). The bank's
+  gate then stays open in every cycle, as in release 2.0, and ``ce_in`` is
+  untouched, so every access happens as before. Such a mutant shows only in
+  the power, by up to 2.2 mW for the bank (its view's clock energy at full
+  rate against 0.264 of it).
+* Survivor 20 is release 2.0's survivor 20, argued above.
+* Survivor 110 holds the enable of stage 2's clock gate high in one lane's
+  difference unit of the vertex coder (``cpb_quant_difference.sv``,
+  ``load[2] | rst``). ``stage_valid`` is a shift register with no stall, so
+  stage 3 loads in exactly the cycle after stage 2 and takes the value that
+  stage 2 loaded, and the extra loads come only after that. The unit's
+  stage 2 outputs ``frame`` and ``frame_exponent`` are left unconnected in
+  the vertex coder. Like survivor 17, it shows only in the power.
+
+These were argued by reading the RTL. The traces of the mutated netlists
+were not compared as they were for the survivors above.

@@ -249,9 +249,39 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,665.6 (sign-off)
      - eco2.rst
+   * - 1d37360
+     - build/compact_lp
+     - release 3.0, layout 1 (SRAM clock gates), GDS; power check alone 88.1 mW
+     - 20.4
+     - 0
+     - 13.1 at FF
+     - 0
+     - 0
+     - 20,815 (sign-off)
+     - compact_lp.rst
+   * - 1d37360 (flow with power recovery)
+     - /var/cache/lp2/compact_lp
+     - release 3.0, layout 2 (power recovery trial), GDS; not kept
+     - 20.3
+     - 0
+     - 13.3 at FF
+     - 0
+     - 0
+     - not measured
+     - compact_lp.rst
+   * - 40b4165
+     - build/compact_lp
+     - release 3.0, recording run on layout 1, SIGNOFF PASS (29 checks, without the release bars)
+     - sign-off 36.3
+     - 0
+     - sign-off 9.4 at FF
+     - 0
+     - 0
+     - 20,815 (sign-off)
+     - compact_lp.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
-``model_cycles.rst``, ``compact.rst`` (the compact derivative's floorplan, layouts and closing run), ``eco2.rst`` (release 2.1's metal revision), ``clock_figures.rst`` (the clock report against
+``model_cycles.rst``, ``compact.rst`` (the compact derivative's floorplan, layouts and closing run), ``eco2.rst`` (release 2.1's metal revision), ``compact_lp_baseline.rst`` and ``compact_lp.rst`` (release 3.0's power baseline, layouts and runs), ``clock_figures.rst`` (the clock report against
 sign-off's timing) and ``sram_grid_vias.rst`` (the grid vias that the
 generator leaves out at two SRAMs).
