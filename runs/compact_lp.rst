@@ -258,3 +258,13 @@ What was not checked
   bench's ``sram_idle`` run reaches that case, shown once with an RTL change
   that was not kept. No planted fault targets the triangle buffer's enable,
   and no bench run exercises shift with the SRAM gates.
+
+Closing run
+-----------
+
+From a clean clone of the release commit 1541b0a with an empty ``build/``,
+``make signoff OUTLINE=compact VARIANT=lp THREADS=8 SIGNOFF_FLAGS=--release``
+built the layout from RTL to the recording run's final DEF byte for byte
+(sha256 08406a79...), and exited 0 in 6,577 s with every own check passing::
+
+  SIGNOFF PASS serpens_cpb_compact_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels

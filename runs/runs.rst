@@ -279,6 +279,16 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,815 (sign-off)
      - compact_lp.rst
+   * - 1541b0a
+     - clean clone, build/compact_lp
+     - closing run of release 3.0, SIGNOFF PASS with the release bars, 30 checks
+     - sign-off 36.3
+     - 0
+     - sign-off 9.4 at FF
+     - 0
+     - 0
+     - 20,815 (sign-off)
+     - compact_lp.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,

@@ -13,8 +13,30 @@ is a drop-in for the 1.125 GHz block: same SRAMs, outline, pins, pin order and
 M8 and M9 supply straps. The compact derivative is not: its outline, pin
 positions, supply straps and abstract are its own. Release 2.1,
 `serpens_cpb_compact_eco2`, is a metal-only revision of the derivative and a
-drop-in for it. The block is flat, so its only sign-off level is the whole
-design, and that run covers every level.
+drop-in for it. Release 3.0, `serpens_cpb_compact_lp`, is a new layout of
+the derivative with each SRAM clocked through a gate of its own, and a
+drop-in for release 2.1. The block is flat, so its only sign-off level is the
+whole design, and that run covers every level.
+
+Release 3.0 draws 88.1 mW on the workload at TT against release 2.0's 107.2
+mW (goal at most 92.0 mW), and 103.4 mW against 117.7 mW while clusters
+stream. Each of the nine SRAMs takes its clock through a clock gate enabled
+by its access predicate, which the layout's tree step places beside the
+SRAM's clock pin and feeds from the register tree, so an SRAM's clock runs
+only in the cycles in which it is read or written (0.26 to 0.40 of the
+workload's cycles), and in every cycle of shift. `REVISION` reads 0x00000300.
+Outline, pins, pin order, supply straps, abstract, budgets and the clock
+arrival at the port registers are release 2.0's. It is built by `make
+OUTLINE=compact VARIANT=lp` in `build/compact_lp`, from release 2.1's sources
+with the patches in `eco/lp/`, and its settings are `flow/variant_lp.tcl`.
+The saving rests on the SRAM view, which charges its clock energy whatever
+the chip enable; on silicon it would be smaller.
+
+<img src="doc/images/final_compact_lp.png" width="361" alt="final layout of serpens_cpb_compact_lp at release 3.0">
+
+Release 3.0's final layout at release 1.0's scale (`make picture
+OUTLINE=compact VARIANT=lp`): release 2.0's floorplan, with a new placement
+and routing.
 
 Release 2.1 adds the read-only `REVISION` register at 0x0028 (0x00000201:
 metal revision 1 of base layout 2), so that software can tell the releases
@@ -50,6 +72,83 @@ release 1.0's empty northeast corner and southeast strip (east strip 90.5 to
 66.1 um, rows under the columns 105.0 to 71.0 um).
 
 ## Status
+
+Release 3.0 (commit 1541b0a) is `serpens_cpb_compact_lp`. It is **signed off**:
+from a clean clone of 1541b0a with an empty `build/`, `make signoff
+OUTLINE=compact VARIANT=lp THREADS=8 SIGNOFF_FLAGS=--release` built the layout
+from RTL to the recording run's final DEF byte for byte (sha256
+08406a79...), ended with `SIGNOFF PASS serpens_cpb_compact_lp: 30 passed`
+(lock, faults and record among them; frozen, antenna, rebuilt and levels not
+applicable), passed every own check and exited 0 in 1 hour 50 minutes (6,577
+s). `signoff/pending` holds no row. The six released final DEFs, rebuilt in a
+clean clone of 1d37360 (no input of a released stage changed after it), hash
+as released.
+
+The figures in the table come from the recording run (`make signoff
+OUTLINE=compact VARIANT=lp THREADS=8 SIGNOFF_FLAGS=--record` in the working
+checkout at commit 40b4165, on the layout of commit 1d37360, final DEF sha256
+08406a79...; it ended `SIGNOFF PASS serpens_cpb_compact_lp: 29 passed`), from
+the own checks on the same layout, and from the runs named in the table.
+`runs/compact_lp_baseline.rst` takes release 2.0's power apart and ranks the
+measures; `runs/compact_lp.rst` describes the layouts and the runs.
+
+Open:
+
+* A local `.ci/run` took 1,203 s, 3 s over the 20 minutes aimed at, beside
+  the recording sign-off and two power runs. CI runs release 3.0's flow
+  through placement, equivalence and early check, and release 2.0's left it.
+* Of the power measures, only the SRAM clock gates were taken. A power
+  recovery trial resized nothing and was dropped; gating the 701 flops still
+  on the free-running clock (1.06 mW), a smaller tree above the register
+  gates and fewer hold buffers on the scan stitches were left for a later
+  layout.
+* Hold at FF is 9.4 ps, 4.1 ps below release 2.0's.
+* Mutant survivors 17, 20 and 110 stay; the run record Mutants argues that
+  none changes a port (17 and 110 hold a clock gate open, which only the
+  power shows).
+* No planted fault loses only the first SRAM access after a long idle, none
+  targets the triangle buffer's enable, and no bench run shifts with the
+  SRAM gates.
+* DRC runs the deck on a sample of windows, LVS traces metal only, and the
+  SRAM has a typical-only view, so the paths through it, the power and the
+  drop are estimates.
+
+### serpens_cpb_compact_lp, the low-power layout (release 3.0)
+
+| Target | Limit | Measured | Release 2.0 | Release 2.1 | Run |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (lock, faults and record included), nothing open | SIGNOFF PASS | SIGNOFF PASS | closing run, 1541b0a |
+| Power on the workload at TT | at most 92.0 mW | 88.1 mW, 63.9 in the SRAMs (estimate) | 107.2, 83.2 | 107.2, 83.2 | recording run |
+| Power by class | reported | clock 5.9, sequential 9.9, combinational 8.4, leakage 1.6 mW | 5.8, 9.9, 8.2, 1.5 | same as 2.0 | recording run |
+| Power while clusters stream | reported | 103.4 mW (cycles 17 to 656) | 117.7 | | `make stream-power` |
+| Energy of the workload | reported | 78.4 nJ in 889.9 ns | 95.4 | | recording run |
+| SRAM clock gates | one gate on each SRAM clock path | 9 of 9; clock runs 0.264 to 0.396 of cycles, equal to the chip enable's duty | none | none | `make check-sram-gates`, recording run |
+| Setup in func | no negative slack | 36.3 ps at SS (TT 222.4, FF 264.3) | 21.8 (203.2, 266.1) | 21.8 (203.2, 266.1) | recording run |
+| Hold in func | no negative slack | 9.4 ps at FF (SS 27.6, TT 16.0) | 13.5 (27.8, 20.0) | 13.5 (27.8, 20.0) | recording run |
+| Setup and hold in shift | no negative slack | 5,622.1 and 9.4 ps at worst | 5,553.8 and 13.5 | 5,553.8 and 13.5 | recording run |
+| Clock gating checks | no negative slack | pass at SS, TT and FF (in the slack check) | pass | pass | recording run |
+| Issue path gate enables at SS | reported at placement and after the tree | 94.1 ps at placement, 37.5 after the tree, 95.0 final (`load_a`, worst) | | | `make gate-slack` |
+| Clock insertion delay | at most 350 ps | 331.8 ps at SS (TT 257.5, FF 221.1) | 325.4 (253.8, 216.5) | 325.4 (253.8, 216.5) | clock report, own checks |
+| Clock skew | at most 80 ps | 39.4 ps at SS (TT 29.7, FF 31.8) | 37.1 (30.9, 29.4) | 37.1 (30.9, 29.4) | clock report, own checks |
+| Mean clock arrival at the clk port registers | within 10 ps of 281.5, 219.4, 186.5 ps | 284.8, 222.0 and 188.7 ps | 281.5, 219.4, 186.5 | 281.5, 219.4, 186.5 | recording run, sign-off goals |
+| Static IR drop | at most 1.39% a rail | 0.76% VDD, 0.79% VSS (estimate) | 0.95%, 0.99% | 0.95%, 0.99% | recording run |
+| SLVT share | at most 35% of cells | 8.49% | 7.58% | 7.58% | Vt check, own checks |
+| Cells | the limits' 100,000 | 98,211 synthesized, 141,104 placed | 97,976, 140,901 | same as 2.0 | recording run |
+| Utilization | the derivative's ceiling of 65% | 60.0% | 59.7% | 59.7% | floorplan check, own checks |
+| Layers | signals on M1 to M7, M8 and M9 for power | M2 to M7 signals, M8 and M9 power only | same | same | recording run, routing check |
+| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | 48.00 | recording run |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.1%; 28 of 30 and 19 of 20 | 99.8%, 99.1%; 29 of 30, 19 of 20 | same as 2.0 | recording run |
+| Planted faults | each fails the bench | 3 of 3 (bank clock enable missing the fill write, the coder read, the gather read) | 3 of 3 | 3 of 3 | recording run |
+| Scan chains | every chain shifts | all 64 (24,675 flops) | all 64 | all 64 | scan shift, own checks |
+| Reset | no control output unknown after reset | pass on the patched RTL and its synthesis | pass | pass | reset check, own checks |
+| Crossings | every crossing with its scheme | pass | pass | pass | recording run |
+| Pins | every pin where release 2.0's pin order puts it | 1,245 of 1,245 | 1,245 of 1,245 | same | floorplan check, own checks |
+| Abstract | equal to release 2.0's LEF | equal (1,247 pins, 1,267 shapes, 50 M8/M9 obstructions) | | equal | `compare-lef`, own checks |
+| Released final DEFs | hash as released | all six equal (c9f26bbb..., 22c5238e..., c62040c5..., 5bc443d5..., d3360055..., a838c518...) | | | clean clone of 1d37360 |
+| Hand-off views against the layout | | no miss, models within 0.3 ps | within 0.5 ps | within 0.2 ps | `make compare-views OUTLINE=compact VARIANT=lp` |
+
+## Release 2.1
+
 
 Release 2.1 (commit 8cb1975) is `serpens_cpb_compact_eco2`. It is **signed
 off**: from a clean clone of 8cb1975 with an empty `build/`, `make signoff
@@ -400,8 +499,8 @@ the grade's LEF is 3.2 MB.
 | `constraints/` | `func` and `shift` constraints, the flow's copy, and the 1.2 GHz grade's period |
 | `flow/` | one Tcl script a layout stage, the shared settings, the 1.2 GHz grade's and the compact derivative's settings, the pin orders and the spare cells |
 | `scripts/` | the project's own checks and the GDS merge |
-| `signoff/` | the sign-off configuration of each grade, each ECO and the compact derivative, the locked limits and the open items |
-| `eco/` | the RTL and bench patches of each ECO, applied by make to copies under `build/` |
+| `signoff/` | the sign-off configuration of each grade, each ECO, the compact derivative and its low-power layout (with the streaming-power windows), the locked limits and the open items |
+| `eco/` | the RTL and bench patches of each ECO and of the low-power layout (`eco/lp`), applied by make to copies under `build/` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | what names the synthesis, layout, simulation and equivalence tools |
@@ -437,7 +536,24 @@ make signoff OUTLINE=compact ECO=eco2 THREADS=8 SIGNOFF_FLAGS=--release  # relea
 make views OUTLINE=compact ECO=eco2        # its hand-off views, with the used spares marked in the spare list
 make eco-picture OUTLINE=compact ECO=eco2  # its picture, with the spare groups that it uses ringed
 make spare-paths OUTLINE=compact ECO=eco2  # slack of the paths through the used spares, from sign-off's parasitics
+make signoff OUTLINE=compact VARIANT=lp THREADS=8 SIGNOFF_FLAGS=--release  # release 3.0, in build/compact_lp
+make views OUTLINE=compact VARIANT=lp        # its hand-off views, pin order and spare-cell list
+make picture OUTLINE=compact VARIANT=lp      # its picture
+make check-sram-gates OUTLINE=compact VARIANT=lp   # exactly one clock gate on each SRAM clock path
+make gate-slack OUTLINE=compact VARIANT=lp STAGE=cts   # the gate enables' slack at a stage
+make stream-power OUTLINE=compact VARIANT=lp # power while clusters stream (also without VARIANT, for release 2.0)
 ```
+
+With `OUTLINE=compact VARIANT=lp` make applies `eco/eco1/*.patch`,
+`eco/eco2/*.patch` and `eco/lp/*.patch` to copies of the RTL and the bench in
+`build/compact_lp/src/`, and runs the whole flow in `build/compact_lp` with
+`flow/outline_compact.tcl` and then `flow/variant_lp.tcl` added to the
+settings. The latter sets `sram_clock_gates`, with which the tree step
+hooks up each SRAM's clock gate instead of its pin. The sign-off level is
+`serpens_cpb_compact_lp` (`signoff/serpens_cpb_compact_lp.toml`,
+`design_compact_lp.json`), and its own checks compare its abstract with
+release 2.0's views, which they build in `build/compact`, and run the SRAM
+gate check.
 
 With `OUTLINE=compact ECO=eco2` make builds release 2.0's final layout as
 `make OUTLINE=compact` does, from release 2.0's patched sources, and refuses
@@ -461,7 +577,7 @@ runs the whole flow in `build/compact` with `flow/outline_compact.tcl` added
 to the settings: its outline, pin order (`flow/pin_order_compact.tsv`), M7
 strap pitch, utilization ceiling, gate lag and spare-cell grid. The sign-off
 level is `serpens_cpb_compact` (`signoff/serpens_cpb_compact.toml`,
-`design_compact.json`). `GRADE`, `ECO` and `OUTLINE` exclude one another.
+`design_compact.json`). `GRADE` and `OUTLINE` exclude each other, and `VARIANT` needs `OUTLINE`.
 Releases 1.0 to 1.2 are built as before, without `OUTLINE`.
 
 With `ECO=eco1` make builds the release's database as ever, applies
@@ -492,20 +608,21 @@ exceed the machine's 47 GB.
 | `serpens_cpb_1200` (1.1) | lock, design |
 | `serpens_cpb_eco1` (1.2) | lock, design, bench on the patched copies |
 | `serpens_cpb_1200_eco1` (1.2) | lock, design |
-| `serpens_cpb_compact` (2.0) | lock, design; its patched copies compared with ECO 1's (equal, so ECO 1's bench run stands for its bench); the flow through placement with the floorplan and scan check; equivalence of the placed netlist with the patched RTL; the early sign-off run on the placed design |
+| `serpens_cpb_compact` (2.0) | lock, design; its patched copies compared with ECO 1's (equal, so ECO 1's bench run stands for its bench) |
 | `serpens_cpb_compact_eco2` (2.1) | lock, design, bench on the patched copies |
+| `serpens_cpb_compact_lp` (3.0) | lock, design, bench on the patched copies; the flow through placement with the floorplan and scan check; equivalence of the placed netlist with the patched RTL; the early sign-off run on the placed design |
 | every level | the self-tests of the own checks |
 
 CI leaves out every layout after placement, and so the layouts of releases
-1.0, 1.1 and 1.2 and release 2.1's ECO, which starts from release 2.0's
+1.0, 1.1, 1.2 and 2.0 and release 2.1's ECO, which starts from release 2.0's
 final layout: a layout and its sign-off take over an hour. Release 1.0's
-placement, equivalence and early check left CI with release 2.0, to keep it
-within 20 minutes; the released final DEFs are rebuilt and compared by hash
-after each change to a shared script instead. CI builds no views, so the
-self-test of the views comparison is reported as not run there. A local
-`.ci/run` on a clean clone of commit 8cb1975 with an empty HOME passed in 17
-minutes (1,048 s, beside the closing run's sign-off), with that one part not
-run. `make views`
+placement, equivalence and early check left CI with release 2.0, and release
+2.0's with release 3.0, to keep it near 20 minutes; the released final DEFs
+are rebuilt and compared by hash after each change to a shared script
+instead. CI builds no views, so the self-test of the views comparison is
+reported as not run there. A local `.ci/run` on a clean clone of commit
+4118b6f with an empty HOME passed in 1,203 s (20 minutes, beside the
+recording sign-off and two power runs), with that one part not run. `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
