@@ -12,6 +12,10 @@ OUTLINE ?=
 # a new layout in release 2.0's outline of release 2.1's function (the eco/eco1 and eco/eco2
 # patches) with the low-power changes of eco/lp, set by flow/variant_lp.tcl
 VARIANT ?=
+# deep: with OUTLINE=deep the flow builds the derivative serpens_cpb_deep in build/deep, a new layout
+# from RTL of release 3.0's function (the eco/eco1, eco/eco2 and eco/lp patches) with the sixteen
+# slots and the 256x256 SRAMs of eco/deep, in an outline, floorplan, pin order and grid of its own,
+# set by flow/outline_deep.tcl
 ifneq ($(strip $(GRADE)),)
 ifneq ($(strip $(OUTLINE)),)
 $(error GRADE and OUTLINE name different products: give one of them)
@@ -34,6 +38,12 @@ BUILD_DIR ?= build/$(PRODUCT)
 PIN_ORDER := flow/pin_order_$(OUTLINE).tsv
 GRADE_FILES := flow/outline_$(OUTLINE).tcl $(PIN_ORDER) $(if $(strip $(VARIANT)),flow/variant_$(VARIANT).tcl)
 FUNCTION_ECO := eco1 $(if $(strip $(VARIANT)),eco2 $(VARIANT))
+ifeq ($(strip $(OUTLINE)),deep)
+FUNCTION_ECO := eco1 eco2 lp deep
+# the derivative's patches add the wrapper of the 256x256 SRAM, which takes the 64x256's place
+ADDED_RTL := rtl/cpb_sram_256x256.sv
+REPLACED_RTL := rtl/cpb_sram_64x256.sv
+endif
 else
 LEVEL := $(DESIGN)
 BUILD_DIR ?= build
@@ -42,6 +52,9 @@ PIN_ORDER := flow/pin_order.tsv
 endif
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# sources that a product's patches add, and the sources that they take the place of
+ADDED_RTL ?=
+REPLACED_RTL ?=
 LANES ?= 4
 PYTHON ?= python3
 
@@ -109,12 +122,12 @@ $(BUILD_DIR)/$(1)/patched: $(BUILD_DIR)/$(1)/inputs.sha256
 	cp --parents $(RTL_FILES) tb/serpens_cpb_tb.sv $$(@D)/
 	for patch in $(foreach set,$(2),$(sort $(wildcard eco/$(set)/*.patch))); do patch -p1 -s -d $$(@D) < $$$$patch || exit 1; done
 	touch $$@
-$(addprefix $(BUILD_DIR)/$(1)/,$(RTL_FILES) tb/serpens_cpb_tb.sv): $(BUILD_DIR)/$(1)/patched ;
+$(addprefix $(BUILD_DIR)/$(1)/,$(RTL_FILES) $(ADDED_RTL) tb/serpens_cpb_tb.sv): $(BUILD_DIR)/$(1)/patched ;
 endef
 
 BASE_RTL := $(RTL_FILES)
 ifneq ($(strip $(FUNCTION_ECO)),)
-BASE_RTL := $(addprefix $(BUILD_DIR)/src/,$(RTL_FILES))
+BASE_RTL := $(addprefix $(BUILD_DIR)/src/,$(filter-out $(REPLACED_RTL),$(RTL_FILES)) $(ADDED_RTL))
 $(eval $(call patched_sources,src,$(FUNCTION_ECO)))
 endif
 SOURCE_RTL := $(BASE_RTL)
@@ -122,7 +135,7 @@ RESULT_RTL := $(BASE_RTL)
 BASE_SDC := $(foreach set,$(FUNCTION_ECO),$(sort $(wildcard constraints/$(set)_*.sdc)))
 ECO_SDC := $(BASE_SDC)
 ifneq ($(strip $(ECO)),)
-RESULT_RTL := $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+RESULT_RTL := $(addprefix $(ECO_DIR)/src/,$(filter-out $(REPLACED_RTL),$(RTL_FILES)) $(ADDED_RTL))
 ECO_SDC := $(foreach set,$(FUNCTION_ECO) $(ECO),$(sort $(wildcard constraints/$(set)_*.sdc)))
 $(eval $(call patched_sources,$(ECO)/src,$(FUNCTION_ECO) $(ECO)))
 endif
@@ -181,6 +194,8 @@ views: $(VIEWS_LIB)
 
 BACKEND_FILES := constraints/flow.sdc constraints/func.sdc flow/settings.tcl flow/backend.tcl $(GRADE_FILES)
 KIT := $(FLOW_HOME)/platforms/asap7
+# the SRAM that the settings name
+MACRO_MASTER = $(shell printf 'source flow/settings.tcl\nputs $$macro_master\n' | tclsh)
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call stamp,cts,$(BACKEND_FILES) flow/cts.tcl flow/gate_enable.tcl $(LAYOUT_HOOKS),$(PLACE_DB)))
@@ -215,9 +230,9 @@ $(FINAL_DB): $(BUILD_DIR)/final/inputs.sha256
 $(FINAL_GDS): $(BUILD_DIR)/$(RESULT_STAMP)gds/inputs.sha256
 	$(STREAM_PYTHON) scripts/stream_gds.py --def $(RESULT_DIR)/final/$(DESIGN).def --tech $(KIT)/KLayout/asap7.lyt \
 	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT)/lef/fakeram7_64x256.lef \
+	  --lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT)/lef/$(MACRO_MASTER).lef \
 	  --gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds --gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
-	  --black-box fakeram7_64x256 --out $@
+	  --black-box $(MACRO_MASTER) --out $@
 
 $(VIEWS_LIB): $(BUILD_DIR)/$(RESULT_STAMP)views/inputs.sha256 $(FINAL_GDS)
 	mkdir -p $(@D)
@@ -327,7 +342,7 @@ own-checks: $(RESULT_DB)
 	$(PYTHON) scripts/check_outline.py $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
 	if [ -n "$(GRADE)$(ECO)$(VARIANT)" ]; then $(MAKE) compare-lef || status=1; fi; \
-	if [ -n "$(VARIANT)" ]; then $(MAKE) check-sram-gates || status=1; fi; \
+	if [ -n "$(VARIANT)" ] || [ "$(OUTLINE)" = deep ]; then $(MAKE) check-sram-gates || status=1; fi; \
 	exit $$status
 
 # continuous integration

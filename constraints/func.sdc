@@ -13,9 +13,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAMs have only a typical view and take 10% on their cell delays either way
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+# the SRAMs (the 64x256 of the releases up to 3.0, the 256x256 of the deep derivative) have only
+# a typical view and take 10% on their cell delays either way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 
 # mode
 # capture runs with scan_en low. The flow's own SDC sets scan_en_free to leave it timed for

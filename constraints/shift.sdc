@@ -10,8 +10,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # the SRAMs have only a typical view and take 10% on their cell delays either way
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 
 # mode
 # shift holds scan_en high and every scan flop takes its scan input
