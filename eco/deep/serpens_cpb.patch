@@ -1,6 +1,144 @@
 --- a/rtl/serpens_cpb.sv
 +++ b/rtl/serpens_cpb.sv
-@@ -326,101 +326,101 @@
+@@ -30,41 +30,46 @@
+   logic                               cfg_rst;
+ 
+   logic [7:0]                         vb_write_req;
+-  logic [7:0][5:0]                    vb_write_addr;
++  logic [7:0][7:0]                    vb_write_addr;
+   logic [7:0][255:0]                  vb_write_data;
+   logic [7:0]                         vb_write_grant;
+   logic                               tb_write_req;
+-  logic [5:0]                         tb_write_addr;
++  logic [7:0]                         tb_write_addr;
+   logic [255:0]                       tb_write_data;
+   logic                               tb_write_grant;
+-  logic [3:0]                         slot_ready;
+-  logic [3:0]                         slot_busy;
+-  logic [3:0][31:0]                   slot_id;
+-  logic [3:0][7:0]                    slot_vlast;
+-  logic [3:0][6:0]                    slot_tlast;
+-  logic [3:0]                         slot_error;
+-  logic [3:0][2:0][31:0]              slot_min;
+-  logic [3:0][2:0][31:0]              slot_max;
++  logic [15:0]                        slot_ready;
++  logic [15:0]                        slot_busy;
++  logic                               exponent_busy;
++  logic                               entry_load;
++  logic [2:0][31:0]                   load_min;
++  logic [2:0][31:0]                   load_max;
++  logic [3:0]                         entry_ready;
++  logic [3:0][3:0]                    entry_slot;
++  logic [3:0][31:0]                   entry_id;
++  logic [3:0][7:0]                    entry_vlast;
++  logic [3:0][6:0]                    entry_tlast;
++  logic [3:0]                         entry_error;
++  logic [3:0][2:0][31:0]              minimum_copy;
+   logic                               slot_free;
+   logic [1:0]                         slot_free_index;
+ 
+   logic [7:0]                         vb_ce;
+   logic [7:0]                         vb_we;
+-  logic [7:0][5:0]                    vb_addr;
++  logic [7:0][7:0]                    vb_addr;
+   logic [7:0][255:0]                  vb_wdata;
+   logic [7:0][255:0]                  vb_rdata;
+   logic                               tb_ce;
+   logic [7:0]                         vb_clock_enable;
+   logic                               tb_clock_enable;
+   logic                               tb_we;
+-  logic [5:0]                         tb_addr;
++  logic [7:0]                         tb_addr;
+   logic [255:0]                       tb_wdata;
+   logic [255:0]                       tb_rdata;
+ 
+   logic [3:0]                         exp_ready;
+   logic [3:0][2:0][8:0]               slot_exp;
+   logic                               coder_req;
+-  logic [1:0]                         coder_slot;
++  logic [3:0]                         coder_slot;
+   logic [4:0]                         coder_quad;
+   logic                               issue_last;
+   logic [1:0]                         issue_last_slot;
+@@ -136,12 +141,16 @@
+     .tb_write_grant    (tb_write_grant),
+     .slot_ready        (slot_ready),
+     .slot_busy         (slot_busy),
+-    .slot_id           (slot_id),
+-    .slot_vlast        (slot_vlast),
+-    .slot_tlast        (slot_tlast),
+-    .slot_error        (slot_error),
+-    .slot_min          (slot_min),
+-    .slot_max          (slot_max),
++    .exponent_busy     (exponent_busy),
++    .entry_load        (entry_load),
++    .load_min          (load_min),
++    .load_max          (load_max),
++    .entry_ready       (entry_ready),
++    .entry_slot        (entry_slot),
++    .entry_id          (entry_id),
++    .entry_vlast       (entry_vlast),
++    .entry_tlast       (entry_tlast),
++    .entry_error       (entry_error),
+     .slot_free         (slot_free),
+     .slot_free_index   (slot_free_index),
+     .event_cluster     (event_cluster),
+@@ -154,9 +163,10 @@
+     .clk               (clk),
+     .rst               (rst),
+     .scan_en           (scan_en),
+-    .slot_ready        (slot_ready),
++    .slot_ready        (entry_ready),
+     .exp_ready         (exp_ready),
+-    .slot_tlast        (slot_tlast),
++    .slot_tlast        (entry_tlast),
++    .slot_number       (entry_slot),
+     .vb_ce             (vb_ce),
+     .vb_we             (vb_we),
+     .vb_addr           (vb_addr),
+@@ -222,14 +232,17 @@
+     .clk             (clk),
+     .rst             (rst),
+     .scan_en         (scan_en),
+-    .slot_ready      (slot_ready),
+-    .slot_vlast      (slot_vlast),
+-    .slot_min        (slot_min),
+-    .slot_max        (slot_max),
++    .entry_load      (entry_load),
++    .load_min        (load_min),
++    .load_max        (load_max),
++    .exponent_busy   (exponent_busy),
++    .slot_vlast      (entry_vlast),
++    .slot_number     (entry_slot),
+     .slot_free       (slot_free),
+     .slot_free_index (slot_free_index),
+     .exp_ready       (exp_ready),
+     .slot_exp        (slot_exp),
++    .minimum_copy    (minimum_copy),
+     .box_valid       (box_valid),
+     .box_slot        (box_slot),
+     .box_last        (box_last),
+@@ -257,13 +270,13 @@
+     .rst             (rst),
+     .rst_n           (rst_n),
+     .scan_en         (scan_en),
+-    .slot_ready      (slot_ready),
++    .slot_ready      (entry_ready),
+     .exp_ready       (exp_ready),
+-    .slot_id         (slot_id),
+-    .slot_vlast      (slot_vlast),
+-    .slot_tlast      (slot_tlast),
+-    .slot_error      (slot_error),
+-    .slot_min        (slot_min),
++    .slot_id         (entry_id),
++    .slot_vlast      (entry_vlast),
++    .slot_tlast      (entry_tlast),
++    .slot_error      (entry_error),
++    .slot_min        (minimum_copy),
+     .slot_exp        (slot_exp),
+     .record_valid    (record_valid),
+     .record_data     (record_data),
+@@ -326,7 +339,7 @@
    );
  
    // vertex banks and triangle buffer, each clocked through its own clock gate
@@ -9,11 +147,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[0]),
-     .ce           (vb_ce[0]),
-     .we           (vb_we[0]),
--    .addr         (vb_addr[0]),
-+    .addr         ({2'b00, vb_addr[0]}),
-     .wdata        (vb_wdata[0]),
+@@ -337,7 +350,7 @@
      .rdata        (vb_rdata[0])
    );
  
@@ -22,11 +156,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[1]),
-     .ce           (vb_ce[1]),
-     .we           (vb_we[1]),
--    .addr         (vb_addr[1]),
-+    .addr         ({2'b00, vb_addr[1]}),
-     .wdata        (vb_wdata[1]),
+@@ -348,7 +361,7 @@
      .rdata        (vb_rdata[1])
    );
  
@@ -35,11 +165,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[2]),
-     .ce           (vb_ce[2]),
-     .we           (vb_we[2]),
--    .addr         (vb_addr[2]),
-+    .addr         ({2'b00, vb_addr[2]}),
-     .wdata        (vb_wdata[2]),
+@@ -359,7 +372,7 @@
      .rdata        (vb_rdata[2])
    );
  
@@ -48,11 +174,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[3]),
-     .ce           (vb_ce[3]),
-     .we           (vb_we[3]),
--    .addr         (vb_addr[3]),
-+    .addr         ({2'b00, vb_addr[3]}),
-     .wdata        (vb_wdata[3]),
+@@ -370,7 +383,7 @@
      .rdata        (vb_rdata[3])
    );
  
@@ -61,11 +183,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[4]),
-     .ce           (vb_ce[4]),
-     .we           (vb_we[4]),
--    .addr         (vb_addr[4]),
-+    .addr         ({2'b00, vb_addr[4]}),
-     .wdata        (vb_wdata[4]),
+@@ -381,7 +394,7 @@
      .rdata        (vb_rdata[4])
    );
  
@@ -74,11 +192,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[5]),
-     .ce           (vb_ce[5]),
-     .we           (vb_we[5]),
--    .addr         (vb_addr[5]),
-+    .addr         ({2'b00, vb_addr[5]}),
-     .wdata        (vb_wdata[5]),
+@@ -392,7 +405,7 @@
      .rdata        (vb_rdata[5])
    );
  
@@ -87,11 +201,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[6]),
-     .ce           (vb_ce[6]),
-     .we           (vb_we[6]),
--    .addr         (vb_addr[6]),
-+    .addr         ({2'b00, vb_addr[6]}),
-     .wdata        (vb_wdata[6]),
+@@ -403,7 +416,7 @@
      .rdata        (vb_rdata[6])
    );
  
@@ -100,11 +210,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[7]),
-     .ce           (vb_ce[7]),
-     .we           (vb_we[7]),
--    .addr         (vb_addr[7]),
-+    .addr         ({2'b00, vb_addr[7]}),
-     .wdata        (vb_wdata[7]),
+@@ -414,7 +427,7 @@
      .rdata        (vb_rdata[7])
    );
  
@@ -113,10 +219,3 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (tb_clock_enable),
-     .ce           (tb_ce),
-     .we           (tb_we),
--    .addr         (tb_addr),
-+    .addr         ({2'b00, tb_addr}),
-     .wdata        (tb_wdata),
-     .rdata        (tb_rdata)
-   );
