@@ -12,12 +12,15 @@ VERTICES_PER_BEAT = 4
 TRIPLETS_PER_BEAT = 16
 BANKS = 8
 COUNT_MAX = 0xFFFFFFFF
-RELEASES = ("1.0", "1.1", "1.2", "2.0", "2.1", "3.0")
+RELEASES = ("1.0", "1.1", "1.2", "2.0", "2.1", "3.0", "4.0")
 WRAPPING_RELEASES = ("1.0", "1.1")
 LANE_COUNTS = (3, 4, 5)
 ID_BASE = 0x43504200
 REVISION_ADDRESS = 0x0028
-REVISION_VALUES = {"2.1": 0x00000201, "3.0": 0x00000300}
+REVISION_VALUES = {"2.1": 0x00000201, "3.0": 0x00000300, "4.0": 0x00000400}
+SLOT_COUNTS = {"4.0": 16}
+DEFAULT_SLOTS = 4
+WORD_BITS = 4
 REGISTERS = {
     0x0000: ("ID", "RO"),
     0x0004: ("CONTROL", "RW"),
@@ -390,6 +393,54 @@ def constant_read(address, release, lanes=4):
     if name == "REVISION":
         return REVISION_VALUES[release]
     raise ValueError(f"{name} at {address:#06x} is not a constant register")
+
+
+# resident slots
+
+def slot_count(release):
+    check_release(release)
+    return SLOT_COUNTS.get(release, DEFAULT_SLOTS)
+
+
+def slot_order(count, release):
+    slots = slot_count(release)
+    return [number % slots for number in range(count)]
+
+
+def status_value(busy, ready, release):
+    # busy in the low bits and ready above them, one bit a slot
+    slots = slot_count(release)
+    value = 0
+    for slot in busy:
+        if not 0 <= slot < slots:
+            raise ValueError(f"slot {slot} out of range")
+        value |= 1 << slot
+    for slot in ready:
+        if slot not in busy:
+            raise ValueError(f"slot {slot} ready but not busy")
+        value |= 1 << (slots + slot)
+    return value
+
+
+def clusters_held(offered, release):
+    # a slot is freed only by its leaf's last beat, so a held leaf stream lets one cluster in for each slot
+    return min(offered, slot_count(release))
+
+
+def address_bits(release):
+    return (slot_count(release) - 1).bit_length() + WORD_BITS
+
+
+def vertex_address(slot, vertex, release):
+    if not 0 <= slot < slot_count(release) or not 0 <= vertex <= 255:
+        raise ValueError(f"slot {slot} or vertex {vertex} out of range")
+    return slot << WORD_BITS | vertex >> 4
+
+
+def triangle_address(slot, triangle, release):
+    if not 0 <= slot < slot_count(release) or not 0 <= triangle <= 127:
+        raise ValueError(f"slot {slot} or triangle {triangle} out of range")
+    return slot << WORD_BITS | triangle >> 3
 
 
 def write_taken(address, release):

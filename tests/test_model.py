@@ -290,7 +290,8 @@ class Registers(unittest.TestCase):
         self.assertEqual(value, 0x00000300)
         self.assertEqual((field(value, 0, 8), field(value, 8, 8), value >> 16), (0, 3, 0))
         reads = {release: model.constant_read(0x0028, release) for release in model.RELEASES}
-        self.assertEqual(reads, {"1.0": 0, "1.1": 0, "1.2": 0, "2.0": 0, "2.1": 0x00000201, "3.0": 0x00000300})
+        self.assertEqual(reads, {"1.0": 0, "1.1": 0, "1.2": 0, "2.0": 0, "2.1": 0x00000201, "3.0": 0x00000300,
+                                 "4.0": 0x00000400})
 
     def test_writes(self):
         for release in model.RELEASES:
@@ -308,6 +309,77 @@ class Registers(unittest.TestCase):
             self.assertEqual(mapped, list(range(0, 0x002C, 4)))
             with self.assertRaises(ValueError):
                 model.constant_read(0x0010, release)
+
+
+class DeepRelease(unittest.TestCase):
+    def test_revision(self):
+        value = model.constant_read(0x0028, "4.0")
+        self.assertEqual(value, 0x00000400)
+        self.assertEqual((field(value, 0, 8), field(value, 8, 8), value >> 16), (0, 4, 0))
+        self.assertFalse(model.write_taken(0x0028, "4.0"))
+
+    def test_register_map(self):
+        mapped = [address for address in range(0, 0x10000, 4) if model.register_at(address, "4.0")]
+        self.assertEqual(mapped, list(range(0, 0x002C, 4)))
+        self.assertEqual(model.constant_read(0x0000, "4.0"), 0x43504204)
+        self.assertEqual(model.next_count(0xFFFFFFFF, True, True, release="4.0"), 0xFFFFFFFF)
+
+    def test_slot_count(self):
+        self.assertEqual(model.slot_count("4.0"), 16)
+        for release in ("1.0", "1.1", "1.2", "2.0", "2.1", "3.0"):
+            self.assertEqual(model.slot_count(release), 4)
+        with self.assertRaises(ValueError):
+            model.slot_count("4.1")
+
+    def test_slot_order(self):
+        self.assertEqual(model.slot_order(33, "4.0"), list(range(16)) * 2 + [0])
+        self.assertEqual(model.slot_order(9, "3.0"), [0, 1, 2, 3, 0, 1, 2, 3, 0])
+
+    def test_status_layout(self):
+        self.assertEqual(model.status_value([], [], "4.0"), 0)
+        self.assertEqual(model.status_value([0], [], "4.0"), 0x00000001)
+        self.assertEqual(model.status_value([15], [15], "4.0"), 0x80008000)
+        self.assertEqual(model.status_value(range(16), range(16), "4.0"), 0xFFFFFFFF)
+        self.assertEqual(model.status_value([7, 8, 9, 10], [7, 8, 9, 10], "4.0"), 0x07800780)
+        with self.assertRaises(ValueError):
+            model.status_value([16], [], "4.0")
+        with self.assertRaises(ValueError):
+            model.status_value([1], [2], "4.0")
+
+    def test_status_layout_before(self):
+        self.assertEqual(model.status_value(range(4), range(4), "3.0"), 0xFF)
+        self.assertEqual(model.status_value([2], [], "1.0"), 0x04)
+        with self.assertRaises(ValueError):
+            model.status_value([4], [4], "3.0")
+
+    def test_clusters_held(self):
+        self.assertEqual(model.clusters_held(20, "4.0"), 16)
+        self.assertEqual(model.clusters_held(12, "4.0"), 12)
+        self.assertEqual(model.clusters_held(20, "3.0"), 4)
+
+    def test_addresses(self):
+        self.assertEqual(model.address_bits("4.0"), 8)
+        self.assertEqual(model.address_bits("3.0"), 6)
+        vertex_words = [model.vertex_address(slot, vertex, "4.0") for slot in range(16) for vertex in range(0, 256, 16)]
+        triangle_words = [model.triangle_address(slot, triangle, "4.0") for slot in range(16)
+                          for triangle in range(0, 128, 8)]
+        self.assertEqual(sorted(vertex_words), list(range(256)))
+        self.assertEqual(sorted(triangle_words), list(range(256)))
+        self.assertEqual(model.vertex_address(3, 0x5F, "4.0"), 0x35)
+        self.assertEqual(model.triangle_address(12, 0x7F, "4.0"), 0xCF)
+        self.assertEqual(model.vertex_address(3, 0x5F, "3.0"), 0x35)
+        with self.assertRaises(ValueError):
+            model.vertex_address(4, 0, "3.0")
+
+    def test_top_address_bit(self):
+        # slots s and s + 8 share every word but for bit 7
+        for slot in range(8):
+            for vertex in range(0, 256, 16):
+                self.assertEqual(model.vertex_address(slot + 8, vertex, "4.0")
+                                 ^ model.vertex_address(slot, vertex, "4.0"), 0x80)
+            for triangle in range(0, 128, 8):
+                self.assertEqual(model.triangle_address(slot + 8, triangle, "4.0")
+                                 ^ model.triangle_address(slot, triangle, "4.0"), 0x80)
 
 
 class Vectors(unittest.TestCase):

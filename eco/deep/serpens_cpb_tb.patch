@@ -1,0 +1,277 @@
+--- a/tb/serpens_cpb_tb.sv
++++ b/tb/serpens_cpb_tb.sv
+@@ -27,11 +27,18 @@
+   localparam logic [15:0] ADDR_CREDIT_WAITS = 16'h0024;
+   localparam logic [31:0] STALLS_BASE = 32'h7FFF_FF80;
+   localparam logic [31:0] COUNTER_FULL = 32'hFFFF_FFFF;
+-  // release 3.0: REVISION, read-only, bits 15:8 the base layout (3) and bits 7:0 the metal revision (0)
++  // release 4.0: REVISION, read-only, bits 15:8 the base layout (4) and bits 7:0 the metal revision (0)
+   localparam logic [15:0] ADDR_REVISION = 16'h0028;
+-  localparam logic [31:0] REVISION = 32'h0000_0300;
+-  // CODER while the addresses one bit from REVISION are read: bits 8 and 9 clear, so that 0x300 ORed in shows
+-  localparam logic [31:0] CODER_PATTERN = 32'hFFFF_FCFF;
++  localparam logic [31:0] REVISION = 32'h0000_0400;
++  // CODER while the addresses one bit from REVISION are read: bit 10 clear, so that 0x400 ORed in shows
++  localparam logic [31:0] CODER_PATTERN = 32'hFFFF_FBFF;
++
++  // resident slots, busy in STATUS bits 15:0 and ready in bits 31:16
++  localparam int SLOTS = 16;
++  localparam int HELD_OFFERED = 20;
++  localparam int SETTLE_CYCLES = 48;
++  localparam int BLOCKED_CYCLES = 400;
++  localparam int SHIFT_CYCLES = 6;
+ 
+   localparam byte KIND_HEADER = 0;
+   localparam byte KIND_VERTEX = 1;
+@@ -149,6 +156,11 @@
+   logic csr_ack_before = 1'b0;
+   logic [31:0] csr_rdata_before = '0;
+ 
++  // slot tracking
++  int slot_base = 0;
++  int leaf_limit = MAX_CLUSTERS;
++  bit shift_seen = 1'b0;
++
+   task automatic fail(input string reason);
+     failures++;
+     $display("BENCH FAIL: %0s (test %0s, clk cycle %0d)", reason, test_name, cycle);
+@@ -397,7 +409,7 @@
+     end
+ 
+     sink_random = shuffle(sink_random);
+-    if (!sink_on || sink_hold)
++    if (!sink_on || sink_hold || leaf_cluster >= leaf_limit)
+       leaf_ready = 1'b0;
+     else if (stall_left > 0) begin
+       stall_left--;
+@@ -414,10 +426,19 @@
+       else
+         stall_cycles++;
+     end
+-    leaf_waiting = main_reset_seen && !main_reset_edge && leaf_valid === 1'b1 && !leaf_ready;
++    leaf_waiting = main_reset_seen && !main_reset_edge && !shift_seen && leaf_valid === 1'b1 && !leaf_ready;
+     leaf_waiting_beat = {leaf_last, leaf_data};
+   end
+ 
++  // slot tracker
++  // the first cluster after a main reset takes slot 0, and shift leaves the outputs unchecked up to that reset
++  always @(posedge clk) begin : slot_tracker
++    if (!rst_n) begin
++      slot_base = leaf_cluster;
++      shift_seen = 1'b0;
++    end
++  end
++
+   // watchdog
+   always @(posedge clk) begin : watchdog
+     if (!rst_n || leaf_cluster >= cluster_target)
+@@ -658,6 +679,149 @@
+     $display("info: %0d leaves, %0d stall cycles", leaf_cluster, stall_cycles);
+   endtask
+ 
++  // slot checks
++  function automatic int whole_clusters();
++    int c;
++    c = 0;
++    while (c < clusters && ret_start[c + 1] <= ret_next)
++      c++;
++    return c;
++  endfunction
++
++  // the clusters from the oldest unsent leaf up to the source's next line hold slots in order from slot_base, and
++  // each is ready once its last beat is in, so this is STATUS only where no return beat is in flight
++  function automatic logic [31:0] expected_status();
++    logic [SLOTS - 1:0] busy;
++    logic [SLOTS - 1:0] ready;
++    int slot;
++
++    busy = '0;
++    ready = '0;
++    for (int c = leaf_cluster; c < clusters && ret_start[c] < ret_next; c++) begin
++      slot = (c - slot_base) % SLOTS;
++      busy[slot] = 1'b1;
++      ready[slot] = ret_start[c + 1] <= ret_next;
++    end
++    return {ready, busy};
++  endfunction
++
++  task automatic expect_status(input string when);
++    csr_expect(ADDR_STATUS, expected_status(), {"STATUS ", when});
++  endtask
++
++  // offer the return lines up to line_end, then let the fill writes settle
++  task automatic offer_until(input int line_end, input int cluster_end);
++    int blocked;
++
++    @(negedge clk);
++    source_stop = line_end;
++    cluster_target = cluster_end;
++    source_on = 1'b1;
++    blocked = 0;
++    while (ret_next < source_stop) begin
++      @(negedge clk);
++      blocked = ret_valid && ret_ready !== 1'b1 ? blocked + 1 : 0;
++      if (blocked >= BLOCKED_CYCLES)
++        fail($sformatf("ret_ready low for %0d cycles at return line %0d with %0d leaves held", blocked, ret_next,
++                       whole_clusters() - leaf_cluster));
++    end
++    repeat (SETTLE_CYCLES) @(negedge clk);
++  endtask
++
++  // one more leaf leaves, then the sink holds again
++  task automatic release_leaf();
++    leaf_limit = leaf_cluster + 1;
++    wait_leaves(leaf_limit);
++  endtask
++
++  task automatic check_after_reset(input string when);
++    csr_expect(ADDR_STATUS, 32'h0, {"STATUS ", when});
++    csr_expect(ADDR_CONTROL, 32'h1, {"CONTROL ", when});
++    csr_expect(ADDR_ERROR, 32'h0, {"ERROR ", when});
++    csr_expect(ADDR_CLUSTERS, 32'h0, {"CLUSTERS ", when});
++    csr_expect(ADDR_LEAVES, 32'h0, {"LEAVES ", when});
++    check_revision(when);
++  endtask
++
++  // two wraps of the slots with the leaf stream held: each cluster of the first wrap is seen with its header alone
++  // (busy, not ready) and then whole, and in the second wrap each leaf that leaves frees the slot that the next
++  // cluster must take
++  task automatic check_slot_order();
++    int first;
++    int c;
++
++    first = leaf_cluster;
++    if (clusters < first + 2 * SLOTS + 1)
++      fail("too few clusters for two wraps of the slots");
++    leaf_limit = leaf_cluster;
++    for (int n = 0; n <= 2 * SLOTS; n++) begin
++      c = first + n;
++      if (n >= SLOTS) begin
++        release_leaf();
++        expect_status($sformatf("after leaf %0d left", leaf_cluster - 1));
++      end
++      if (n < SLOTS) begin
++        offer_until(ret_start[c] + 1, c + 1);
++        expect_status($sformatf("with the header of cluster %0d alone", c));
++      end
++      offer_until(ret_start[c + 1], c + 1);
++      expect_status($sformatf("with cluster %0d taken, in slot %0d", c, (c - slot_base) % SLOTS));
++    end
++  endtask
++
++  // a main reset with every slot busy empties them all, and the first cluster after it takes slot 0
++  task automatic reset_full_slots();
++    if (whole_clusters() - leaf_cluster != SLOTS)
++      fail($sformatf("%0d clusters resident before the reset with every slot busy", whole_clusters() - leaf_cluster));
++    expect_status("with every slot busy");
++    source_on = 1'b0;
++    main_reset(2 + draw_test(5));
++    check_after_reset("after a main reset with every slot busy");
++    offer_until(ret_start[leaf_cluster] + 1, leaf_cluster + 1);
++    expect_status("with the first header after the main reset");
++    offer_until(ret_start[leaf_cluster + SLOTS], leaf_cluster + SLOTS);
++    expect_status("with every slot busy again");
++  endtask
++
++  // shift opens every clock gate, so the SRAM wrappers see their clocks run with no access. The outputs are left
++  // unchecked from the cycle before scan_en rises up to the main reset, which drops what shift left in the slots.
++  task automatic shift_then_reset();
++    source_on = 1'b0;
++    @(negedge clk);
++    shift_seen = 1'b1;
++    @(negedge clk);
++    scan_en = 1'b1;
++    repeat (SHIFT_CYCLES) @(negedge clk);
++    scan_en = 1'b0;
++    main_reset(2 + draw_test(5));
++    check_after_reset("after shift and a main reset");
++  endtask
++
++  // the leaf stream held while HELD_OFFERED clusters are offered
++  task automatic check_held_sink();
++    int first;
++    int held;
++    int blocked;
++
++    first = leaf_cluster;
++    sink_hold = 1'b1;
++    @(negedge clk);
++    source_stop = ret_start[first + HELD_OFFERED];
++    cluster_target = first + HELD_OFFERED;
++    source_on = 1'b1;
++    blocked = 0;
++    while (blocked < BLOCKED_CYCLES && ret_next < source_stop) begin
++      @(negedge clk);
++      blocked = ret_valid && ret_ready !== 1'b1 ? blocked + 1 : 0;
++    end
++    held = whole_clusters() - first;
++    $display("FIGURE clusters_held %0d", held);
++    expect_status("with the leaf stream held");
++    if (held != SLOTS)
++      fail($sformatf("%0d clusters taken whole with the leaf stream held, expected %0d", held, SLOTS));
++    sink_hold = 1'b0;
++  endtask
++
+   // tests
+   task automatic run_workload();
+     real mean;
+@@ -688,7 +852,11 @@
+     long_gap_mille = 5;
+     stall_percent = 40;
+     long_stall_mille = 3;
+-    start_up(1'b1);
++    start_up(1'b0);
++
++    // every slot held, then the leaves in order
++    check_held_sink();
++    stream(clusters);
+ 
+     // long stalls in the middle of a leaf
+     wait_leaves(4);
+@@ -810,10 +978,18 @@
+     load_vectors("random");
+     gap_percent = 15;
+     stall_percent = 15;
+-    start_up(1'b1);
++    start_up(1'b0);
++    expect_status("after the start-up reset");
++
++    // slot order, then main resets with every slot busy and after shift
++    check_slot_order();
++    reset_full_slots();
++    shift_then_reset();
++    leaf_limit = MAX_CLUSTERS;
++    stream(clusters);
+ 
+     // two resets in mid-traffic
+-    wait_leaves(3);
++    wait_leaves(leaf_cluster + 3);
+     wait_partial_leaf();
+     repeat (draw_test(3)) @(negedge clk);
+     main_reset(2 + draw_test(5));
+@@ -968,7 +1144,7 @@
+     while (ret_next < source_stop)
+       @(negedge clk);
+     repeat (200) @(negedge clk);
+-    csr_expect(ADDR_STATUS, 32'hFF, "STATUS with four slots held");
++    expect_status("with four slots held");
+     sink_hold = 1'b0;
+     wait_leaves(11);
+     repeat (32) @(negedge clk);
+@@ -1009,6 +1185,7 @@
+     csr_expect(ADDR_CONTROL, 32'h1, "CONTROL after the main reset");
+     csr_expect(ADDR_CLUSTERS, 32'h0, "CLUSTERS after the main reset");
+     csr_expect(ADDR_LEAVES, 32'h0, "LEAVES after the main reset");
++    csr_expect(ADDR_STATUS, 32'h0, "STATUS after the main reset");
+     check_revision("after the main reset");
+ 
+     // configuration reset alone, then an access in the next cfg_clk cycle
+@@ -1150,7 +1327,7 @@
+     while (ret_next < source_stop)
+       @(negedge clk);
+     repeat (200) @(negedge clk);
+-    csr_expect(ADDR_STATUS, 32'hFF, "STATUS with four slots held");
++    expect_status("with four slots held");
+     sample_stalls(held_cycle, held_stalls);
+ 
+     // saturation and hold under a held event
