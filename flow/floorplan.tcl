@@ -46,11 +46,13 @@ set macros [lsort -dictionary [lmap inst [$block getInsts] {
 set macro_master_db [[$block findInst [lindex $macros 0]] getMaster]
 set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
-set least_width [expr {$west_strip + 2 * $macro_width + $center_channel + $least_east_strip}]
-set least_height [expr {5 * $macro_height + 3 * $bank_gap + 2 * $row_height}]
-if {$core_width < $least_width || $core_height < $least_height} {
-  error [format "the fixed core %.3f x %.3f um is smaller than the columns need (%.3f x %.3f um)" \
-    $core_width $core_height $least_width $least_height]
+if {![info exists macro_places]} {
+  set least_width [expr {$west_strip + 2 * $macro_width + $center_channel + $least_east_strip}]
+  set least_height [expr {5 * $macro_height + 3 * $bank_gap + 2 * $row_height}]
+  if {$core_width < $least_width || $core_height < $least_height} {
+    error [format "the fixed core %.3f x %.3f um is smaller than the columns need (%.3f x %.3f um)" \
+      $core_width $core_height $least_width $least_height]
+  }
 }
 if {abs($core_width + 2 * $core_margin - $die_width) > 0.0005 || abs($core_height + 2 * $core_margin - $die_height) > 0.0005} {
   error "the fixed core and margin do not make the fixed die"
@@ -75,34 +77,48 @@ initialize_floorplan -site $site \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
-# macro columns
-set west_column [expr {$core_x0 + $west_strip}]
-set east_column [expr {$west_column + $macro_width + $center_channel}]
-set east_strip [expr {$core_x1 - $east_column - $macro_width}]
-set column_bottom [expr {$core_y1 - 4 * $macro_height - 3 * $bank_gap}]
-puts [format "core: west strip %.1f um, center channel %.1f um, east strip %.1f um, columns from y %.1f um" \
-  $west_strip $center_channel $east_strip $column_bottom]
-if {$east_strip < $least_east_strip - 0.1 || $column_bottom < $macro_height} {
-  error "floorplan: the core leaves no room for the east strip or the triangle buffer"
-}
-
-# macro origins go on the M4 track pitch to land the SRAM pins on tracks. Bank b sits in row
-# b mod 4 from the north, and the west banks are mirrored to turn their pins (on the left edge
-# of the LEF) towards the channel.
-foreach name $macros {
-  if {![regexp {(^|\.)u_vb([0-7])\.} $name -> prefix bank]} continue
-  set row [expr {$bank % 4}]
-  set y [expr {$macro_grid * floor(($core_y1 - ($row + 1) * $macro_height - $row * $bank_gap) / $macro_grid)}]
-  if {$bank < 4} {
-    place_macro -macro_name $name -location [list $west_column $y] -orientation MY
-  } else {
-    place_macro -macro_name $name -location [list $east_column $y] -orientation R0
+if {[info exists macro_places]} {
+  # banks and triangle buffer at the places that the outline gives
+  foreach {name orient x y} $macro_places {
+    if {[$block findInst $name] eq "NULL"} {
+      error "floorplan: no macro $name"
+    }
+    if {$x < $core_x0 || $y < $core_y0 || $x + $macro_width > $core_x1 + 0.001 || $y + $macro_height > $core_y1 + 0.001} {
+      error "floorplan: $name at ($x, $y) leaves the core"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
   }
-}
-set tb_x [expr {$east_column - $macro_width}]
-foreach name $macros {
-  if {[string match u_tb.* $name]} {
-    place_macro -macro_name $name -location [list $tb_x $core_y0] -orientation R0
+  puts [format "core: %d macros at the outline's places (%s)" [expr {[llength $macro_places] / 4}] $floorplan]
+} else {
+  # macro columns
+  set west_column [expr {$core_x0 + $west_strip}]
+  set east_column [expr {$west_column + $macro_width + $center_channel}]
+  set east_strip [expr {$core_x1 - $east_column - $macro_width}]
+  set column_bottom [expr {$core_y1 - 4 * $macro_height - 3 * $bank_gap}]
+  puts [format "core: west strip %.1f um, center channel %.1f um, east strip %.1f um, columns from y %.1f um" \
+    $west_strip $center_channel $east_strip $column_bottom]
+  if {$east_strip < $least_east_strip - 0.1 || $column_bottom < $macro_height} {
+    error "floorplan: the core leaves no room for the east strip or the triangle buffer"
+  }
+
+  # macro origins go on the M4 track pitch to land the SRAM pins on tracks. Bank b sits in row
+  # b mod 4 from the north, and the west banks are mirrored to turn their pins (on the left edge
+  # of the LEF) towards the channel.
+  foreach name $macros {
+    if {![regexp {(^|\.)u_vb([0-7])\.} $name -> prefix bank]} continue
+    set row [expr {$bank % 4}]
+    set y [expr {$macro_grid * floor(($core_y1 - ($row + 1) * $macro_height - $row * $bank_gap) / $macro_grid)}]
+    if {$bank < 4} {
+      place_macro -macro_name $name -location [list $west_column $y] -orientation MY
+    } else {
+      place_macro -macro_name $name -location [list $east_column $y] -orientation R0
+    }
+  }
+  set tb_x [expr {$east_column - $macro_width}]
+  foreach name $macros {
+    if {[string match u_tb.* $name]} {
+      place_macro -macro_name $name -location [list $tb_x $core_y0] -orientation R0
+    }
   }
 }
 foreach name $macros {
@@ -125,7 +141,7 @@ foreach name $macros {
   set inst [$block findInst $name]
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] left bottom right top
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     lappend keepouts [list $right $bottom [expr {$right + $pin_keepout}] $top]
     lappend channels [list [expr {$right + $pin_keepout}] $bottom [expr {$right + $pin_keepout + $pin_channel}] $top]
   } else {

@@ -12,7 +12,9 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement
-global_placement -timing_driven -density $place_density
+# PLACE_SEED draws the placement anew, so that floorplans can be compared over more than one draw
+set seed_option [expr {[info exists ::env(PLACE_SEED)] ? [list -random_seed $::env(PLACE_SEED)] : {}}]
+global_placement -timing_driven -density $place_density {*}$seed_option
 
 source flow/scan_stitch.tcl
 

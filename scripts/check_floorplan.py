@@ -158,18 +158,37 @@ def main():
 
     # macros
     report.check(len(macros) == 9, f"{len(macros)} instances of {macro_master}, not 9")
-    north = max(item["y"] + round(macro_height * units) for item in macros.values()) if macros else 0
-    for name, item in sorted(macros.items()):
-        bank = re.search(r"(?:^|\.)u_vb([0-7])\.", name)
-        wanted = ("FN" if int(bank.group(1)) < 4 else "N") if bank else "N"
-        report.check(bank or name.startswith("u_tb."), f"{name} is neither a vertex bank nor the triangle buffer")
-        report.check(item["orient"] == wanted, f"{name} is turned {item['orient']}, not {wanted}")
-        top = item["y"] + round(macro_height * units)
-        if bank:
-            wanted_top = core_y1 - (int(bank.group(1)) % 4) * round((macro_height + float(settings["bank_gap"])) * units)
-            report.check(abs(top - wanted_top) <= 0.3 * units, f"{name} is {(wanted_top - top) / units:.2f} um off its place in the column under the north edge")
+    places = tcl_list(settings.get("macro_places", ""))
+    if places:
+        # a derivative's banks stand where its outline puts them, with their pins on M4 tracks,
+        # which are half a pitch off the grid for a bank mirrored about the x axis
+        orients = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+        wanted = {places[index]: (orients[places[index + 1]], round(float(places[index + 2]) * units), round(float(places[index + 3]) * units))
+                  for index in range(0, len(places), 4)}
         grid = round(float(settings["macro_grid"]) * units)
-        report.check(item["y"] % grid == 0, f"{name} is off the {settings['macro_grid']} um grid")
+        report.check(set(wanted) == set(macros), f"the outline places {sorted(wanted)}, the layout holds {sorted(macros)}")
+        for name, item in sorted(macros.items()):
+            if not report.check(name in wanted, f"{name} has no place in the outline"):
+                continue
+            orient, x, y = wanted[name]
+            report.check(item["orient"] == orient, f"{name} is turned {item['orient']}, not {orient}")
+            report.check(abs(item["x"] - x) <= 1 and abs(item["y"] - y) <= 1,
+                         f"{name} is at ({item['x'] / units:.3f}, {item['y'] / units:.3f}), not at the outline's ({x / units:.3f}, {y / units:.3f})")
+            offset = grid // 2 if item["orient"] in ("FS", "S") else 0
+            report.check((item["y"] - offset) % grid == 0, f"{name} puts its pins off the M4 tracks")
+    else:
+        north = max(item["y"] + round(macro_height * units) for item in macros.values()) if macros else 0
+        for name, item in sorted(macros.items()):
+            bank = re.search(r"(?:^|\.)u_vb([0-7])\.", name)
+            wanted = ("FN" if int(bank.group(1)) < 4 else "N") if bank else "N"
+            report.check(bank or name.startswith("u_tb."), f"{name} is neither a vertex bank nor the triangle buffer")
+            report.check(item["orient"] == wanted, f"{name} is turned {item['orient']}, not {wanted}")
+            top = item["y"] + round(macro_height * units)
+            if bank:
+                wanted_top = core_y1 - (int(bank.group(1)) % 4) * round((macro_height + float(settings["bank_gap"])) * units)
+                report.check(abs(top - wanted_top) <= 0.3 * units, f"{name} is {(wanted_top - top) / units:.2f} um off its place in the column under the north edge")
+            grid = round(float(settings["macro_grid"]) * units)
+            report.check(item["y"] % grid == 0, f"{name} is off the {settings['macro_grid']} um grid")
 
     # keep-outs
     keepout = round(float(settings["pin_keepout"]) * units)
@@ -177,7 +196,7 @@ def main():
     for name, item in macros.items():
         width = round(macro_width * units)
         height = round(macro_height * units)
-        if item["orient"] == "FN":
+        if item["orient"] in ("FN", "S"):
             zones.append((name, item["x"] + width, item["y"], item["x"] + width + keepout, item["y"] + height))
         else:
             zones.append((name, item["x"] - keepout, item["y"], item["x"], item["y"] + height))

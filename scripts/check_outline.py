@@ -18,7 +18,8 @@ def read_settings(path):
     env = dict(os.environ)
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     env.setdefault("BUILD_DIR", "build")
-    script = f'source {{{path}}}\nforeach name {{die_width die_height core_width core_height core_margin}} {{ puts "$name\\t[set $name]" }}\n'
+    script = (f'source {{{path}}}\nforeach name {{die_width die_height core_width core_height core_margin die_area_limit aspect_limit}} '
+              '{ if {[info exists $name]} { puts "$name\\t[set $name]" } }\n')
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env, check=True)
     return {name: float(value) for name, value in (line.split("\t") for line in result.stdout.splitlines())}
 
@@ -76,7 +77,19 @@ for name, measured, wanted in checks:
     if abs(measured - wanted) > 0.5 / units:
         print(f"FAIL outline: {name} {measured:.3f} um, fixed at {wanted:.3f} um")
         failed = True
-if not args.min_aspect <= aspect <= args.max_aspect:
+if "aspect_limit" in fixed:
+    # a derivative's own limits: the die's area, and its longer side against its shorter in
+    # either direction
+    area = width * height
+    longer = max(width, height) / min(width, height)
+    print(f"die area {area:.0f} um2 (at most {fixed['die_area_limit']:.0f}), longer side {longer:.4f} of the shorter (at most {fixed['aspect_limit']})")
+    if area > fixed["die_area_limit"]:
+        print(f"FAIL outline: die area {area:.0f} um2 over {fixed['die_area_limit']:.0f}")
+        failed = True
+    if longer > fixed["aspect_limit"]:
+        print(f"FAIL outline: longer side {longer:.4f} of the shorter, over {fixed['aspect_limit']}")
+        failed = True
+elif not args.min_aspect <= aspect <= args.max_aspect:
     print(f"FAIL outline: aspect {aspect:.4f} outside {args.min_aspect} to {args.max_aspect}")
     failed = True
 if failed:
