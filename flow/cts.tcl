@@ -62,40 +62,49 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-# the tree is built from the clk pin, so that the gated branches are balanced against the free
-# ones. The tree builder buffers the long way from the pin at the southwest corner to the root.
-clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL
+# with clock_tap_splits (the deep derivative) the trunk is the project's own, out to taps, and the
+# tree builder runs below the taps; without it the released tree stands
+set own_trunk [info exists clock_tap_splits]
+if {$own_trunk} {
+  source scripts/clock_trunk.tcl
+} else {
+  # the tree is built from the clk pin, so that the gated branches are balanced against the free
+  # ones. The tree builder buffers the long way from the pin at the southwest corner to the root.
+  clock_tree_synthesis \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL
 
-# clock trunk
-# the buffers between the clk pin and the first branch form the trunk, which is routed on M6
-# and M7 at double spacing. These layers take only the widths of their width table, so the
-# trunk is 0.16 um wide, the first of them above double width. At 0.064 um the router writes
-# the wires at least width, as taper.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
-set root_net [[$block findBTerm clk] getNet]
-set trunk_buffers 0
-set trunk_nets {}
-while 1 {
-  set loads [lmap iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set iterm
-  }]
-  set master [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} break
-  assign_ndr -ndr clock_trunk -net [$root_net getName]
-  lappend trunk_nets [$root_net getName]
-  set trunk_end [[lindex $loads 0] getInst]
-  set root_net [[$trunk_end findITerm Y] getNet]
-  incr trunk_buffers
+  # clock trunk
+  # the buffers between the clk pin and the first branch form the trunk, which is routed on M6
+  # and M7 at double spacing. These layers take only the widths of their width table, so the
+  # trunk is 0.16 um wide, the first of them above double width. At 0.064 um the router writes
+  # the wires at least width, as taper.
+  create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
+  set root_net [[$block findBTerm clk] getNet]
+  set trunk_buffers 0
+  set trunk_nets {}
+  while 1 {
+    set loads [lmap iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} break
+    assign_ndr -ndr clock_trunk -net [$root_net getName]
+    lappend trunk_nets [$root_net getName]
+    set trunk_end [[lindex $loads 0] getInst]
+    set root_net [[$trunk_end findITerm Y] getNet]
+    incr trunk_buffers
+  }
 }
 if {[info exists ::env(TRUNK_HOOK)]} {
   source $::env(TRUNK_HOOK)
 }
-lassign [$trunk_end getLocation] root_x root_y
-puts [format "cts: trunk of %d buffers to the root at (%.1f, %.1f), tree from %s" \
-  $trunk_buffers [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [$root_net getName]]
+if {!$own_trunk} {
+  lassign [$trunk_end getLocation] root_x root_y
+  puts [format "cts: trunk of %d buffers to the root at (%.1f, %.1f), tree from %s" \
+    $trunk_buffers [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [$root_net getName]]
+}
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -158,7 +167,7 @@ set sram_buffers {}
 foreach pin $sram_pins gate $sram_gates {
   set inst [$pin getInst]
   set box [$pin getBBox]
-  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  set side [expr {[$inst getOrient] in {MY R180} ? 1.0 : -1.0}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $side * 12.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   if {$gate eq ""} {

@@ -1,0 +1,242 @@
+Deep derivative clock trunk
+===========================
+
+The released tree is built by the tree builder from the ``clk`` pin at the
+southwest corner. Its insertion grows with the die's width plus height, and
+the deep derivative's outlines put it over the 350 ps limit. This record
+covers a first attempt at a tree of another structure: a trunk of the
+project's own from the pin to the core center, optional H-tree taps, and the
+tree builder only below the taps. The attempt does not reach the released
+tree's figures on any placement, so it is built only on request
+(``CLOCK_TRUNK=1``) and the derivative keeps the released tree for now.
+
+Structure
+---------
+
+``scripts/clock_trunk.tcl`` takes the place of the tree builder's run from the
+pin where the settings give ``clock_tap_splits``. It is sourced by the clock
+tree stage and by ``make clock-tree-trial``.
+
+* All loads leave the ``clk`` port net. A repeater stands at the pin, because
+  the port's driver is a BUFx2, and further repeaters follow at an even pitch
+  of at most ``clock_trunk_pitch`` along an L (upright leg first) to the core
+  center. Repeaters that would fall on a macro move out by the nearest edge.
+* ``clock_tap_splits`` halves the core that many times from the center, across
+  x and then across y, and each half gets a branch of repeaters to its center
+  (0 gives one tap at the center, 2 gives four taps at the quadrant centers).
+* Each register gate of ``clk`` is taken to ``clock_gate_cell`` (SLVT) and,
+  with ``clock_gates_to_registers``, moved to the median of its registers'
+  places. Every flop and gate then joins the nearest tap.
+* The tree builder builds the nets behind the gates first and the tap nets
+  second (``clock_tree_steps`` 2), so that the tap trees see the time behind
+  each gate and balance the gated branches.
+* The trunk nets take the released trunk's rule (0.16 um, double spacing, M6
+  and M7). The SRAM gates are hooked to the tree by the stage as before, with
+  the whole tree from the port as candidates.
+
+Repeater and pitch
+------------------
+
+``scripts/clock_trunk_sweep.tcl`` times a repeated line from the pin to the
+core center of release 3.0's placement (240 um), ending in a BUFx16f, with
+wires priced as the clock report's placement estimate prices clock wires (M5,
+19.3 ohm and 0.17 fF per um) and as M6.
+
+.. list-table:: Pin to core center at SS, M5 estimate, in ps (slew at the end)
+   :header-rows: 1
+
+   * - Pitch (um)
+     - BUFx12f
+     - BUFx16f
+     - BUFx24
+   * - 34.4
+     - 162.9 (17.4)
+     - 177.3 (16.7)
+     - 207.7 (17.5)
+   * - 60.1
+     - 124.4 (30.1)
+     - 132.8 (29.0)
+     - 150.5 (28.9)
+   * - 80.2
+     - 113.9 (43.5)
+     - 120.0 (42.1)
+     - not run
+   * - 120.2
+     - 107.6 (78.8)
+     - 111.1 (76.9)
+     - 119.7 (75.9)
+   * - 240.5
+     - 117.9 (254.7)
+     - 117.6 (251.1)
+     - 119.3 (248.0)
+
+The line is wire-bound: at SS a BUFx16f drives about 300 ohm, and the M5
+wire's own delay over 100 um (about 16 ps) is as large as the repeater's. The
+optimum lies near 100 to 120 um for every size, and the larger cells only add
+intrinsic delay. BUFx12f at a pitch of at most 100 um (80 um on this line)
+keeps the slew near 45 ps and costs about 6 ps more than the optimum. Priced
+as M6 the same line is 10 to 17 ps faster, but sign-off's extraction gives the
+0.16 um trunk the resistance of a default-width wire, so the wider wire is
+not counted on. A repeated trunk costs about 0.45 ps per um in the estimate,
+no less than the released tree's own wires.
+
+Trials on release 3.0's placement
+---------------------------------
+
+Each trial builds a tree on release 3.0's placed database with ``make
+clock-tree-trial`` (four threads, ``TRIAL_SETTINGS`` naming the settings) and
+is judged by the clock report with placement estimates. The SRAM clock pins
+stay off the tree in every trial, as in the released trial script.
+
+.. list-table:: Clock report on clk, release 3.0 placement, estimates, in ps
+   :header-rows: 1
+
+   * - Trial
+     - Setting
+     - SS insertion
+     - SS skew
+     - TT insertion
+     - FF insertion
+   * - ``stage``
+     - released tree
+     - 351.9
+     - 33.5
+     - 283.4
+     - 247.7
+   * - ``stage_nt``
+     - released tree, ``-no_timing``
+     - 416.9
+     - 33.2
+     - 337.1
+     - 294.9
+   * - ``h4``
+     - BUFx16f every 80 um, 4 taps, one build
+     - 595.4
+     - 297.3
+     - 475.7
+     - 413.1
+   * - ``h4s2``
+     - as ``h4``, two builds
+     - 507.3
+     - 106.5
+     - 412.4
+     - 364.8
+   * - ``g2``
+     - BUFx16f at 100 um, 4 taps, gates moved
+     - 467.6
+     - 92.6
+     - 380.1
+     - 334.2
+   * - ``g0``
+     - BUFx16f at 100 um, one tap, gates moved
+     - 454.1
+     - 61.3
+     - 371.1
+     - 328.0
+   * - ``g0c``
+     - as ``g0`` with BUFx12f, ``-clone_clock_gates``
+     - 445.3
+     - 58.0
+     - 362.9
+     - 320.2
+
+Every variant of the new structure is later than the released tree, by 93 ps
+at best. Release 3.0's tree on this placement came out at 331.8 ps at SS
+after routing, 20 ps under its estimate.
+
+Candidate floorplans
+--------------------
+
+The same two trees were built on the floorplan trial's placed databases of
+the derivative (102,912 cells, 27,888 clock pins without the SRAMs): A, three
+sides (277.992 x 291.870 um), and B, four columns (298.512 x 272.160 um).
+
+.. list-table:: Clock report on clk, placement estimates, in ps
+   :header-rows: 1
+
+   * - Placement
+     - Tree
+     - SS insertion / skew
+     - TT insertion / skew
+     - FF insertion / skew
+   * - A
+     - released
+     - 406.6 / 36.5
+     - 330.1 / 39.1
+     - 290.3 / 41.7
+   * - A
+     - trunk, ``CLOCK_TRUNK=1`` settings
+     - 496.4 / 59.7
+     - 405.2 / 59.4
+     - 357.8 / 59.9
+   * - B
+     - released
+     - 423.8 / 52.7
+     - 347.2 / 57.4
+     - 306.8 / 61.0
+   * - B
+     - trunk, ``CLOCK_TRUNK=1`` settings
+     - 478.0 / 52.3
+     - 389.9 / 51.5
+     - 344.7 / 52.8
+
+With the released tree A is 54.7 ps and B 71.9 ps over release 3.0's
+estimate on its own placement, 0.7 to 0.9 ps per um of added width plus
+height rather than the 0.28 ps per um that the earlier releases showed. Even with
+the 20 ps that routing gave back on release 3.0, neither candidate comes near
+the 340 ps that an outline needs, and neither tree has been routed. The tree
+builder reports path depths of 10 to 12 levels on A with the released
+settings.
+
+Causes
+------
+
+The latest pins show where the time goes (SS, estimate):
+
+* The trunk is no faster than the tree. On release 3.0's placement the
+  released tree reaches its root at (89.7, 95.0) in 86.4 ps, and the new
+  trunk reaches the core center in 119.3 ps. An H-tree adds a repeater at
+  every split, and the four-tap trunk reached its taps only at 207 ps.
+* The trees that the tree builder makes from a listed net are deep. From the
+  single tap of ``g0`` on A it built 8 to 11 levels over 27,897 sinks
+  (259.7 to 296.5 ps by its own figure), about what it builds from the pin,
+  so the trunk's time is added, not saved.
+* Gates stand far from their registers. The released tree's latest pin on
+  release 3.0's placement sits behind a crossbar operand gate at
+  (103.2, 173.1) whose tree runs back to (37.9, 47.0). Moving each gate to the
+  median of its registers (47 um on average there, 57 um on A and 62 um on B)
+  did not help where a gate's registers are spread over the die (a register
+  of the accumulator gate lies 249 um from the gate at its median), and
+  BUFx12f repeaters with ``-clone_clock_gates`` gained 9 ps.
+* Built from listed nets, the gated branches are balanced only as far as the
+  tap trees see the time behind each gate, and skew is 52 to 107 ps.
+
+Open
+----
+
+No outline can be taken on these figures: with the released tree A's
+estimate is 66.6 ps and B's 83.8 ps over the 340 ps that an outline needs. Further attempts would
+split the widely spread gates by region (a copy of each gate for each
+quadrant, with its enable's slack checked at placement), put the tap trees
+under a depth limit of the builder's own, and let the routed trunk's
+extraction, rather than the M5 estimate, judge the trunk.
+
+Not checked
+-----------
+
+* No tree was routed, so no figure here is a sign-off figure, and the
+  estimate's 20 ps against routing on release 3.0 is one sample.
+* The clock tree stage with ``CLOCK_TRUNK=1`` ran to the end on a copy of A's
+  placement (registers' mean arrival 377.2 ps at SS before repair). After its
+  repair setup stood at -68.11 ps at SS and hold at +10.15 ps at FF, with
+  158,617 cells, and the gate enables' worst setup slack was 251.4 ps. The
+  clock report on its DEF, SRAM pins included, gave 496.8 / 77.4 ps at SS,
+  397.9 / 64.4 ps at TT and 351.4 / 62.4 ps at FF (insertion / skew). The
+  one-gate check was not run on it, and the released tree was not taken
+  through the stage on A for comparison.
+* The cts stage's content stamp does not list ``scripts/clock_trunk.tcl``, so
+  a change to that script alone does not rerun the stage.
+* The released products' final DEFs were not rebuilt. The clock tree stage
+  run on a copy of release 3.0's placement wrote a DEF equal to release 3.0's
+  own (sha256 bc5a5800...), and the SRAM side test now also takes R180, which
+  no released SRAM uses (each released final DEF places its SRAMs N or FN).
