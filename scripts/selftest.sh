@@ -20,6 +20,11 @@ expect_fail outline python3 scripts/check_outline.py tests/cases/checks/tall_die
 expect_fail vt_mix python3 scripts/check_vt_mix.py tests/cases/checks/slvt_heavy.def
 expect_fail path_classes python3 scripts/path_classes.py /dev/null
 
+# the released sources' list with one file's hash changed
+awk '!/^#/ && !done { $0 = (substr($0, 1, 1) == "0" ? "1" : "0") substr($0, 2); done = 1 } { print }' \
+  tests/released_sources.txt > "$build/released_sources.txt"
+expect_fail released_sources sh -c "grep -v '^#' $build/released_sources.txt | sed 's| build/| ${BUILD_DIR:-build}/|' | sha256sum --check --strict --quiet"
+
 # the placement report's check_setup filter lets the spare flops' tied clocks pass, and no other pin
 printf 'Warning: There are 2 unclocked register/latch pins.\n  spare_0_0_11/CLK\n  u_csr.g_counter[0].count[0]$_DFF_P_/CLK\n' \
   > "$build/check_setup.rpt"
