@@ -548,3 +548,9 @@ route-trial: $(PLACE_DB)
 	  +level-colors navy,green,yellow,red -colors 256 -strip PNG8:$(CHECKS_DIR)/route-trial/usage.png
 	grep -h "^route trial:\|GRT-9011\|^Total " $(CHECKS_DIR)/route-trial/trial.log
 	cat $(CHECKS_DIR)/route-trial/usage.txt
+
+# release 3.0's survivors 17, 20 and 110 against the deep derivative's assertions
+.PHONY: survivor-checks
+survivor-checks:
+	sh scripts/lp_gate_assertions.sh $(BUILD_DIR)/lp_gate_assertions
+	sh scripts/deep_survivor_checks.sh $(BUILD_DIR)/deep_survivor_checks

@@ -224,3 +224,120 @@ control draw aside by rule. Three survive, and none changes a port:
 
 These were argued by reading the RTL. The traces of the mutated netlists
 were not compared as they were for the survivors above.
+
+Release 4.0
+-----------
+
+The deep derivative's RTL asserts the intent of its clock enables and of
+the bounds group count. The SRAM wrapper allows an edge at the array's clock
+pin only in a cycle whose chip enable or scan_en is high, and requires
+exactly one in every cycle whose chip enable is high. Each stage gate of the
+difference unit is held to the same rule against its load bit, with reset
+also allowed. In bounds, a valid group holds at most LANES triangles in every
+stage and marks as many member lanes as its count. Synthesis removes every
+register that only these checks read, and its register report lists all 822
+of their bits as removed and unused.
+
+Release 3.0's survivors were planted by hand in copies of the patched
+sources. Their places come from a repeat of release 3.0's draw, run with its
+configuration on a copy of its patched sources, which gave the same three
+survivors and set mutant 108 aside as before:
+
+* Survivor 17 holds the bank term of bank 3's clock enable at 1, which opens
+  the gate of ``u_vb3`` alone.
+* Survivor 20 holds ``u_bounds.g_info[2].held[106]`` at 1. That is bit 1 of
+  the count that the third stage passes to the fourth stage and the
+  accumulator.
+* Survivor 110 holds ``load[2]`` at 1 in stage 2's gate enable of
+  ``u_vertex_coder.g_lane[0].g_axis[0].u_difference`` only. The other axis
+  units and the difference units of the exponent and the plane coder keep
+  their enables.
+
+Survivor 17 was run on release 3.0's sources too, with the deep wrapper's
+checks appended to a copy of the 64x256 wrapper. Release 3.0's own bench,
+sources and layout are unchanged. Each row below covers all twelve bench runs
+in Verilator, built with the sign-off bench's options and started from zeros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Sources
+     - First failing check
+     - Runs failed
+     - Result
+   * - none
+     - release 3.0 with the wrapper checks
+     - none
+     - 0 of 12
+     - pass
+   * - 17
+     - release 3.0 with the wrapper checks
+     - edge without chip enable or scan_en (``u_vb3``, 2.0 ns)
+     - 12 of 12
+     - caught
+   * - none
+     - deep derivative
+     - none
+     - 0 of 12
+     - pass
+   * - 17
+     - deep derivative
+     - edge without chip enable or scan_en (``u_vb3``, 2.0 ns)
+     - 12 of 12
+     - caught
+   * - 20
+     - deep derivative
+     - count above LANES (6 runs), member lanes unequal to the count (6
+       runs), 35 to 303 ns
+     - 12 of 12
+     - caught
+   * - 110
+     - deep derivative
+     - stage 2 edge without load, reset or scan_en (16.0 ns, and 55.0 ns in
+       the registers run)
+     - 12 of 12
+     - caught
+
+A count of 4 becomes 6 and fails both group count checks, and a count of 1
+becomes 3 and fails only the second, so the first failing check depends on
+which of the two counts a run sends first. Survivors 17 and 110 fail in the
+first checked cycle in which their gate should be closed.
+
+No port-level test can see any of the three. Survivors 17 and 110 only add
+gate openings whose loads nothing reads, as argued under release 3.0, and
+the argument for survivor 20 under the first table holds at the deep
+derivative's four lanes. The assertions are therefore the better test for
+all three. Note that the sign-off mutant check reads the RTL without its
+assertions, so these checks leave its counts unchanged, and only the runs
+above show the three caught.
+
+The simulator, in four states, ran the same 48 runs of the deep copies and
+the 24 runs of release 3.0's copies. Every run without a mutant passes, and
+every run with one fails on the same assertion line as in Verilator. In four
+states the clock checks begin only once the sampled enables are known, so
+survivor 17 first fails there at 3.6 ns.
+
+The runs were made with these commands (THREADS=4)::
+
+  sh scripts/lp_gate_assertions.sh                                       109 s
+  sh scripts/deep_survivor_checks.sh                                     252 s
+  signoff run signoff/serpens_cpb_deep.toml --only lock,design,bench     33 s
+
+The last, on the deep derivative as written, ended as follows::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 12 s
+  PASS  bench        16 of 16 items passed, 32 s
+
+The repeat of release 3.0's draw took 385 s with ``--only mutants -j 4``.
+
+The deep derivative's own mutant draw was not run, and the port traces of
+the mutated designs were not compared. From random two-state starts
+(``+verilator+rand+reset+2``) the deep copy as written passes all twelve runs
+with seeds 12 and 13 and the workload run with seeds 14 to 17. With seed 11
+it fails at time 0, before the reset register has taken rst_n, on release
+3.0's credit assertion in gather, on an assertion in fetch and on the group
+count checks, because all of them check whenever rst is low. The sign-off
+bench starts from zeros and its gate-level runs carry no assertions, so
+neither of them meets this case.
