@@ -100,7 +100,7 @@
    logic [2:0]           staged_beat;
    logic                 staged_final;
    logic                 staged_clk;
-@@ -113,12 +117,21 @@
+@@ -113,12 +117,31 @@
    logic                 tb_low_clk;
    logic                 tb_high_clk;
  
@@ -124,11 +124,21 @@
 +  logic [15:0][2:0][31:0] slot_min;
 +  logic [15:0][2:0][31:0] slot_max;
 +  logic [3:0]           load_slot;
++  logic [15:0]          load_select;
++  logic [2:0][31:0]     table_min;
++  logic [2:0][31:0]     table_max;
++  logic [31:0]          table_id;
++  logic [7:0]           table_vlast;
++  logic [6:0]           table_tlast;
++  logic                 table_error;
++  logic                 loaded;
++  logic                 load_box;
++  logic                 load_clk;
 +  logic [3:0]           free_slot;
    logic                 next_is_header;
    logic                 in_leaves;
  
-@@ -184,7 +197,7 @@
+@@ -184,7 +207,7 @@
          vertex_beat <= '0;
          index_beat <= '0;
          fill_slot <= header_slot;
@@ -137,7 +147,7 @@
        end else begin
          if (take_vertex) begin
            vertex_beat <= vertex_beat + 6'd1;
-@@ -378,15 +391,21 @@
+@@ -378,15 +401,21 @@
    end
  
    // slot table
@@ -167,7 +177,7 @@
      end
    end
  
-@@ -402,33 +421,33 @@
+@@ -402,33 +431,36 @@
        slot_busy <= busy_next;
  
        // slots become ready in order, because a tail word can reach its bank ahead of an older head
@@ -196,10 +206,13 @@
            end
          end
 -        if (take_header && header_slot == 2'(slot)) begin
++        // an index error marks its slot a cycle late, from the registered event and the staged slot,
++        // to keep the sixteen-way decode off the range check. Nothing reads the flag before the
++        // slot is loaded into a working entry, several cycles after its last index beat.
 +        if (take_header && header_slot == 4'(slot)) begin
            slot_error[slot] <= 1'b0;
 -        end else if (take_index && index_error && fill_slot == 2'(slot)) begin
-+        end else if (take_index && index_error && fill_slot == 4'(slot)) begin
++        end else if (event_index_error && staged_slot == 4'(slot)) begin
            slot_error[slot] <= 1'b1;
          end
        end
@@ -211,7 +224,7 @@
      logic             header_clk;
      logic             box_clk;
      logic [31:0]      id;
-@@ -439,7 +458,7 @@
+@@ -439,7 +471,7 @@
  
      cpb_clock_gate u_header_gate (
        .clk         (clk),
@@ -220,7 +233,7 @@
        .test_enable (scan_en),
        .gated_clk   (header_clk)
      );
-@@ -452,7 +471,7 @@
+@@ -452,7 +484,7 @@
  
      cpb_clock_gate u_box_gate (
        .clk         (clk),
@@ -229,24 +242,69 @@
        .test_enable (scan_en),
        .gated_clk   (box_clk)
      );
-@@ -469,6 +488,61 @@
+@@ -469,6 +501,106 @@
      assign slot_max[slot] = maximum;
    end
  
 +  // working entries
 +  // ready slots are loaded in order, slot s into entry s mod 4, each one while the exponent unit is
 +  // idle, which starts on the same edge and copies the slot's box from load_min and load_max
-+  assign entry_load = slot_ready[load_slot] & ~entry_ready[load_slot[1:0]] & ~exponent_busy;
-+  assign load_min = slot_min[load_slot];
-+  assign load_max = slot_max[load_slot];
++  assign entry_load = (|(slot_ready & load_select)) & ~entry_ready[load_slot[1:0]] & ~exponent_busy;
++
++  // slot table read
++  // the table is read through load_select, a one-hot copy of load_slot, which keeps the sixteen-way
++  // decode off these paths
++  always_comb begin
++    table_min = '0;
++    table_max = '0;
++    table_id = '0;
++    table_vlast = '0;
++    table_tlast = '0;
++    table_error = 1'b0;
++    for (int slot = 0; slot < 16; slot++) begin
++      table_min = table_min | (load_select[slot] ? slot_min[slot] : '0);
++      table_max = table_max | (load_select[slot] ? slot_max[slot] : '0);
++      table_id = table_id | (load_select[slot] ? slot_id[slot] : '0);
++      table_vlast = table_vlast | (load_select[slot] ? slot_vlast[slot] : '0);
++      table_tlast = table_tlast | (load_select[slot] ? slot_tlast[slot] : '0);
++      table_error = table_error | (load_select[slot] & slot_error[slot]);
++    end
++  end
++
++  // box of the next slot to load
++  // load_min and load_max take the box of load_slot a cycle ahead, in the cycle after a load and
++  // as the box is written, which keeps the sixteen-way select off the exponent unit. Loads are at
++  // least six cycles apart, and a box is written several cycles before its slot is ready.
++  assign load_box = box_valid & (box_slot == load_slot);
++
++  cpb_clock_gate u_load_gate (
++    .clk         (clk),
++    .enable      (loaded | load_box | rst),
++    .test_enable (scan_en),
++    .gated_clk   (load_clk)
++  );
++
++  always_ff @(posedge load_clk) begin
++    if (load_box) begin
++      load_min <= box_min;
++      load_max <= box_max;
++    end else begin
++      load_min <= table_min;
++      load_max <= table_max;
++    end
++  end
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      load_slot <= '0;
++      load_select <= 16'd1;
++      loaded <= 1'b0;
 +      entry_ready <= '0;
 +    end else begin
++      loaded <= entry_load;
 +      if (entry_load) begin
 +        load_slot <= load_slot + 4'd1;
++        load_select <= {load_select[14:0], load_select[15]};
 +      end
 +      for (int entry = 0; entry < 4; entry++) begin
 +        if (entry_load && load_slot[1:0] == 2'(entry)) begin
@@ -275,10 +333,10 @@
 +
 +    always_ff @(posedge entry_clk) begin
 +      number <= load_slot;
-+      id <= slot_id[load_slot];
-+      vlast <= slot_vlast[load_slot];
-+      tlast <= slot_tlast[load_slot];
-+      error <= slot_error[load_slot];
++      id <= table_id;
++      vlast <= table_vlast;
++      tlast <= table_tlast;
++      error <= table_error;
 +    end
 +
 +    assign entry_slot[entry] = number;
@@ -291,12 +349,30 @@
    // ready for the next beat, counting this cycle's grants to take a vertex beat every cycle
    always_comb begin
      case (expect_next)
-@@ -492,6 +566,8 @@
+@@ -488,10 +620,26 @@
+     ret_ready <= rst_n & (rst | ((~in_valid_next | in_leaves) & ~(next_is_header & busy_next[header_slot])));
+   end
+ 
++  // the checks of the working entries start after the first reset
++  logic reset_seen = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      reset_seen <= 1'b1;
++    end
++  end
++
+   always_ff @(posedge clk) begin
      if (!rst) begin
        assert (!(accept && in_valid && !(take_header || take_vertex || take_index)));
        assert (!(take_header && slot_busy[header_slot]));
 +      assert (!(entry_load && !slot_busy[load_slot]));
 +      assert (!(slot_free && !entry_ready[slot_free_index]));
++    end
++    if (!rst && reset_seen) begin
++      assert (load_select == 16'd1 << load_slot);
++      assert (!(entry_load && event_index_error && staged_slot == load_slot));
++      assert (!(entry_load && (load_min != slot_min[load_slot] || load_max != slot_max[load_slot])));
      end
    end
  

@@ -17,3 +17,130 @@
    output logic [2:0][31:0]    result_min,
    output logic [2:0][31:0]    result_max
  );
+@@ -38,10 +38,20 @@
+   logic [2:0][31:0]   next_lower_max;
+   logic [2:0][31:0]   next_upper_min;
+   logic [2:0][31:0]   next_upper_max;
++  logic               quad_valid;
++  logic               quad_first;
++  logic               quad_last;
++  logic [3:0]         quad_slot;
++  logic [2:0][31:0]   quad_min;
++  logic [2:0][31:0]   quad_max;
++  logic [2:0][31:0]   next_quad_min;
++  logic [2:0][31:0]   next_quad_max;
+   logic [2:0][31:0]   merged_min;
+   logic [2:0][31:0]   merged_max;
+   logic               pair_clk;
++  logic               quad_clk;
+   logic               total_clk;
++  logic               result_clk;
+ 
+   // records 0 and 1, records 2 and 3
+   always_comb begin
+@@ -87,35 +97,51 @@
+     upper_max <= next_upper_max;
+   end
+ 
+-  // three-way merge with the running box
++  // the four records
++  // a beat's records are reduced in a stage of their own, which leaves a single compare on the loop
++  // through the running box
+   always_comb begin
+     for (int axis = 0; axis < 3; axis++) begin
+-      logic upper_beats_lower;
+-      logic total_beats_lower;
+-      logic total_beats_upper;
+-      logic take_total;
+-      logic take_upper;
+-
+-      upper_beats_lower = below(upper_min[axis], lower_min[axis]);
+-      total_beats_lower = below(total_min[axis], lower_min[axis]);
+-      total_beats_upper = below(total_min[axis], upper_min[axis]);
+-      take_total = ~pair_first & total_beats_lower & (~upper_valid | total_beats_upper);
+-      take_upper = ~take_total & upper_valid & upper_beats_lower;
+-      merged_min[axis] = take_total ? total_min[axis] : (take_upper ? upper_min[axis] : lower_min[axis]);
+-
+-      upper_beats_lower = below(lower_max[axis], upper_max[axis]);
+-      total_beats_lower = below(lower_max[axis], total_max[axis]);
+-      total_beats_upper = below(upper_max[axis], total_max[axis]);
+-      take_total = ~pair_first & total_beats_lower & (~upper_valid | total_beats_upper);
+-      take_upper = ~take_total & upper_valid & upper_beats_lower;
+-      merged_max[axis] = take_total ? total_max[axis] : (take_upper ? upper_max[axis] : lower_max[axis]);
++      next_quad_min[axis] = (upper_valid && below(upper_min[axis], lower_min[axis])) ? upper_min[axis] : lower_min[axis];
++      next_quad_max[axis] = (upper_valid && below(lower_max[axis], upper_max[axis])) ? upper_max[axis] : lower_max[axis];
+     end
+   end
+ 
+-  cpb_clock_gate u_total_gate (
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      quad_valid <= 1'b0;
++    end else begin
++      quad_valid <= pair_valid;
++    end
++  end
++
++  cpb_clock_gate u_quad_gate (
+     .clk         (clk),
+     .enable      (pair_valid | rst),
+     .test_enable (scan_en),
++    .gated_clk   (quad_clk)
++  );
++
++  always_ff @(posedge quad_clk) begin
++    quad_first <= pair_first;
++    quad_last <= pair_last;
++    quad_slot <= pair_slot;
++    quad_min <= next_quad_min;
++    quad_max <= next_quad_max;
++  end
++
++  // merge with the running box
++  always_comb begin
++    for (int axis = 0; axis < 3; axis++) begin
++      merged_min[axis] = (~quad_first && below(total_min[axis], quad_min[axis])) ? total_min[axis] : quad_min[axis];
++      merged_max[axis] = (~quad_first && below(quad_max[axis], total_max[axis])) ? total_max[axis] : quad_max[axis];
++    end
++  end
++
++  cpb_clock_gate u_total_gate (
++    .clk         (clk),
++    .enable      (quad_valid | rst),
++    .test_enable (scan_en),
+     .gated_clk   (total_clk)
+   );
+ 
+@@ -124,9 +150,28 @@
+     total_max <= merged_max;
+   end
+ 
+-  assign result_valid = pair_valid & pair_last;
+-  assign result_slot = pair_slot;
+-  assign result_min = merged_min;
+-  assign result_max = merged_max;
++  // finished box
++  // the box is registered on its way to the sixteen slot registers, which writes them a cycle
++  // later and keeps their load off the merge
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      result_valid <= 1'b0;
++    end else begin
++      result_valid <= quad_valid & quad_last;
++    end
++  end
++
++  cpb_clock_gate u_result_gate (
++    .clk         (clk),
++    .enable      ((quad_valid & quad_last) | rst),
++    .test_enable (scan_en),
++    .gated_clk   (result_clk)
++  );
++
++  always_ff @(posedge result_clk) begin
++    result_slot <= quad_slot;
++    result_min <= merged_min;
++    result_max <= merged_max;
++  end
+ 
+ endmodule

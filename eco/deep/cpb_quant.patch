@@ -58,3 +58,11 @@
      .minimum_copy(minimum_copy),
      .slot_exp(slot_exp),
      .issue_last(issue_last),
+@@ -78,6 +81,7 @@
+     .scan_en(scan_en),
+     .minimum_copy(minimum_copy),
+     .slot_exp(slot_exp),
++    .exp_ready(exp_ready),
+     .box_valid(box_valid),
+     .box_slot(box_slot),
+     .box_last(box_last),

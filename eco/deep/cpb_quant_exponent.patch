@@ -36,16 +36,32 @@
      end
  
      assign minimum_copy[index] = copy;
-@@ -67,7 +67,7 @@
+@@ -64,10 +64,14 @@
+     .gated_clk(maximum_clk)
+   );
+ 
++  // the difference units take the minimum from a copy of their own, so the entry select of the
++  // four copies stays off their first stage
    logic [2:0][31:0] maximum;
++  logic [2:0][31:0] minimum;
  
    always_ff @(posedge maximum_clk) begin
 -    maximum <= slot_max[slot];
 +    maximum <= load_max;
++    minimum <= load_min;
    end
  
    // extent per axis
-@@ -157,4 +157,10 @@
+@@ -83,7 +87,7 @@
+       .scan_en(scan_en),
+       .load({1'b0, stage_valid[2:0]}),
+       .value(maximum[axis]),
+-      .minimum(minimum_copy[slot][axis]),
++      .minimum(minimum[axis]),
+       .exponent(9'd0),
+       .frame(frame[axis]),
+       .frame_exponent(frame_exponent[axis]),
+@@ -157,4 +161,10 @@
      end
    end
  
