@@ -14,6 +14,7 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set sram_gates_on_tree [expr {[info exists sram_gates_on_tree] && $sram_gates_on_tree}]
 
 # port buffers
 # a port whose net reaches more than one pin gets a buffer of its own, so that no logic sits
@@ -55,10 +56,25 @@ foreach inst [$block getInsts] {
       error "cts: [$inst getName]/clk is not driven by a clock gate"
     }
     lappend sram_gates $gate
-    [$gate findITerm CLK] disconnect
+    if {$sram_gates_on_tree} {
+      # the gate stands beside the pin and stays on the clock net, so that the tree builder
+      # balances it as it does the register gates
+      set box [$pin getBBox]
+      set side [expr {[$inst getOrient] in {MY R180} ? 1.0 : -1.0}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + $side * 12.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $gate setPlacementStatus PLACED
+    } else {
+      [$gate findITerm CLK] disconnect
+    }
   } else {
     $pin disconnect
   }
+}
+if {$sram_gates_on_tree} {
+  detailed_placement
 }
 
 # clock tree
@@ -68,11 +84,44 @@ set own_trunk [info exists clock_tap_splits]
 if {$own_trunk} {
   source scripts/clock_trunk.tcl
 } else {
+  # gates to their registers
+  # placement leaves a gate by its enable logic, at times 90 um from its registers, and the tree
+  # behind the gate then spans that way at every level. With clock_gates_to_registers each gate
+  # of clk moves to the median of its registers, and its enable net takes the way instead.
+  if {[info exists clock_gates_to_registers] && $clock_gates_to_registers} {
+    set moved 0.0
+    set moved_gates 0
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match ICG* [[$inst getMaster] getName]] || [$iterm isOutputSignal]} continue
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      set xs {}
+      set ys {}
+      foreach load [$output getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] < 2} continue
+      set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+      set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+      lassign [$inst getLocation] old_x old_y
+      set moved [expr {$moved + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+      $inst setLocation $x $y
+      incr moved_gates
+    }
+    detailed_placement
+    puts [format "cts: %d gates moved to their registers, %.0f um on average" $moved_gates \
+      [expr {$moved / max(1, $moved_gates)}]]
+  }
+
   # the tree is built from the clk pin, so that the gated branches are balanced against the free
   # ones. The tree builder buffers the long way from the pin at the southwest corner to the root.
   clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -root_buf BUFx16f_ASAP7_75t_SL
+    -root_buf BUFx16f_ASAP7_75t_SL {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 
   # clock trunk
   # the buffers between the clk pin and the first branch form the trunk, which is routed on M6
@@ -104,6 +153,10 @@ if {!$own_trunk} {
   lassign [$trunk_end getLocation] root_x root_y
   puts [format "cts: trunk of %d buffers to the root at (%.1f, %.1f), tree from %s" \
     $trunk_buffers [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [$root_net getName]]
+}
+
+if {[info exists clock_trim_quantile]} {
+  source scripts/clock_trim.tcl
 }
 
 # port budgets follow the tree
@@ -164,7 +217,7 @@ proc pick_net {candidates x y target offset} {
 
 set buffer_delay 20.0
 set sram_buffers {}
-foreach pin $sram_pins gate $sram_gates {
+foreach pin [expr {$sram_gates_on_tree ? {} : $sram_pins}] gate [expr {$sram_gates_on_tree ? {} : $sram_gates}] {
   set inst [$pin getInst]
   set box [$pin getBBox]
   set side [expr {[$inst getOrient] in {MY R180} ? 1.0 : -1.0}]
