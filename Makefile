@@ -198,7 +198,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 MACRO_MASTER = $(shell printf 'source flow/settings.tcl\nputs $$macro_master\n' | tclsh)
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(eval $(call stamp,cts,$(BACKEND_FILES) flow/cts.tcl scripts/clock_trunk.tcl scripts/clock_trim.tcl flow/gate_enable.tcl $(LAYOUT_HOOKS),$(PLACE_DB)))
+$(eval $(call stamp,cts,$(BACKEND_FILES) flow/cts.tcl scripts/clock_trunk.tcl flow/gate_enable.tcl $(LAYOUT_HOOKS),$(PLACE_DB)))
 $(eval $(call stamp,route,$(BACKEND_FILES) flow/route.tcl flow/picture.tcl,$(CTS_DB)))
 $(eval $(call stamp,eco,$(BACKEND_FILES) flow/eco.tcl,$(ROUTE_DB)))
 $(eval $(call stamp,final,$(BACKEND_FILES) flow/finish.tcl,$(ECO_DB)))

@@ -121,7 +121,7 @@ if {$own_trunk} {
   # ones. The tree builder buffers the long way from the pin at the southwest corner to the root.
   clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -root_buf BUFx16f_ASAP7_75t_SL {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
+    -root_buf BUFx16f_ASAP7_75t_SL
 
   # clock trunk
   # the buffers between the clk pin and the first branch form the trunk, which is routed on M6
@@ -153,10 +153,6 @@ if {!$own_trunk} {
   lassign [$trunk_end getLocation] root_x root_y
   puts [format "cts: trunk of %d buffers to the root at (%.1f, %.1f), tree from %s" \
     $trunk_buffers [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [$root_net getName]]
-}
-
-if {[info exists clock_trim_quantile]} {
-  source scripts/clock_trim.tcl
 }
 
 # port budgets follow the tree

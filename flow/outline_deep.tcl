@@ -11,6 +11,14 @@ set slow_libs [lmap lib $slow_libs {string map {fakeram7_64x256 fakeram7_256x256
 # SRAM clock gates, as in release 3.0
 set sram_clock_gates 1
 
+# clock tree
+# The SRAM gates stay on the clock net, where the tree builder balances them with the register
+# gates. Hooked up after the tree, they took nets up to 210 um away in this outline and arrived
+# up to 70 ps after the registers' mean. Each register gate moves to the median of its registers
+# before the tree is built.
+set sram_gates_on_tree 1
+set clock_gates_to_registers 1
+
 # pins
 set pin_order flow/pin_order_deep.tsv
 
@@ -30,8 +38,9 @@ set gate_lag 54
 # cells, with the sixteen slots) places about 20,100 um2 of cells, and release 3.0 grew 13% from
 # placement to its final cell area, so about 22,800 um2 of cells and 25,137 um2 of SRAMs need about
 # 79,900 um2 of core. Both candidates of the trial take that core area.
-# FLOORPLAN picks the candidate: three_sides (A) or four_columns (B).
-set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "three_sides"}]
+# FLOORPLAN picks the candidate: four_columns (B) or three_sides (A). B is taken, because routed
+# it meets setup with margin and its tree reaches the registers earliest.
+set floorplan [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "four_columns"}]
 set utilization_ceiling 0.65
 set die_area_limit 85500.0
 set aspect_limit 1.2
