@@ -31,15 +31,15 @@ printf 'Warning: There are 2 unclocked register/latch pins.\n  spare_0_0_11/CLK\
 printf 'source flow/check_setup.tcl\ncheck_setup_clean selftest %s\n' "$build/check_setup.rpt" > "$build/check_setup.tcl"
 expect_fail check_setup tclsh "$build/check_setup.tcl"
 
-# a placed design with the first bank turned the wrong way: the low-power layout of the compact
-# derivative, the design in work, with its own settings
-placed=${BUILD_DIR:-build}/compact_lp/place/serpens_cpb.def
+# a placed design with the first bank turned the wrong way: the deep derivative, the design in
+# work, with its own settings
+placed=${BUILD_DIR:-build}/deep/place/serpens_cpb.def
 if [ -f "$placed" ]; then
-  export OUTLINE=compact VARIANT=lp
+  export OUTLINE=deep
   sed -E '/- u_vb0\.u_ram /s/ FN ;/ N ;/' "$placed" > "$build/turned_bank.def"
   expect_fail floorplan python3 scripts/check_floorplan.py --def "$build/turned_bank.def" --settings flow/settings.tcl
   # ret_data[0] moved onto the place of ret_data[1]
-  sed -E 's/FIXED \( 42 65196 \)/FIXED ( 42 65388 )/' "$placed" > "$build/swapped_pin.def"
+  sed -E 's/FIXED \( 42 99228 \)/FIXED ( 42 99420 )/' "$placed" > "$build/swapped_pin.def"
   expect_fail pin_order python3 scripts/check_floorplan.py --def "$build/swapped_pin.def" --settings flow/settings.tcl
   # a spare flop renamed out of the spare cells is a plain flop off the chains
   sed -E 's/^( *- )spare_0_0_11 DFFHQN/\1kept_0_0_11 DFFHQN/' "$placed" > "$build/unnamed_spare.def"
@@ -60,7 +60,7 @@ text = text.replace("( u_vb0.u_gate.u_icg CLK )", "( u_vb0.u_gate.u_icg CLK ) ( 
 open(sys.argv[2], "w").write(text)
 EOF
   expect_fail sram_gates python3 scripts/check_sram_gates.py "$build/ungated_bank.def" --settings flow/settings.tcl
-  unset OUTLINE VARIANT
+  unset OUTLINE
   # a start layout other than the one released, and a splice of a net that the router left unrouted
   expect_fail eco_start make -s check-start OUTLINE=compact ECO=eco2 START_DEF="$placed"
   grep -m 1 "( u_vb0.u_ram ce_in )" "$placed" | awk '{ print $2 }' > "$build/unrouted_net.txt"
