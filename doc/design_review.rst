@@ -558,3 +558,83 @@ the plan only, by reading.
      - open: a local ``.ci/run`` on a clean clone of 4118b6f with an
        empty HOME passed in 1,203 s, 3 s over 20 minutes, beside the
        recording sign-off and two power runs (load about 20 on 15 cores)
+
+Review of the deep derivative
+-----------------------------
+
+The plan of release 4.0 (``serpens_cpb_deep``: release 3.0's function with
+sixteen resident slots in nine 256x256 SRAMs, in a new layout) was reviewed
+before its first run, from the requirements and the plan only, by reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 25 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - Release 3.0's bench has twelve runs, the most that sign-off allows.
+       A thirteenth for ``clusters_held`` fails the design check, and
+       dropping it loses the only case in which slots s and s + 8 are
+       resident together.
+     - breaks sign-off
+     - The new scenarios join existing runs: the slot order and the reset
+       with every slot busy join the main reset run, and the held sink
+       joins the stalls run.
+     - sign-off's design and bench checks on the deep configuration
+     - fixed: design 14 of 14, bench 16 of 16 in twelve runs, 26 s for
+       the bench check, ``bench_clusters_held`` 16 (run record "Deep
+       derivative: trial")
+   * - D2
+     - A bench cannot reach inside the design, so an SRAM clock activity
+       check in the bench is refused or left out, and gate-held-open
+       mutants survive again. No run raises ``scan_en``.
+     - misses the goal
+     - Assertions in the SRAM wrapper's RTL; the main reset run raises
+       ``scan_en`` for six cycles and then resets; the same assertions on
+       a patched copy of release 3.0's wrapper with its mutant 17.
+     - ``make survivor-checks``; sign-off's bench check
+     - fixed: mutant 17 fails all twelve runs on the wrapper's check in
+       release 3.0's copy and in the derivative, survivors 20 and 110 fail
+       all twelve on the bounds and difference unit checks, and the
+       unmutated copies pass (Mutants record, section "Release 4.0")
+   * - D3
+     - The quantizer's per-slot minimum and exponent copies are selected by
+       slot on the plane and vertex coders' worst paths, and a sixteen-way
+       select costs about 40 to 70 ps at SS.
+     - breaks setup
+     - Sixteen entries in fill's slot table only, and four working entries
+       in the back end, loaded when gather starts a slot.
+     - ``make path-classes STAGE=place`` against release 3.0's
+     - fixed: the exponent, plane and vertex coder classes stand at
+       +29.1, +29.4 and -29.8 ps at placement on floorplan A (release 3.0:
+       +41.9, +10.5 and -5.3 ps)
+   * - D4
+     - Insertion grows about 0.28 ps an um of die width plus height, and
+       release 3.0's gates added 6.4 ps, so floorplan A starts near 352 ps
+       and B near 356 ps against 350.
+     - breaks the clock target
+     - Tree structure changed first, a tree on the first synthesis in each
+       candidate outline, and an outline taken only with 10 ps to spare at
+       SS.
+     - the clock report on routed trial layouts of both candidates
+     - open: the trunk with H-tree taps was later than the released tree;
+       routed, the released tree step reached 385.0 ps on A and 353.5 to
+       392.6 ps on B, and B with the SRAM gates on the clock net and the
+       register gates at their registers reaches 354.2 ps at SS (skew
+       45.5 ps), 4.2 ps over the limit (record "Deep derivative clock
+       tree")
+   * - D5
+     - CI took 1,203 s at release 3.0, and the derivative adds a bench and a
+       larger placement, about 1,360 s.
+     - breaks CI
+     - Checks leave only where a hash shows that nothing changed, and the
+       README names them: release 3.0's placement, equivalence and early
+       check, and the bench runs of releases 1.2 and 2.1, whose patched
+       sources are compared by hash.
+     - a local ``.ci/run`` before the first landing
+     - DRAFT

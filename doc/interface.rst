@@ -165,8 +165,8 @@ A beat is sent at a rising edge at which ``leaf_valid`` and ``leaf_ready`` are
 both high. While ``leaf_valid`` is high and ``leaf_ready`` low, ``leaf_data``
 and ``leaf_last`` hold. Leaves leave in the order in which their headers were
 taken. The consumer may hold ``leaf_ready`` low for any number of cycles; the
-block then stops taking clusters once its four slots are full, and loses
-nothing.
+block then stops taking clusters once its four slots are full (sixteen in
+release 4.0), and loses nothing.
 
 Register port
 -------------
@@ -209,7 +209,8 @@ write.
      - ``STATUS``
      - RO
      - 0
-     - 3:0 slot busy, 7:4 slot ready
+     - 3:0 slot busy, 7:4 slot ready; in release 4.0 15:0 slot busy, 31:16
+       slot ready
    * - 0x000C
      - ``ERROR``
      - RW1C
@@ -248,7 +249,7 @@ write.
    * - 0x0028
      - ``REVISION``
      - RO
-     - 0x00000201 (2.1), 0x00000300 (3.0)
+     - 0x00000201 (2.1), 0x00000300 (3.0), 0x00000400 (4.0)
      - 15:8 base layout, 7:0 metal revision, from release 2.1 on
 
 A counter (0x0010 to 0x0024) counts by one in each ``clk`` cycle with its
@@ -299,12 +300,20 @@ from release 2.1 on. Software tells the releases apart as below.
      - 1.125 GHz
      - saturate
      - 0x00000300, metal revision 0 of base layout 3 (the low-power layout)
+   * - 4.0
+     - ``serpens_cpb_deep``
+     - 1.125 GHz
+     - saturate
+     - 0x00000400, metal revision 0 of base layout 4 (the deep derivative)
 
 No register tells releases 1.0 to 2.0 apart. Counter behaviour and speed
 grade separate releases 1.0, 1.1 and 1.2. Release 2.0 has the function and
 speed of the 1.125 GHz product of release 1.2 and differs from it in layout
 only, which software cannot see. Release 3.0 differs from release 2.1 at the
-ports and registers only in the value of ``REVISION``.
+ports and registers only in the value of ``REVISION``. Release 4.0 holds
+sixteen clusters where the others hold four. Software sees it in
+``REVISION`` and in ``STATUS``, whose slot busy bits move to 15:0 and slot
+ready bits to 31:16. Slots are taken in order 0 to 15 and then 0 again.
 
 Where requests meet
 -------------------
@@ -345,7 +354,8 @@ Where requests meet
      - Bit 0 stays set.
    * - A register write to ``REVISION``
      - Ignored, and acknowledged like any write. ``REVISION`` keeps its
-       value (0x00000201 in release 2.1, 0x00000300 in release 3.0).
+       value (0x00000201 in release 2.1, 0x00000300 in release 3.0,
+       0x00000400 in release 4.0).
    * - A write to ``CONTROL`` and an event in one cycle
      - The event counts under the enable that held before the edge.
    * - A register access during a main reset

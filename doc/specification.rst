@@ -536,7 +536,8 @@ register read as zero and ignore writes.
      - ``STATUS``
      - RO
      -
-     - bits 3:0 slot busy, bits 7:4 slot ready
+     - bits 3:0 slot busy, bits 7:4 slot ready (release 4.0: bits 15:0
+       slot busy, bits 31:16 slot ready)
    * - 0x000C
      - ``ERROR``
      - RW1C
@@ -575,7 +576,8 @@ register read as zero and ignore writes.
    * - 0x0028
      - ``REVISION``
      - RO
-     - 0x00000201 in release 2.1, 0x00000300 in release 3.0
+     - 0x00000201 in release 2.1, 0x00000300 in release 3.0, 0x00000400 in
+       release 4.0
      - from release 2.1 on, bits 7:0 metal revision, bits 15:8 base layout,
        other bits read 0
 
@@ -597,7 +599,8 @@ leaves bit 0 set.
 ``ID`` reads the same in every release. ``REVISION`` gives the base layout
 and its metal revision. It reads 0x00000201 in release 2.1 (metal revision 1
 of base layout 2, the compact derivative) and 0x00000300 in release 3.0
-(metal revision 0 of base layout 3, the low-power layout). Releases 1.0, 1.1,
+(metal revision 0 of base layout 3, the low-power layout) and 0x00000400 in
+release 4.0 (base layout 4, the deep derivative). Releases 1.0, 1.1,
 1.2 and 2.0 have no register at 0x0028, so it reads 0 in them. A write to
 ``REVISION`` is ignored and acknowledged like any other write.
 
@@ -1034,6 +1037,135 @@ Release 2.0's figures are those of its closing sign-off run (run record
 of its recording run (run record "Release 3.0: the low-power layout"). The
 streaming row is sign-off's power check alone over the workload's streaming
 cycles (``make stream-power``).
+
+Deep derivative (release 4.0)
+-----------------------------
+
+``serpens_cpb_deep`` keeps sixteen clusters resident, where the releases
+before it keep four. A slot is freed only when its leaf's last beat is
+taken, so a node writer that holds ``leaf_ready`` low while it writes a block
+of nodes stops a four-slot block after the fourth cluster of a batch. With
+sixteen slots the block takes a batch of sixteen whole while the leaf stream
+waits. Ports, leaf format, budgets, clocks, modes, the other registers and
+the throughput on the reference workload (48 cycles a cluster) are those of
+the 1.125 GHz block. Its RTL is release 3.0's with the ``eco/deep`` patches
+applied on top, and ``make OUTLINE=deep`` builds it in ``build/deep`` with
+``flow/outline_deep.tcl`` added to release 1.0's settings. It is a new
+layout with its own outline, pins, supply straps and abstract, so it is not a
+drop-in for any release.
+
+Slots and working entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots are used in order 0 to 15 and then 0 again by every unit. Fill's slot
+table holds sixteen entries of header fields, box, ready, busy and error,
+each slot's group behind a clock gate of its own as in the releases before.
+``STATUS`` shows slot busy in bits 15:0 and slot ready in bits 31:16, and a
+main reset empties all sixteen slots.
+
+Between the start of gather and a leaf's last beat at most three slots are
+in flight, so the back end keeps four working entries. Slot s is loaded into
+entry s mod 4 when the slot is ready, the entry is free and the quantizer's
+exponent unit is idle. The entry takes the slot's number, ID, vertex and
+triangle counts and error flag, and the exponent unit starts on the same edge
+from the slot's minimum and maximum. Gather starts the entry's triangle fetch
+once its exponents are ready, as in release 3.0. Gather, bounds, the
+quantizer and the packer index their state by entry (2 bits), so the
+quantizer's minimum and exponent copies and the coders' selects stay
+four-way. A sixteen-way select on the plane and vertex coders' paths would
+cost 40 to 70 ps at SS. The scheduler, triangle fetch and vertex coder carry
+the entry's 4-bit slot number to the SRAM addresses. When a leaf's last beat
+is taken, its entry and its slot in the table are freed together.
+
+.. list-table:: SRAM word addresses of the deep derivative
+   :header-rows: 1
+
+   * - SRAM
+     - Word address (8 bits)
+   * - vertex bank
+     - slot (4 bits), vertex bits 7:4
+   * - triangle buffer
+     - slot (4 bits), triangle bits 6:3
+
+Sixteen clusters of 256 vertices and 128 triangles thus fill each SRAM
+exactly.
+
+SRAMs
+~~~~~
+
+All nine buffers are ``fakeram7_256x256`` (256 words of 256 bits, 33.25 x
+84.0 um, pins on the west edge on M4, with the address, enable and clock pins
+at the north end of that edge, 79.4 to 83.7 um). Its timing and power view is
+that of the 64x256 (read data 218 ps after the clock, 1.345 pJ on each clock
+edge) with an 8-bit address. The wrapper ``cpb_sram_256x256`` keeps release
+3.0's clock gate, with the same enables (section "SRAM clock gates").
+
+The wrapper carries two assertions for simulation. A rising edge at the SRAM
+clock pin must come in a cycle with the chip enable or ``scan_en`` high, and
+every cycle with the chip enable high must bring one. The wrapper counts the
+edges of the gated clock, samples the chip enable and ``scan_en`` at the
+rising edge of ``clk`` and compares at the falling edge.
+
+The specification takes 6 mW for each 64x256 SRAM. Because the 256x256 view
+charges the same energy per edge, which an array of four times the rows would
+not, the derivative takes that figure scaled by the views' cell area, 6 x
+2,751.9 / 1,517.4 = 10.9 mW, rounded up to 11.0 mW, for the drop and for
+power. The nine SRAMs take 99.0 mW of the 137.0 mW limit on the workload at
+TT, which leaves at most 38.0 mW for the block's own design (release 3.0:
+34.1 mW).
+
+Sizes
+~~~~~
+
+Release 3.0 synthesized 98,211 cells. Twelve more slots add 2,904 flops, and
+with their clock gates, the sixteen-way selects into the working entries and
+the wider addresses the estimate was 105,000 cells. The nine SRAMs take
+25,137 um2 (14,004 um2 for the 64x256). The shader engine keeps release 1.0's
+slot grown by the SRAMs alone, so the die is at most 74,405 + 9 x (2,793 -
+1,556) = 85,500 um2, a rectangle whose longer side is at most 1.2 times the
+shorter. The measured figures are in the run record "Deep derivative: trial".
+
+Floorplan
+~~~~~~~~~
+
+The derivative takes floorplan B, four columns. The die is 298.512 x 272.160
+um (81,243 um2, longer side 1.097 times the shorter) around a core of
+296.352 x 270.000 um. The eight banks stand in four columns of two against
+the north edge: VB0 and VB1 in the outer west column and VB2 and VB3 in the
+inner west column, mirrored (MY) so that their pins face east, and VB4 to
+VB7 in the inner and outer east columns (R0), pins facing west. The inner
+columns face each other across a 72 um channel, and each outer column faces
+the back of its inner one across a 15 um pin channel. The triangle buffer
+stands at the south edge below the east half of the center channel. Placement
+puts about half of fill's registers in the center channel, and the crossbar,
+with most of its operand registers, in the band of about 101 um under the
+banks, next to the lower banks' read data pins. The pins keep release 1.0's edges, layers, order and pitches
+(``flow/pin_order_deep.tsv``), with the clock and register port pins at the
+southwest corner.
+
+Floorplan A (three sides: three banks down each side, a pair in the north
+center and the triangle buffer in the south center) routed with less wire,
+but its routed trial missed setup and reached 385.0 ps of insertion, where B
+met setup with 27.7 ps and reached 353.5 ps on the same netlist. The
+comparison is in the run record "Deep derivative: floorplans A and B at
+placement and global route".
+
+Clock tree
+~~~~~~~~~~
+
+The 350 ps of insertion are split as in release 1.0: 85 ps for the trunk
+from the ``clk`` pin to the tree's root and 265 ps for the tree below it,
+which holds one gate and the leaf buffers. The trunk is three buffers on the
+released trunk rule (0.16 um, double spacing, M6 and M7) to a root near the
+center of the registers. Below it the tree builder uses SLVT buffers
+(BUFx4 to BUFx12f). Before the tree is built, each register gate of
+``clk`` moves to the median of its registers, and each SRAM gate moves
+beside its SRAM's clock pin and stays on the clock net, so the builder
+balances both kinds of gate with the registers. The best routed tree so far
+stands at 354.2 ps at SS (trunk 69.6 ps, tree 284.6 ps), 4.2 ps over the
+limit, with skew 45.5 ps. The latest registers are fill's slot table, whose
+sixteen gated groups each spread over fill's area. The run record "Deep
+derivative clock tree" has the attempts.
 
 Unit interfaces
 ---------------

@@ -1,14 +1,15 @@
-Deep derivative clock trunk
-===========================
+Deep derivative clock tree
+==========================
 
 The released tree is built by the tree builder from the ``clk`` pin at the
 southwest corner. Its insertion grows with the die's width plus height, and
 the deep derivative's outlines put it over the 350 ps limit. This record
-covers a first attempt at a tree of another structure: a trunk of the
-project's own from the pin to the core center, optional H-tree taps, and the
-tree builder only below the taps. The attempt does not reach the released
-tree's figures on any placement, so it is built only on request
-(``CLOCK_TRUNK=1``) and the derivative keeps the released tree for now.
+covers the attempts at a tree that meets it: a trunk of the project's own
+with H-tree taps below it (built only with ``CLOCK_TRUNK=1``, since it never
+reached the released tree's figures), and then routed trials of the
+builder's options, of register gates moved to their registers, of the SRAM
+gates left on the clock net and of trimming the late branches. The best
+routed tree, on floorplan B, reaches 354.2 ps at SS.
 
 Structure
 ---------
@@ -211,21 +212,200 @@ The latest pins show where the time goes (SS, estimate):
 * Built from listed nets, the gated branches are balanced only as far as the
   tap trees see the time behind each gate, and skew is 52 to 107 ps.
 
-Open
-----
+Routed trials
+-------------
 
-No outline can be taken on these figures: with the released tree A's
-estimate is 66.6 ps and B's 83.8 ps over the 340 ps that an outline needs. Further attempts would
-split the widely spread gates by region (a copy of each gate for each
-quadrant, with its enable's slack checked at placement), put the tap trees
-under a depth limit of the builder's own, and let the routed trunk's
-extraction, rather than the M5 estimate, judge the trunk.
+The placement estimate prices every clock wire as M5 without vias and comes
+out 20 to 75 ps over the extracted tree, so the trials below were judged on
+routed layouts: ``make final OUTLINE=deep THREADS=4`` to ``6`` in a clean
+clone of the named commit with the settings lines added at the end of
+``flow/outline_deep.tcl`` (``FLOORPLAN=four_columns`` for B), then ``make
+clock-report OUTLINE=deep``. The settings are those of the tree step at
+82e0f8b. A layout from RTL takes 4 to 7 minutes and the report 4 to 5, so
+every idea went to a routed tree. The insertion is the latest arrival with
+the late derate, over every flop and SRAM clock pin.
+
+.. list-table:: Routed trees at SS (ps)
+   :header-rows: 1
+
+   * - Commit
+     - Floorplan
+     - Tree step settings
+     - Insertion / skew
+     - Trunk / tree
+     - Setup WNS
+   * - 43bfebd
+     - A
+     - released tree step
+     - 385.0 / 90.6
+     - 83.5 / 301.5
+     - -15.11
+   * - 56557ce
+     - A
+     - ``clock_gates_to_registers``
+     - 377.4 / 76.0
+     - 82.6 / 294.8
+     - +3.42
+   * - 56557ce
+     - A
+     - as above, ``-max_skew 40``
+     - 376.6 / 78.1
+     - 81.8 / 294.8
+     - +14.41
+   * - 56557ce
+     - A
+     - as above, ``-max_skew 40 -apply_ndr full``
+     - 374.9 / 75.7
+     - 82.8 / 292.1
+     - +16.02
+   * - 43bfebd
+     - A
+     - as above, with ``-may_skew 0 -useful_skew 0`` too
+     - 374.9 / 75.7
+     - 82.8 / 292.1
+     - +16.02
+   * - 43bfebd
+     - A
+     - as above, ``-tree_buf BUFx16f_ASAP7_75t_SL``
+     - 372.4 / 66.0
+     - 82.6 / 289.8
+     - +9.27
+   * - 43bfebd
+     - A
+     - gates moved, ``-max_skew 20 -may_skew 0 -useful_skew 0 -apply_ndr full``
+     - 386.7 / 46.3
+     - 89.8 / 297.0
+     - -3.42
+   * - 56557ce
+     - A
+     - gates moved, ``-clone_clock_gates``
+     - 380.2 / 128.9
+     - 78.4 / 301.9
+     - -34.01
+   * - 56557ce
+     - A
+     - gates moved, ``-max_skew 40``, sinks clustered by 30 within 100 um
+     - 396.3 / 58.6
+     - 76.9 / 319.3
+     - -15.48
+   * - 56557ce
+     - A
+     - ``-max_skew 40`` alone
+     - 384.2 / 90.2
+     - 81.0 / 303.2
+     - -66.37
+   * - 56557ce
+     - B
+     - released tree step
+     - 353.5 / 65.3
+     - 
+     - +27.67
+   * - 43bfebd
+     - B
+     - ``clock_gates_to_registers``
+     - 358.9 / 58.0
+     - 80.9 / 278.1
+     - +22.32
+   * - 43bfebd
+     - B
+     - gates moved, ``-max_skew 40 -may_skew 0 -useful_skew 0 -apply_ndr full -tree_buf BUFx16f_ASAP7_75t_SL``
+     - 402.8 / 61.6
+     - 92.7 / 310.1
+     - +0.05
+   * - 4bee082
+     - B
+     - released tree step
+     - 392.6 / 93.0
+     - 80.7 / 311.9
+     - +23.28
+   * - 4bee082
+     - B
+     - ``sram_gates_on_tree``
+     - 356.8 / 51.7
+     - 78.9 / 278.0
+     - +9.60
+   * - 4bee082
+     - B
+     - ``sram_gates_on_tree``, ``clock_gates_to_registers``
+     - 354.2 / 45.5
+     - 69.6 / 284.6
+     - +10.85
+   * - 4bee082
+     - B
+     - ``clock_trim_quantile`` 0.9 (late branches sized up)
+     - 366.8 / 64.4
+     - 80.2 / 286.6
+     - +11.65
+   * - 4bee082
+     - B
+     - ``sram_gates_on_tree``, trim
+     - 350.6 / 50.7
+     - 77.7 / 272.9
+     - +0.04
+   * - 4bee082
+     - B
+     - ``sram_gates_on_tree``, gates moved, trim
+     - 359.4 / 50.5
+     - 69.9 / 289.5
+     - +9.31
+
+The first row's insertion came from one branch: the 96 registers of
+``u_quant.u_exponent.g_copy[1]`` (375 to 385 ps), whose gate placement had
+left at (143.9, 140.9) while the registers lie 90 um east, behind a BUFx4
+that drives 25 fF. Every other register of that layout arrived by 352.4 ps,
+and the registers' mean was 333.8 ps. Moving each register gate to the
+median of its registers removes such branches.
+
+The builder's own figures stay at 320 to 348 ps whatever the options, while
+the timer, with the 5% late derate and the extracted wires, sees 45 to 90 ps
+of skew. Options that bound or forbid skew on purpose change the routed
+figures by less than the draw does: the same settings on two netlists moved
+B from 353.5 to 392.6 ps. ``-clone_clock_gates`` and larger sink clusters
+made it worse.
+
+On B with the released tree step the latest pins were the SRAMs (u_vb4 at
+392.6 ps). The step hooks each SRAM gate to a tree net after the tree, and
+in B's top row of banks, whose clock pins lie 5 um under the north edge, it
+took nets up to 210 um away and missed the registers' mean by up to 71 ps.
+Left on the clock net beside its SRAM, each gate is balanced by the builder
+like the register gates, and the SRAMs then arrive at 307 to 342 ps.
+
+A first trim moved each late branch onto an earlier tree net nearby. The
+wire it added slowed every other branch of that net, and the estimate's
+latest register rose from 324.9 to 358.6 ps (B) and from 326.7 to 361.7 ps
+(A), with routed figures of 368.9 and 387.6 ps. The second, in 82e0f8b,
+sizes up the cells of late branches instead. It raised the estimate's
+latest too (329.4 to 339.8 ps), because the larger inputs load the branches
+above, and the routed figures move within the draw's range, so it was not
+kept.
+
+Choice and open
+---------------
+
+Floorplan B is taken with ``sram_gates_on_tree`` and
+``clock_gates_to_registers`` (e754f37): 354.2 ps at SS, 276.7 at TT and
+237.1 at FF, skew 45.5, 41.3 and 40.7 ps, trunk 69.6 ps, on the trial layout
+of 4bee082. That is 4.2 ps over the 350 ps limit, not the 10 ps under it on
+which the plan would take an outline. Three different structures have been
+tried (the project's own trunk with H-tree taps, the builder's options with
+the gates at their registers, and the SRAM gates on the tree with late
+branches trimmed), so the insertion stays open with this figure as the best.
+The latest registers are now fill's slot table (the header and box groups of
+slots 5, 11 and 15 at 344 to 357 ps), whose sixteen groups each spread over
+fill's area, since every bit of the table sits beside its sixteen-way
+select.
 
 Not checked
 -----------
 
-* No tree was routed, so no figure here is a sign-off figure, and the
-  estimate's 20 ps against routing on release 3.0 is one sample.
+* No trial layout went through sign-off: every figure is the project's
+  clock report on the flow's own extraction. Each trial is one placement
+  draw, and the draw alone moved B by 39 ps, so differences under about
+  15 ps between rows are not resolved.
+* On the chosen settings the one-gate check passes (nine SRAMs, each behind
+  exactly one gate, 11 cells from ``clk``) and the gate enables' worst setup
+  slack after the tree is 91.3 ps at SS. The SRAM gates come out of the
+  builder as ``ICGx1`` and ``ICGx2`` of the LVT library.
 * The clock tree stage with ``CLOCK_TRUNK=1`` ran to the end on a copy of A's
   placement (registers' mean arrival 377.2 ps at SS before repair). After its
   repair setup stood at -68.11 ps at SS and hold at +10.15 ps at FF, with
@@ -234,8 +414,6 @@ Not checked
   397.9 / 64.4 ps at TT and 351.4 / 62.4 ps at FF (insertion / skew). The
   one-gate check was not run on it, and the released tree was not taken
   through the stage on A for comparison.
-* The cts stage's content stamp does not list ``scripts/clock_trunk.tcl``, so
-  a change to that script alone does not rerun the stage.
 * The released products' final DEFs were not rebuilt. The clock tree stage
   run on a copy of release 3.0's placement wrote a DEF equal to release 3.0's
   own (sha256 bc5a5800...), and the SRAM side test now also takes R180, which

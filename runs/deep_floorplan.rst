@@ -470,7 +470,7 @@ registers spread from x 88 to 247 um into the east strip, so they arrive
 145 ps after the gate's clock pin on average. In B the same registers lie
 between x 149 and 269 um and arrive 113 ps after their gate. Release 3.0's
 released tree came out at 331.8 ps at SS after routing, against an estimate
-of 351.9 ps (Deep derivative clock trunk, Trials on release 3.0's
+of 351.9 ps (record "Deep derivative clock tree", section Trials on release 3.0's
 placement).
 
 Routed layouts
@@ -566,7 +566,7 @@ and in the global route's overflow and crowded gcells, and neither candidate
 has a routing fault. On these figures B is the better floorplan. The outline
 still defaults to A (``three_sides``). Neither candidate leaves the 10 ps of
 insertion to spare at SS on which the outline was to be taken, so the work
-on the tree (Deep derivative clock trunk, Open) is needed with either
+on the tree (record "Deep derivative clock tree") is needed with either
 floorplan.
 
 Not checked
