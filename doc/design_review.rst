@@ -637,4 +637,6 @@ before its first run, from the requirements and the plan only, by reading.
        check, and the bench runs of releases 1.2 and 2.1, whose patched
        sources are compared by hash.
      - a local ``.ci/run`` before the first landing
-     - DRAFT
+     - fixed: a local ``.ci/run`` on a clean clone of bca7fc2 with an
+       empty HOME passed in 771 s, beside a rebuild of four released
+       layouts; the seven released final DEFs hash as released

@@ -414,7 +414,8 @@ Not checked
   397.9 / 64.4 ps at TT and 351.4 / 62.4 ps at FF (insertion / skew). The
   one-gate check was not run on it, and the released tree was not taken
   through the stage on A for comparison.
-* The released products' final DEFs were not rebuilt. The clock tree stage
-  run on a copy of release 3.0's placement wrote a DEF equal to release 3.0's
-  own (sha256 bc5a5800...), and the SRAM side test now also takes R180, which
-  no released SRAM uses (each released final DEF places its SRAMs N or FN).
+* The released products' final DEFs were rebuilt in clean clones of
+  2a97aad (releases 1.0, 2.0 and 2.1) and bca7fc2 (1.1, both of 1.2, and
+  3.0), after the last change to the tree step, and all seven hash as
+  released. No released SRAM is placed R180, which the SRAM side test now
+  also takes.

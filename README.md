@@ -15,7 +15,9 @@ positions, supply straps and abstract are its own. Release 2.1,
 `serpens_cpb_compact_eco2`, is a metal-only revision of the derivative and a
 drop-in for it. Release 3.0, `serpens_cpb_compact_lp`, is a new layout of
 the derivative with each SRAM clocked through a gate of its own, and a
-drop-in for release 2.1. The block is flat, so its only sign-off level is the
+drop-in for release 2.1. Release 4.0, `serpens_cpb_deep`, is in work: it
+keeps sixteen clusters resident in nine 256x256 SRAMs, in an outline, pins
+and abstract of its own (see Status). The block is flat, so its only sign-off level is the
 whole design, and that run covers every level.
 
 Release 3.0 draws 88.1 mW on the workload at TT against release 2.0's 107.2
@@ -72,6 +74,50 @@ release 1.0's empty northeast corner and southeast strip (east strip 90.5 to
 66.1 um, rows under the columns 105.0 to 71.0 um).
 
 ## Status
+
+### Release 4.0, serpens_cpb_deep: trial
+
+Release 4.0 is `serpens_cpb_deep`, a derivative of release 3.0 that keeps
+sixteen clusters resident in nine `fakeram7_256x256` SRAMs (256 words of 256
+bits), so that a node writer that holds `leaf_ready` low no longer stops the
+return stream after the fourth cluster of a batch. It is built by `make
+OUTLINE=deep` in `build/deep` from release 3.0's sources with the patches in
+`eco/deep/`, and its settings are `flow/outline_deep.tcl`. `STATUS` shows
+slot busy in bits 15:0 and slot ready in bits 31:16, and `REVISION` reads
+0x00000400. It is **not signed off**: the trial (function, bench, faults,
+release 3.0's survivors, the cell count, the floorplan and the clock tree)
+has landed, and the first full pass through sign-off has not been run.
+
+| Target | Limit | Trial figure | Release 3.0 | Run |
+| --- | --- | --- | --- | --- |
+| Cells at synthesis | at most 105,000 | 103,647 at the first synthesis, 100,206 after the path fixes | 98,220 (same script) | runs/deep_trial.rst, 63487a0 and 4bee082 |
+| Throughput | 48 cycles a cluster | 48 | 48 | sign-off bench, 4bee082 |
+| Clusters held | at least 16 | 16 | 4 | sign-off bench, 4bee082 |
+| Bench | twelve runs within about 40 s | 12 runs, bench check 26 s idle (49 s beside layouts) | 12 runs | sign-off bench, 4bee082 |
+| Planted faults | each fails the bench | 4 of 4 | | `signoff --only faults`, 43bfebd |
+| Release 3.0's survivors 17, 20, 110 | caught by assertions where possible | each fails 12 of 12 runs | survive | `make survivor-checks`, runs/mutants.rst |
+| Die | at most 85,500 um2, aspect at most 1.2 | 298.512 x 272.160 um, 81,243 um2, 1.097 (floorplan B) | 226.800 x 262.170 | outline check, runs/deep_floorplan.rst |
+| Placed timing at SS | within about 5% of 889 ps | B -78.3 ps (A -45.4) | | `make path-classes STAGE=place`, 4bee082 |
+| Clock insertion at SS | at most 350 ps, 10 ps to spare for the outline | 354.2 ps routed (TT 276.7, FF 237.1) | 331.8 | trial layout, runs/deep_clock.rst |
+| Clock skew | at most 80 ps | 45.5 ps at SS (TT 41.3, FF 40.7) | 33.5 | trial layout, runs/deep_clock.rst |
+| Setup at SS, flow's figure | no negative slack | +10.85 ps on the trial layout | | trial layout, 4bee082 with e754f37's settings |
+| Released final DEFs | hash as released | all seven equal (c9f26bbb..., 22c5238e..., c62040c5..., 5bc443d5..., d3360055..., a838c518..., 08406a79...) | | clean clones of 2a97aad and bca7fc2 |
+| CI | within 20 minutes | 771 s, exit 0 | 1,203 s | local `.ci/run`, clean clone of bca7fc2, empty HOME |
+
+Open:
+
+* Clock insertion: the best routed tree (floorplan B, SRAM gates on the
+  clock net, register gates at their registers) reaches 354.2 ps at SS, 4.2
+  ps over the limit and 14.2 ps short of the 10 ps to spare on which the
+  plan takes an outline. Three tree structures have been tried
+  (runs/deep_clock.rst). The latest registers are fill's slot table.
+* Placed timing on B is -78.3 ps (fill's box reduction, whose return stream
+  registers sit on the west edge while B places fill in the center channel),
+  over the 5% aimed at before the first full pass. Routed, the trial layout
+  meets setup at SS.
+* No layout of the derivative has been through sign-off, the views, the
+  drop analysis or the power run, and the deep derivative's own mutant draw
+  and coverage have not been run.
 
 Release 3.0 (commit 1541b0a) is `serpens_cpb_compact_lp`. It is **signed off**:
 from a clean clone of 1541b0a with an empty `build/`, `make signoff
@@ -606,23 +652,29 @@ exceed the machine's 47 GB.
 | --- | --- |
 | `serpens_cpb` (1.0) | the model's unit tests; sign-off's lock, design, bench, coverage and mutants |
 | `serpens_cpb_1200` (1.1) | lock, design |
-| `serpens_cpb_eco1` (1.2) | lock, design, bench on the patched copies |
+| `serpens_cpb_eco1` (1.2) | lock, design; the hashes of its patched copies (`make check-released-sources`) |
 | `serpens_cpb_1200_eco1` (1.2) | lock, design |
 | `serpens_cpb_compact` (2.0) | lock, design; its patched copies compared with ECO 1's (equal, so ECO 1's bench run stands for its bench) |
-| `serpens_cpb_compact_eco2` (2.1) | lock, design, bench on the patched copies |
-| `serpens_cpb_compact_lp` (3.0) | lock, design, bench on the patched copies; the flow through placement with the floorplan and scan check; equivalence of the placed netlist with the patched RTL; the early sign-off run on the placed design |
+| `serpens_cpb_compact_eco2` (2.1) | lock, design; the hashes of its patched copies (`make check-released-sources`) |
+| `serpens_cpb_compact_lp` (3.0) | lock, design, bench on the patched copies |
+| `serpens_cpb_deep` (4.0) | lock, design, bench on the patched copies; the flow through placement with the floorplan and scan check; equivalence of the placed netlist with the patched RTL; the early sign-off run on the placed design |
 | every level | the self-tests of the own checks |
 
 CI leaves out every layout after placement, and so the layouts of releases
 1.0, 1.1, 1.2 and 2.0 and release 2.1's ECO, which starts from release 2.0's
 final layout: a layout and its sign-off take over an hour. Release 1.0's
-placement, equivalence and early check left CI with release 2.0, and release
-2.0's with release 3.0, to keep it near 20 minutes; the released final DEFs
-are rebuilt and compared by hash after each change to a shared script
-instead. CI builds no views, so the self-test of the views comparison is
-reported as not run there. A local `.ci/run` on a clean clone of commit
-4118b6f with an empty HOME passed in 1,203 s (20 minutes, beside the
-recording sign-off and two power runs), with that one part not run. `make views`
+placement, equivalence and early check left CI with release 2.0, release
+2.0's with release 3.0 and release 3.0's with release 4.0, to keep it near 20
+minutes; the released final DEFs are rebuilt and compared by hash after each
+change to a shared script instead. The bench runs of releases 1.2 and 2.1
+left CI with release 4.0: `make check-released-sources` compares the hashes
+of their patched sources, bench models, cases and configurations with
+`tests/released_sources.txt` (72 files, written by `make released-sources`),
+so they run only where those could have changed. CI builds no views, so the
+self-test of the views comparison is reported as not run there. A local
+`.ci/run` on a clean clone of commit bca7fc2 with an empty HOME passed in
+771 s (beside a rebuild of four released layouts), with that one part not
+run. `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
