@@ -563,8 +563,8 @@ do not bear the timing part out. B meets setup with 27.7 ps, needs 9,591
 fewer cells, and its routed tree is 31.5 ps shorter with skew inside the
 limit, where A's skew is 10.6 ps over it. A keeps a lead only in wire length
 and in the global route's overflow and crowded gcells, and neither candidate
-has a routing fault. On these figures B is the better floorplan. The outline
-still defaults to A (``three_sides``). Neither candidate leaves the 10 ps of
+has a routing fault. On these figures B is the better floorplan, and the
+derivative takes it (``four_columns``, the default from e754f37). Neither candidate leaves the 10 ps of
 insertion to spare at SS on which the outline was to be taken, so the work
 on the tree (record "Deep derivative clock tree") is needed with either
 floorplan.
