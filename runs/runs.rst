@@ -289,9 +289,40 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,815 (sign-off)
      - compact_lp.rst
+   * - 43bfebd
+     - clean copy, build/deep (floorplan A)
+     - release 4.0 trial layout, released tree step
+     - flow -15.1
+     - 0
+     - flow 10.6 at FF
+     - 0
+     - 0
+     - not measured
+     - deep_clock.rst
+   * - 56557ce
+     - build_b (floorplan B)
+     - release 4.0 trial layout, released tree step
+     - flow 27.7
+     - 0
+     - flow 13.4 at FF
+     - 0
+     - 0
+     - not measured
+     - deep_floorplan.rst
+   * - 4bee082
+     - clean clone, build/deep (floorplan B)
+     - release 4.0 trial layout, SRAM gates on the clock net, gates at their registers (the settings of e754f37)
+     - flow 10.9
+     - 0
+     - flow 13.3 at FF
+     - 0
+     - 0
+     - not measured
+     - deep_clock.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
 ``model_cycles.rst``, ``compact.rst`` (the compact derivative's floorplan, layouts and closing run), ``eco2.rst`` (release 2.1's metal revision), ``compact_lp_baseline.rst`` and ``compact_lp.rst`` (release 3.0's power baseline, layouts and runs), ``clock_figures.rst`` (the clock report against
 sign-off's timing) and ``sram_grid_vias.rst`` (the grid vias that the
-generator leaves out at two SRAMs).
+generator leaves out at two SRAMs), and for release 4.0 ``deep_trial.rst``,
+``deep_floorplan.rst`` and ``deep_clock.rst``.
