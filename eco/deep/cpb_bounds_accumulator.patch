@@ -1,6 +1,21 @@
 --- a/rtl/cpb_bounds_accumulator.sv
 +++ b/rtl/cpb_bounds_accumulator.sv
-@@ -41,6 +41,7 @@
+@@ -23,8 +23,13 @@
+   localparam logic [31:0] KEY_TOP = 32'h7fffffff;
+   localparam logic [31:0] KEY_BOTTOM = 32'h80000000;
+ 
++  // the halves are compared side by side, which halves the compare's depth
+   function automatic logic below(input logic [31:0] a, input logic [31:0] b);
+-    return {~a[31], a[30:0]} < {~b[31], b[30:0]};
++    logic [15:0] high_a;
++    logic [15:0] high_b;
++    high_a = {~a[31], a[30:16]};
++    high_b = {~b[31], b[30:16]};
++    return (high_a < high_b) | ((high_a == high_b) & (a[15:0] < b[15:0]));
+   endfunction
+ 
+   // the key transform is its own inverse
+@@ -41,6 +46,7 @@
    logic second;
    logic close_first;
    logic close_second;
@@ -8,7 +23,7 @@
    logic [1:0][3:0][23:0] part_index;
    logic [2:0][31:0] merged_min;
    logic [2:0][31:0] merged_max;
-@@ -65,6 +66,7 @@
+@@ -65,6 +71,7 @@
    assign second = (LANES % 4 != 0) && reach > 4'd4;
    assign close_first = reach >= 4'd4 || last;
    assign close_second = second && (reach >= 4'd8 || last);
@@ -16,7 +31,7 @@
  
    always_comb begin
      part_index = '0;
-@@ -78,16 +80,13 @@
+@@ -78,16 +85,13 @@
    end
  
    // merge the open record with the first part
@@ -37,7 +52,7 @@
    end
  
    always_ff @(posedge clk) begin
-@@ -97,7 +96,7 @@
+@@ -97,7 +101,7 @@
      end else begin
        first_valid <= valid && close_first;
        if (valid) begin
@@ -46,7 +61,7 @@
        end
      end
    end
-@@ -110,7 +109,11 @@
+@@ -110,7 +114,11 @@
    );
  
    always_ff @(posedge gated_clk) begin
@@ -59,7 +74,7 @@
        open_min <= part_min[1];
        open_max <= part_max[1];
        open_index <= part_index[1];
-@@ -159,6 +162,18 @@
+@@ -159,6 +167,18 @@
      assign second_max = '0;
    end
  

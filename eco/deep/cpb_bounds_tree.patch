@@ -1,6 +1,21 @@
 --- a/rtl/cpb_bounds_tree.sv
 +++ b/rtl/cpb_bounds_tree.sv
-@@ -29,6 +29,20 @@
+@@ -17,8 +17,13 @@
+   localparam logic [31:0] KEY_TOP = 32'h7fffffff;
+   localparam logic [31:0] KEY_BOTTOM = 32'h80000000;
+ 
++  // the halves are compared side by side, which halves the compare's depth
+   function automatic logic below(input logic [31:0] a, input logic [31:0] b);
+-    return {~a[31], a[30:0]} < {~b[31], b[30:0]};
++    logic [15:0] high_a;
++    logic [15:0] high_b;
++    high_a = {~a[31], a[30:16]};
++    high_b = {~b[31], b[30:16]};
++    return (high_a < high_b) | ((high_a == high_b) & (a[15:0] < b[15:0]));
+   endfunction
+ 
+   function automatic logic [31:0] lower(input logic [31:0] a, input logic [31:0] b);
+@@ -29,6 +34,20 @@
      return below(a, b) ? b : a;
    endfunction
  
@@ -21,7 +36,7 @@
    logic [1:0][LANES-1:0][2:0][31:0] masked_min;
    logic [1:0][LANES-1:0][2:0][31:0] masked_max;
    logic [1:0][PAIRS-1:0][2:0][31:0] pair_min;
-@@ -70,8 +84,14 @@
+@@ -70,8 +89,14 @@
        for (int pair = 0; pair < PAIRS; pair++) begin
          for (int axis = 0; axis < 3; axis++) begin
            if (2 * pair + 1 < LANES) begin

@@ -36,7 +36,16 @@
    input  logic                   slot_free,
    input  logic [1:0]             slot_free_index,
    output logic                   event_cluster,
-@@ -45,8 +49,8 @@
+@@ -38,6 +42,8 @@
+   logic                 in_valid;
+   logic                 in_valid_next;
+   logic [511:0]         in_data;
++  logic [3:0][95:0]     box_records;
++  logic [511:0]         box_data;
+   logic                 in_clk;
+ 
+   expect_t              expect_kind;
+@@ -45,8 +51,8 @@
    logic [5:0]           vertex_beat;
    logic [2:0]           index_beat;
    logic [2:0]           index_beat_next;
@@ -47,7 +56,7 @@
    logic [7:0]           fill_vlast;
    logic [6:0]           fill_tlast;
  
-@@ -62,34 +66,34 @@
+@@ -62,34 +68,34 @@
    logic [1:0]           high_pair;
    logic [1:0]           even_pair;
    logic [1:0]           odd_pair;
@@ -91,7 +100,7 @@
    logic [2:0][31:0]     box_min;
    logic [2:0][31:0]     box_max;
  
-@@ -97,7 +101,7 @@
+@@ -97,7 +103,7 @@
    logic                 index_error;
    logic                 staged_valid;
    logic [511:0]         staged_data;
@@ -100,7 +109,7 @@
    logic [2:0]           staged_beat;
    logic                 staged_final;
    logic                 staged_clk;
-@@ -113,12 +117,31 @@
+@@ -113,12 +119,33 @@
    logic                 tb_low_clk;
    logic                 tb_high_clk;
  
@@ -125,6 +134,8 @@
 +  logic [15:0][2:0][31:0] slot_max;
 +  logic [3:0]           load_slot;
 +  logic [15:0]          load_select;
++  logic [15:0]          min_select;
++  logic [15:0]          max_select;
 +  logic [2:0][31:0]     table_min;
 +  logic [2:0][31:0]     table_max;
 +  logic [31:0]          table_id;
@@ -138,7 +149,30 @@
    logic                 next_is_header;
    logic                 in_leaves;
  
-@@ -184,7 +207,7 @@
+@@ -136,6 +163,22 @@
+     in_data <= ret_data;
+   end
+ 
++  // records for the box reduction
++  // the box takes the records' coordinates from a second input register, which can be placed
++  // next to it when the return stream's pins are far from the box
++  always_ff @(posedge in_clk) begin
++    for (int record = 0; record < 4; record++) begin
++      box_records[record] <= ret_data[128 * record +: 96];
++    end
++  end
++
++  always_comb begin
++    box_data = '0;
++    for (int record = 0; record < 4; record++) begin
++      box_data[128 * record +: 96] = box_records[record];
++    end
++  end
++
+   // beat decode
+   assign vertex_first = vertex_beat == 6'd0;
+   assign vertex_last = vertex_beat == fill_vlast[7:2];
+@@ -184,7 +227,7 @@
          vertex_beat <= '0;
          index_beat <= '0;
          fill_slot <= header_slot;
@@ -147,7 +181,50 @@
        end else begin
          if (take_vertex) begin
            vertex_beat <= vertex_beat + 6'd1;
-@@ -378,15 +401,21 @@
+@@ -285,7 +328,7 @@
+     .beat_last    (vertex_last),
+     .beat_slot    (fill_slot),
+     .record_valid (record_valid),
+-    .beat_data    (in_data),
++    .beat_data    (box_data),
+     .pair_valid   (pair_valid),
+     .pair_slot    (pair_slot),
+     .result_valid (box_valid),
+@@ -295,21 +338,30 @@
+   );
+ 
+   // index range check
++  // the error is formed for a full beat and for the last beat, and index_last picks one, which
++  // keeps the beat count off the reduction
+   always_comb begin
+-    index_error = 1'b0;
++    logic full_error;
++    logic last_error;
++    full_error = 1'b0;
++    last_error = 1'b0;
+     checked_data = '0;
+     for (int triangle = 0; triangle < 16; triangle++) begin
+       logic present;
+-      present = ~index_last | (4'(triangle) <= fill_tlast[3:0]);
++      logic in_last;
++      in_last = 4'(triangle) <= fill_tlast[3:0];
++      present = ~index_last | in_last;
+       for (int corner = 0; corner < 3; corner++) begin
+         logic [7:0] index;
+         logic       in_range;
+         index = in_data[32 * triangle + 8 * corner +: 8];
+         in_range = index <= fill_vlast;
+         checked_data[32 * triangle + 8 * corner +: 8] = (present && in_range) ? index : 8'd0;
+-        index_error = index_error | (present & ~in_range);
++        full_error = full_error | ~in_range;
++        last_error = last_error | (in_last & ~in_range);
+       end
+     end
++    index_error = index_last ? last_error : full_error;
+   end
+ 
+   // staged index beat
+@@ -378,15 +430,21 @@
    end
  
    // slot table
@@ -177,7 +254,7 @@
      end
    end
  
-@@ -402,33 +431,36 @@
+@@ -402,33 +460,36 @@
        slot_busy <= busy_next;
  
        // slots become ready in order, because a tail word can reach its bank ahead of an older head
@@ -224,7 +301,7 @@
      logic             header_clk;
      logic             box_clk;
      logic [31:0]      id;
-@@ -439,7 +471,7 @@
+@@ -439,7 +500,7 @@
  
      cpb_clock_gate u_header_gate (
        .clk         (clk),
@@ -233,7 +310,7 @@
        .test_enable (scan_en),
        .gated_clk   (header_clk)
      );
-@@ -452,7 +484,7 @@
+@@ -452,7 +513,7 @@
  
      cpb_clock_gate u_box_gate (
        .clk         (clk),
@@ -242,7 +319,7 @@
        .test_enable (scan_en),
        .gated_clk   (box_clk)
      );
-@@ -469,6 +501,106 @@
+@@ -469,6 +530,111 @@
      assign slot_max[slot] = maximum;
    end
  
@@ -253,7 +330,8 @@
 +
 +  // slot table read
 +  // the table is read through load_select, a one-hot copy of load_slot, which keeps the sixteen-way
-+  // decode off these paths
++  // decode off these paths. The boxes are read through copies of their own, min_select and
++  // max_select, to split the select's fanout.
 +  always_comb begin
 +    table_min = '0;
 +    table_max = '0;
@@ -262,8 +340,8 @@
 +    table_tlast = '0;
 +    table_error = 1'b0;
 +    for (int slot = 0; slot < 16; slot++) begin
-+      table_min = table_min | (load_select[slot] ? slot_min[slot] : '0);
-+      table_max = table_max | (load_select[slot] ? slot_max[slot] : '0);
++      table_min = table_min | (min_select[slot] ? slot_min[slot] : '0);
++      table_max = table_max | (max_select[slot] ? slot_max[slot] : '0);
 +      table_id = table_id | (load_select[slot] ? slot_id[slot] : '0);
 +      table_vlast = table_vlast | (load_select[slot] ? slot_vlast[slot] : '0);
 +      table_tlast = table_tlast | (load_select[slot] ? slot_tlast[slot] : '0);
@@ -298,6 +376,8 @@
 +    if (rst) begin
 +      load_slot <= '0;
 +      load_select <= 16'd1;
++      min_select <= 16'd1;
++      max_select <= 16'd1;
 +      loaded <= 1'b0;
 +      entry_ready <= '0;
 +    end else begin
@@ -305,6 +385,8 @@
 +      if (entry_load) begin
 +        load_slot <= load_slot + 4'd1;
 +        load_select <= {load_select[14:0], load_select[15]};
++        min_select <= {min_select[14:0], min_select[15]};
++        max_select <= {max_select[14:0], max_select[15]};
 +      end
 +      for (int entry = 0; entry < 4; entry++) begin
 +        if (entry_load && load_slot[1:0] == 2'(entry)) begin
@@ -349,7 +431,7 @@
    // ready for the next beat, counting this cycle's grants to take a vertex beat every cycle
    always_comb begin
      case (expect_next)
-@@ -488,10 +620,26 @@
+@@ -488,10 +654,27 @@
      ret_ready <= rst_n & (rst | ((~in_valid_next | in_leaves) & ~(next_is_header & busy_next[header_slot])));
    end
  
@@ -371,6 +453,7 @@
 +    end
 +    if (!rst && reset_seen) begin
 +      assert (load_select == 16'd1 << load_slot);
++      assert (min_select == load_select && max_select == load_select);
 +      assert (!(entry_load && event_index_error && staged_slot == load_slot));
 +      assert (!(entry_load && (load_min != slot_min[load_slot] || load_max != slot_max[load_slot])));
      end

@@ -1,6 +1,6 @@
 --- a/rtl/cpb_fill_box.sv
 +++ b/rtl/cpb_fill_box.sv
-@@ -5,13 +5,13 @@
+@@ -5,24 +5,36 @@
    input  logic                beat_valid,
    input  logic                beat_first,
    input  logic                beat_last,
@@ -17,7 +17,34 @@
    output logic [2:0][31:0]    result_min,
    output logic [2:0][31:0]    result_max
  );
-@@ -38,10 +38,20 @@
+ 
+-  // unsigned key in ieee total order, with -0 below +0
+-  function automatic logic [31:0] order_key(input logic [31:0] value);
+-    return value ^ {1'b1, {31{value[31]}}};
++  // magnitude compare, its halves side by side
++  function automatic logic less(input logic [30:0] left, input logic [30:0] right);
++    return (left[30:16] < right[30:16]) | ((left[30:16] == right[30:16]) & (left[15:0] < right[15:0]));
+   endfunction
+ 
++  // ieee total order, with -0 below +0
++  // the magnitudes are compared both ways and the signs choose between the results, which keeps
++  // the sign bits' fanout off the compare
+   function automatic logic below(input logic [31:0] left, input logic [31:0] right);
+-    return order_key(left) < order_key(right);
++    logic smaller;
++    logic larger;
++    smaller = less(left[30:0], right[30:0]);
++    larger = less(right[30:0], left[30:0]);
++    case ({left[31], right[31]})
++      2'b00:   return smaller;
++      2'b11:   return larger;
++      2'b10:   return 1'b1;
++      default: return 1'b0;
++    endcase
+   endfunction
+ 
+   logic               pair_first;
+@@ -38,10 +50,20 @@
    logic [2:0][31:0]   next_lower_max;
    logic [2:0][31:0]   next_upper_min;
    logic [2:0][31:0]   next_upper_max;
@@ -38,7 +65,7 @@
  
    // records 0 and 1, records 2 and 3
    always_comb begin
-@@ -87,35 +97,51 @@
+@@ -87,35 +109,51 @@
      upper_max <= next_upper_max;
    end
  
@@ -111,7 +138,7 @@
      .gated_clk   (total_clk)
    );
  
-@@ -124,9 +150,28 @@
+@@ -124,9 +162,28 @@
      total_max <= merged_max;
    end
  

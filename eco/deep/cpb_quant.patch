@@ -21,16 +21,18 @@
    input  logic [1:0]            box_valid,
    input  logic [1:0][1:0]       box_slot,
    input  logic [1:0]            box_last,
-@@ -24,7 +27,7 @@
+@@ -24,8 +27,9 @@
    input  logic                  issue_last,
    input  logic [1:0]            issue_last_slot,
    output logic                  coder_req,
 -  output logic [1:0]            coder_slot,
 +  output logic [3:0]            coder_slot,
    output logic [4:0]            coder_quad,
++  output logic [7:0]            coder_banks,
    input  logic [7:0][255:0]     vb_rdata,
    output logic                  code_valid,
-@@ -34,15 +37,14 @@
+   output logic [3:0]            code_count,
+@@ -34,15 +38,14 @@
    input  logic [5:0]            code_space
  );
  
@@ -50,7 +52,7 @@
      .slot_free(slot_free),
      .slot_free_index(slot_free_index),
      .exp_ready(exp_ready),
-@@ -55,6 +57,7 @@
+@@ -55,6 +58,7 @@
      .rst(rst),
      .scan_en(scan_en),
      .slot_vlast(slot_vlast),
@@ -58,7 +60,15 @@
      .minimum_copy(minimum_copy),
      .slot_exp(slot_exp),
      .issue_last(issue_last),
-@@ -78,6 +81,7 @@
+@@ -62,6 +66,7 @@
+     .coder_req(coder_req),
+     .coder_slot(coder_slot),
+     .coder_quad(coder_quad),
++    .coder_banks(coder_banks),
+     .vb_rdata(vb_rdata),
+     .code_valid(code_valid),
+     .code_count(code_count),
+@@ -78,6 +83,7 @@
      .scan_en(scan_en),
      .minimum_copy(minimum_copy),
      .slot_exp(slot_exp),

@@ -8,7 +8,7 @@
    input  logic [1:0]            box_valid,
    input  logic [1:0][1:0]       box_slot,
    input  logic [1:0]            box_last,
-@@ -19,6 +20,60 @@
+@@ -19,6 +20,66 @@
  
    logic [1:0][3:0] stage_valid;
  
@@ -16,13 +16,16 @@
 +  // boxes come in entry order, and an entry's first box comes several cycles after the last box of
 +  // the entry before, so the entry's minimum and exponents are copied ahead. The copy is taken in
 +  // the cycle after the entry changes and in the cycle after its exponents become ready, which
-+  // keeps the entry select off the difference units.
++  // keeps the entry select off the difference units. The low and high units each take their own
++  // copy, so that it can be placed beside them.
 +  logic [1:0]       entry;
 +  logic             entry_moved;
 +  logic             entry_was_ready;
 +  logic             entry_clk;
-+  logic [2:0][31:0] entry_minimum;
-+  logic [2:0][8:0]  entry_exponent;
++  logic [2:0][31:0] low_minimum;
++  logic [2:0][8:0]  low_exponent;
++  logic [2:0][31:0] high_minimum;
++  logic [2:0][8:0]  high_exponent;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -46,8 +49,10 @@
 +  );
 +
 +  always_ff @(posedge entry_clk) begin
-+    entry_minimum <= minimum_copy[entry];
-+    entry_exponent <= slot_exp[entry];
++    low_minimum <= minimum_copy[entry];
++    low_exponent <= slot_exp[entry];
++    high_minimum <= minimum_copy[entry];
++    high_exponent <= slot_exp[entry];
 +  end
 +
 +  // the copy check starts after the first reset
@@ -60,7 +65,8 @@
 +      for (int box = 0; box < BOXES; box++) begin
 +        if (box_valid[box]) begin
 +          assert (box_slot[box] == entry);
-+          assert (entry_minimum == minimum_copy[entry] && entry_exponent == slot_exp[entry]);
++          assert (low_minimum == minimum_copy[entry] && low_exponent == slot_exp[entry]);
++          assert (high_minimum == minimum_copy[entry] && high_exponent == slot_exp[entry]);
 +        end
 +      end
 +    end
@@ -69,25 +75,25 @@
    // a second box comes only at lane counts that are not a multiple of four
    for (genvar box = BOXES; box < 2; box++) begin : g_absent
      assign stage_valid[box] = '0;
-@@ -59,8 +114,8 @@
+@@ -59,8 +120,8 @@
          .scan_en(scan_en),
          .load(load),
          .value(box_min[box][axis]),
 -        .minimum(minimum_copy[box_slot[box]][axis]),
 -        .exponent(slot_exp[box_slot[box]][axis]),
-+        .minimum(entry_minimum[axis]),
-+        .exponent(entry_exponent[axis]),
++        .minimum(low_minimum[axis]),
++        .exponent(low_exponent[axis]),
          .frame(unused_low_frame[axis]),
          .frame_exponent(unused_low_exponent[axis]),
          .window(low_window[axis]),
-@@ -73,8 +128,8 @@
+@@ -73,8 +134,8 @@
          .scan_en(scan_en),
          .load(load),
          .value(box_max[box][axis]),
 -        .minimum(minimum_copy[box_slot[box]][axis]),
 -        .exponent(slot_exp[box_slot[box]][axis]),
-+        .minimum(entry_minimum[axis]),
-+        .exponent(entry_exponent[axis]),
++        .minimum(high_minimum[axis]),
++        .exponent(high_exponent[axis]),
          .frame(unused_high_frame[axis]),
          .frame_exponent(unused_high_exponent[axis]),
          .window(high_window[axis]),

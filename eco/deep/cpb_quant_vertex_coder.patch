@@ -1,6 +1,6 @@
 --- a/rtl/cpb_quant_vertex_coder.sv
 +++ b/rtl/cpb_quant_vertex_coder.sv
-@@ -3,12 +3,13 @@
+@@ -3,13 +3,15 @@
    input  logic                  rst,
    input  logic                  scan_en,
    input  logic [3:0][7:0]       slot_vlast,
@@ -13,9 +13,11 @@
 -  output logic [1:0]            coder_slot,
 +  output logic [3:0]            coder_slot,
    output logic [4:0]            coder_quad,
++  output logic [7:0]            coder_banks,
    input  logic [7:0][255:0]     vb_rdata,
    output logic                  code_valid,
-@@ -76,6 +77,7 @@
+   output logic [3:0]            code_count,
+@@ -76,6 +78,7 @@
    end
  
    // request stage
@@ -23,9 +25,23 @@
    logic [3:0][2:0] request_bank;
    logic [3:0]      request_count;
    logic            request_last;
-@@ -93,7 +95,8 @@
+@@ -92,8 +95,22 @@
+     end
    end
  
++  // banks of the quad, words 4q to 4q+3
++  // gather's bank arbitration takes these from a register, to keep the rotation off its path to
++  // take
++  logic [7:0] quad_banks;
++  logic [2:0] rotation;
++
++  assign quad_banks = quad[0] ? 8'hf0 : 8'h0f;
++  assign rotation = quad[3:1] + {quad[2:1], 1'b0};
++
++  always_ff @(posedge clk) begin
++    coder_banks <= 8'((16'({quad_banks, quad_banks}) << rotation) >> 8);
++  end
++
    always_ff @(posedge clk) begin
 -    coder_slot <= slot;
 +    request_slot <= slot;
@@ -33,7 +49,7 @@
      coder_quad <= quad;
      for (int word = 0; word < 4; word++) begin
        request_bank[word] <= bank_base + 3'(word);
-@@ -121,7 +124,7 @@
+@@ -121,7 +138,7 @@
  
    always_ff @(posedge clk) begin
      read_bank <= request_bank;
@@ -42,7 +58,7 @@
      read_count <= request_count;
      read_last <= request_last;
      read_group <= request_group;
-@@ -151,7 +154,6 @@
+@@ -151,7 +168,6 @@
  
    // control pipeline from the operand registers to the codes
    logic [4:0]      stage_valid;
@@ -50,7 +66,7 @@
    logic [4:0][3:0] stage_count;
    logic [4:0]      stage_last;
    logic [4:0][2:0] stage_group;
-@@ -165,12 +167,29 @@
+@@ -165,12 +181,32 @@
    end
  
    always_ff @(posedge clk) begin
@@ -61,10 +77,11 @@
    end
  
 +  // the slot's minimum and exponents are selected as the vertex words are read, and registered beside
-+  // them, which keeps the four-way select off the coders' first stage
-+  logic             operand_clk;
-+  logic [2:0][31:0] operand_minimum;
-+  logic [2:0][8:0]  operand_exponent;
++  // them, which keeps the four-way select off the coders' first stage. Each word's two lanes take a
++  // copy of their own, which spares the sign bits a net across all eight lanes.
++  logic                  operand_clk;
++  logic [3:0][2:0][31:0] operand_minimum;
++  logic [3:0][2:0][8:0]  operand_exponent;
 +
 +  cpb_clock_gate u_operand_gate (
 +    .clk(clk),
@@ -74,21 +91,23 @@
 +  );
 +
 +  always_ff @(posedge operand_clk) begin
-+    operand_minimum <= minimum_copy[read_slot];
-+    operand_exponent <= slot_exp[read_slot];
++    for (int word = 0; word < 4; word++) begin
++      operand_minimum[word] <= minimum_copy[read_slot];
++      operand_exponent[word] <= slot_exp[read_slot];
++    end
 +  end
 +
    // 24 axis coders
    logic [7:0][2:0][16:0] window;
    logic [7:0][2:0]       window_sticky;
-@@ -185,8 +204,8 @@
+@@ -185,8 +221,8 @@
          .scan_en(scan_en),
          .load(stage_valid[3:0]),
          .value(vertex[lane / 2][lane % 2][32 * axis +: 32]),
 -        .minimum(minimum_copy[operand_slot][axis]),
 -        .exponent(slot_exp[operand_slot][axis]),
-+        .minimum(operand_minimum[axis]),
-+        .exponent(operand_exponent[axis]),
++        .minimum(operand_minimum[lane / 2][axis]),
++        .exponent(operand_exponent[lane / 2][axis]),
          .frame(unused_frame[lane][axis]),
          .frame_exponent(unused_frame_exponent[lane][axis]),
          .window(window[lane][axis]),

@@ -1,6 +1,6 @@
 --- a/rtl/serpens_cpb.sv
 +++ b/rtl/serpens_cpb.sv
-@@ -30,41 +30,46 @@
+@@ -30,42 +30,48 @@
    logic                               cfg_rst;
  
    logic [7:0]                         vb_write_req;
@@ -58,9 +58,11 @@
 -  logic [1:0]                         coder_slot;
 +  logic [3:0]                         coder_slot;
    logic [4:0]                         coder_quad;
++  logic [7:0]                         coder_banks;
    logic                               issue_last;
    logic [1:0]                         issue_last_slot;
-@@ -136,12 +141,16 @@
+   logic                               group_valid;
+@@ -136,12 +142,16 @@
      .tb_write_grant    (tb_write_grant),
      .slot_ready        (slot_ready),
      .slot_busy         (slot_busy),
@@ -83,7 +85,7 @@
      .slot_free         (slot_free),
      .slot_free_index   (slot_free_index),
      .event_cluster     (event_cluster),
-@@ -154,9 +163,10 @@
+@@ -154,9 +164,10 @@
      .clk               (clk),
      .rst               (rst),
      .scan_en           (scan_en),
@@ -96,7 +98,15 @@
      .vb_ce             (vb_ce),
      .vb_we             (vb_we),
      .vb_addr           (vb_addr),
-@@ -222,14 +232,17 @@
+@@ -180,6 +191,7 @@
+     .coder_req         (coder_req),
+     .coder_slot        (coder_slot),
+     .coder_quad        (coder_quad),
++    .coder_banks       (coder_banks),
+     .issue_last        (issue_last),
+     .issue_last_slot   (issue_last_slot),
+     .group_valid       (group_valid),
+@@ -222,14 +234,17 @@
      .clk             (clk),
      .rst             (rst),
      .scan_en         (scan_en),
@@ -118,7 +128,15 @@
      .box_valid       (box_valid),
      .box_slot        (box_slot),
      .box_last        (box_last),
-@@ -257,13 +270,13 @@
+@@ -244,6 +259,7 @@
+     .coder_req       (coder_req),
+     .coder_slot      (coder_slot),
+     .coder_quad      (coder_quad),
++    .coder_banks     (coder_banks),
+     .vb_rdata        (vb_rdata),
+     .code_valid      (code_valid),
+     .code_count      (code_count),
+@@ -257,13 +273,13 @@
      .rst             (rst),
      .rst_n           (rst_n),
      .scan_en         (scan_en),
@@ -138,7 +156,7 @@
      .slot_exp        (slot_exp),
      .record_valid    (record_valid),
      .record_data     (record_data),
-@@ -326,7 +339,7 @@
+@@ -326,7 +342,7 @@
    );
  
    // vertex banks and triangle buffer, each clocked through its own clock gate
@@ -147,7 +165,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[0]),
-@@ -337,7 +350,7 @@
+@@ -337,7 +353,7 @@
      .rdata        (vb_rdata[0])
    );
  
@@ -156,7 +174,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[1]),
-@@ -348,7 +361,7 @@
+@@ -348,7 +364,7 @@
      .rdata        (vb_rdata[1])
    );
  
@@ -165,7 +183,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[2]),
-@@ -359,7 +372,7 @@
+@@ -359,7 +375,7 @@
      .rdata        (vb_rdata[2])
    );
  
@@ -174,7 +192,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[3]),
-@@ -370,7 +383,7 @@
+@@ -370,7 +386,7 @@
      .rdata        (vb_rdata[3])
    );
  
@@ -183,7 +201,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[4]),
-@@ -381,7 +394,7 @@
+@@ -381,7 +397,7 @@
      .rdata        (vb_rdata[4])
    );
  
@@ -192,7 +210,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[5]),
-@@ -392,7 +405,7 @@
+@@ -392,7 +408,7 @@
      .rdata        (vb_rdata[5])
    );
  
@@ -201,7 +219,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[6]),
-@@ -403,7 +416,7 @@
+@@ -403,7 +419,7 @@
      .rdata        (vb_rdata[6])
    );
  
@@ -210,7 +228,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[7]),
-@@ -414,7 +427,7 @@
+@@ -414,7 +430,7 @@
      .rdata        (vb_rdata[7])
    );
  
