@@ -65,7 +65,7 @@
    // watchdog
    always @(posedge clk) begin : watchdog
      if (!rst_n || leaf_cluster >= cluster_target)
-@@ -658,6 +679,149 @@
+@@ -658,6 +679,156 @@
      $display("info: %0d leaves, %0d stall cycles", leaf_cluster, stall_cycles);
    endtask
  
@@ -175,15 +175,22 @@
 +
 +  // shift opens every clock gate, so the SRAM wrappers see their clocks run with no access. The outputs are left
 +  // unchecked from the cycle before scan_en rises up to the main reset, which drops what shift left in the slots.
++  // In a netlist the shift also moves the register bridge's cfg_clk flops, so the register port goes unchecked
++  // until a configuration reset follows the main reset.
 +  task automatic shift_then_reset();
 +    source_on = 1'b0;
 +    @(negedge clk);
 +    shift_seen = 1'b1;
++    cfg_armed = 1'b0;
 +    @(negedge clk);
 +    scan_en = 1'b1;
 +    repeat (SHIFT_CYCLES) @(negedge clk);
 +    scan_en = 1'b0;
++    @(negedge cfg_clk);
++    cfg_rst_n = 1'b0;
 +    main_reset(2 + draw_test(5));
++    repeat (2) @(negedge cfg_clk);
++    cfg_rst_n = 1'b1;
 +    check_after_reset("after shift and a main reset");
 +  endtask
 +
@@ -215,7 +222,7 @@
    // tests
    task automatic run_workload();
      real mean;
-@@ -688,7 +852,11 @@
+@@ -688,7 +859,11 @@
      long_gap_mille = 5;
      stall_percent = 40;
      long_stall_mille = 3;
@@ -228,7 +235,7 @@
  
      // long stalls in the middle of a leaf
      wait_leaves(4);
-@@ -810,10 +978,18 @@
+@@ -810,10 +985,18 @@
      load_vectors("random");
      gap_percent = 15;
      stall_percent = 15;
@@ -249,7 +256,7 @@
      wait_partial_leaf();
      repeat (draw_test(3)) @(negedge clk);
      main_reset(2 + draw_test(5));
-@@ -968,7 +1144,7 @@
+@@ -968,7 +1151,7 @@
      while (ret_next < source_stop)
        @(negedge clk);
      repeat (200) @(negedge clk);
@@ -258,7 +265,7 @@
      sink_hold = 1'b0;
      wait_leaves(11);
      repeat (32) @(negedge clk);
-@@ -1009,6 +1185,7 @@
+@@ -1009,6 +1192,7 @@
      csr_expect(ADDR_CONTROL, 32'h1, "CONTROL after the main reset");
      csr_expect(ADDR_CLUSTERS, 32'h0, "CLUSTERS after the main reset");
      csr_expect(ADDR_LEAVES, 32'h0, "LEAVES after the main reset");
@@ -266,7 +273,7 @@
      check_revision("after the main reset");
  
      // configuration reset alone, then an access in the next cfg_clk cycle
-@@ -1150,7 +1327,7 @@
+@@ -1150,7 +1334,7 @@
      while (ret_next < source_stop)
        @(negedge clk);
      repeat (200) @(negedge clk);
