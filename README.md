@@ -115,9 +115,19 @@ Open:
   registers sit on the west edge while B places fill in the center channel),
   over the 5% aimed at before the first full pass. Routed, the trial layout
   meets setup at SS.
-* No layout of the derivative has been through sign-off, the views, the
-  drop analysis or the power run, and the deep derivative's own mutant draw
-  and coverage have not been run.
+* First full pass: `make signoff OUTLINE=deep THREADS=8 SIGNOFF_JOBS=4` in a
+  clean clone of bca7fc2 ended `SIGNOFF FAIL serpens_cpb_deep: 27 passed;
+  failed: gatesim, record` in 6,246 s. Setup 23.9 ps at SS, hold 13.0 ps,
+  power 133.5 mW, die 81,243 um2, mutants, coverage, faults, drop, DRC and LVS
+  passed. The gate-level main reset runs failed on "csr_ack raised without
+  csr_req" after the shift, which in a netlist moves the register bridge's
+  cfg_clk flops; eb881f0 adds a configuration reset after the shift (RTL
+  bench passes; the gate-level rerun has not finished). `record` fails
+  because no row has been recorded. Own checks: scan shift, reset, Vt mix,
+  outline, floorplan and SRAM gates pass; the clock report fails at 354.2
+  ps. The RTL changes of 5f58475 came after this pass.
+* No views have been written and the deep derivative's own recording run
+  has not been made.
 
 Release 3.0 (commit 1541b0a) is `serpens_cpb_compact_lp`. It is **signed off**:
 from a clean clone of 1541b0a with an empty `build/`, `make signoff
