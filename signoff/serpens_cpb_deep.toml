@@ -91,7 +91,8 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# faults of the sixteen slots and of the SRAM clock enables, each planted in the patched RTL copy
+# faults of the sixteen slots, of the SRAM clock enables and of the register bridge's configuration
+# reset, each planted in the patched RTL copy
 [[fault]]
 name = "deep_slot_wraps_at_four"
 build = "sh tests/faults/deep_mutant.sh build/deep slot_wraps_at_four"
@@ -110,4 +111,24 @@ fails = "bench"
 [[fault]]
 name = "deep_tb_enable_misses_fill_write"
 build = "sh tests/faults/deep_mutant.sh build/deep tb_enable_misses_fill_write"
+fails = "bench"
+
+[[fault]]
+name = "deep_bridge_capture_at_reset_edge"
+build = "sh tests/faults/deep_mutant.sh build/deep bridge_capture_at_reset_edge"
+fails = "bench"
+
+[[fault]]
+name = "deep_bridge_answer_at_reset_edge"
+build = "sh tests/faults/deep_mutant.sh build/deep bridge_answer_at_reset_edge"
+fails = "bench"
+
+[[fault]]
+name = "deep_bridge_fields_load_in_reset"
+build = "sh tests/faults/deep_mutant.sh build/deep bridge_fields_load_in_reset"
+fails = "bench"
+
+[[fault]]
+name = "deep_bridge_as_released"
+build = "sh tests/faults/deep_mutant.sh build/deep bridge_as_released"
 fails = "bench"

@@ -156,7 +156,15 @@
      .slot_exp        (slot_exp),
      .record_valid    (record_valid),
      .record_data     (record_data),
-@@ -326,7 +342,7 @@
+@@ -286,6 +302,7 @@
+ 
+   cpb_csr_bridge u_csr_bridge (
+     .cfg_clk   (cfg_clk),
++    .cfg_rst_n (cfg_rst_n),
+     .cfg_rst   (cfg_rst),
+     .clk       (clk),
+     .rst       (rst),
+@@ -326,7 +343,7 @@
    );
  
    // vertex banks and triangle buffer, each clocked through its own clock gate
@@ -165,7 +173,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[0]),
-@@ -337,7 +353,7 @@
+@@ -337,7 +354,7 @@
      .rdata        (vb_rdata[0])
    );
  
@@ -174,7 +182,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[1]),
-@@ -348,7 +364,7 @@
+@@ -348,7 +365,7 @@
      .rdata        (vb_rdata[1])
    );
  
@@ -183,7 +191,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[2]),
-@@ -359,7 +375,7 @@
+@@ -359,7 +376,7 @@
      .rdata        (vb_rdata[2])
    );
  
@@ -192,7 +200,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[3]),
-@@ -370,7 +386,7 @@
+@@ -370,7 +387,7 @@
      .rdata        (vb_rdata[3])
    );
  
@@ -201,7 +209,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[4]),
-@@ -381,7 +397,7 @@
+@@ -381,7 +398,7 @@
      .rdata        (vb_rdata[4])
    );
  
@@ -210,7 +218,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[5]),
-@@ -392,7 +408,7 @@
+@@ -392,7 +409,7 @@
      .rdata        (vb_rdata[5])
    );
  
@@ -219,7 +227,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[6]),
-@@ -403,7 +419,7 @@
+@@ -403,7 +420,7 @@
      .rdata        (vb_rdata[6])
    );
  
@@ -228,7 +236,7 @@
      .clk          (clk),
      .scan_en      (scan_en),
      .clock_enable (vb_clock_enable[7]),
-@@ -414,7 +430,7 @@
+@@ -414,7 +431,7 @@
      .rdata        (vb_rdata[7])
    );
  

@@ -1,6 +1,6 @@
 #!/bin/sh
-# deliberate test bug: plants one fault of the sixteen slots or of the triangle buffer's clock enable in
-# the patched RTL copy
+# deliberate test bug: plants one fault of the sixteen slots, of the triangle buffer's clock enable or of
+# the register bridge's configuration reset in the patched RTL copy
 # usage: deep_mutant.sh build/deep MUTANT, for release 4.0 (serpens_cpb_deep, built in build/deep)
 set -eu
 build=$1
@@ -33,6 +33,39 @@ case $mutant in
     source="$build/src/rtl/cpb_gather.sv"
     before=$(sha256sum < "$source")
     sed -i "s/assign tb_clock_enable = tb_read || tb_write_req;/assign tb_clock_enable = tb_read;/" "$source"
+    ;;
+  bridge_capture_at_reset_edge)
+    # the cfg side sees only the registered reset, so a request sampled at the reset's first edge is taken
+    source="$build/src/rtl/cpb_csr_bridge.sv"
+    before=$(sha256sum < "$source")
+    sed -i -e "s/assign capture = cfg_rst_n \& ~cfg_rst/assign capture = ~cfg_rst/" \
+      -e "s/if (cfg_rst || !cfg_rst_n) begin/if (cfg_rst) begin/" "$source"
+    ;;
+  bridge_answer_at_reset_edge)
+    # the cfg side sees only the registered reset, so csr_ack can rise at the reset's first edge
+    source="$build/src/rtl/cpb_csr_bridge.sv"
+    before=$(sha256sum < "$source")
+    sed -i -e "s/assign answer = cfg_rst_n \& ~cfg_rst/assign answer = ~cfg_rst/" \
+      -e "s/if (cfg_rst || !cfg_rst_n) begin/if (cfg_rst) begin/" "$source"
+    ;;
+  bridge_fields_load_in_reset)
+    # the request fields load from the port during a configuration reset, and the request level falls
+    # only with the registered reset, so the clk side can act on the loaded fields; the load alone is
+    # not seen at the ports, because the port reset drops the level four clk edges before it
+    source="$build/src/rtl/cpb_csr_bridge.sv"
+    before=$(sha256sum < "$source")
+    sed -i "s/\.enable      (capture),/.enable      (capture | cfg_rst),/" "$source"
+    perl -0pi -e 's/if \(cfg_rst \|\| !cfg_rst_n\) begin\n      request_level <= 1.b0;\n      csr_ack <= 1.b0;\n    end else begin/if (cfg_rst) begin\n      request_level <= 1\x27b0;\n      csr_ack <= 1\x27b0;\n    end else if (!cfg_rst_n) begin\n      csr_ack <= 1\x27b0;\n    end else begin/' "$source"
+    ;;
+  bridge_as_released)
+    # the three faults together: the bridge of releases 1.0 to 3.0 with an unused cfg_rst_n port
+    source="$build/src/rtl/cpb_csr_bridge.sv"
+    before=$(sha256sum < "$source")
+    sed -i -e "s/assign capture = cfg_rst_n \& ~cfg_rst/assign capture = ~cfg_rst/" \
+      -e "s/assign answer = cfg_rst_n \& ~cfg_rst/assign answer = ~cfg_rst/" \
+      -e "s/if (cfg_rst || !cfg_rst_n) begin/if (cfg_rst) begin/" \
+      -e "s/\.enable      (capture),/.enable      (capture | cfg_rst),/" \
+      -e "s/\.enable      (answer),/.enable      (answer | cfg_rst),/" "$source"
     ;;
   *)
     echo "deep_mutant: unknown mutant $mutant" >&2
