@@ -175,8 +175,10 @@ The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
 ``csr_wdata`` held until it sees ``csr_ack`` high. The block raises
 ``csr_ack`` with ``csr_rdata`` valid, and holds both until the requester drops
 ``csr_req``. The block then drops ``csr_ack``. The requester starts its next
-access only after it has seen ``csr_ack`` low. An access takes about four
-``cfg_clk`` cycles and a few ``clk`` cycles. After a write, ``csr_rdata`` holds
+access only after it has seen ``csr_ack`` low. Outside a main reset,
+``csr_ack`` is high at the fourth or fifth ``cfg_clk`` edge after the first
+edge that samples ``csr_req`` high, and low at the fourth or fifth after the
+first edge that samples it low. After a write, ``csr_rdata`` holds
 the register's value from before the write.
 
 Registers
@@ -209,8 +211,9 @@ write.
      - ``STATUS``
      - RO
      - 0
-     - 3:0 slot busy, 7:4 slot ready; in release 4.0 15:0 slot busy, 31:16
-       slot ready
+     - 3:0 slot busy, 7:4 slot ready (release 4.0: 15:0 slot busy, 31:16
+       slot ready). A ready bit is set once every word of the slot's cluster
+       is in its SRAM, and cleared when the slot is freed.
    * - 0x000C
      - ``ERROR``
      - RW1C
@@ -240,7 +243,8 @@ write.
      - ``CODER``
      - RW
      - 0
-     - cycles in which the vertex coder held four banks
+     - cycles in which the vertex coder read the banks, the last, partial
+       read of a cluster included (ceil(V / 8) a cluster)
    * - 0x0024
      - ``CREDIT_WAITS``
      - RW
@@ -313,7 +317,9 @@ only, which software cannot see. Release 3.0 differs from release 2.1 at the
 ports and registers only in the value of ``REVISION``. Release 4.0 holds
 sixteen clusters where the others hold four. Software sees it in
 ``REVISION`` and in ``STATUS``, whose slot busy bits move to 15:0 and slot
-ready bits to 31:16. Slots are taken in order 0 to 15 and then 0 again.
+ready bits to 31:16. Slots are taken in order 0 to 15 and then 0 again. Its
+register port acts on a configuration reset one edge earlier than the other
+releases' (section "Where requests meet").
 
 Where requests meet
 -------------------
@@ -363,9 +369,20 @@ Where requests meet
        acknowledges it then. Registers read their reset values if the access
        comes right after the reset.
    * - A register access during a configuration reset
-     - ``csr_req`` is ignored while ``cfg_rst_n`` is low and for one edge after.
-       ``csr_ack`` is low. An access cut off by the reset is performed at most
-       once, depending on whether its request had reached the clk side.
+     - Release 4.0: ``csr_ack`` is low after the first edge that samples
+       ``cfg_rst_n`` low. ``csr_req`` is ignored while ``cfg_rst_n`` is low
+       and at the first edge after it rises. A request still high at the
+       second edge after ``cfg_rst_n`` rises is taken there as a new access
+       once the bridge is idle, which is a few cycles at most after the
+       reset. An access cut off by the reset is performed at most once, and
+       only with the fields its requester raised.
+
+       Releases 1.0 to 3.0 act one edge late, which can perform an access
+       that the reset should drop, lose the next access or perform one with
+       fields nobody sent (specification, section "Configuration reset"). In
+       them a configuration reset is applied only while the port is idle,
+       with no request raised before the second edge after ``cfg_rst_n``
+       rises.
    * - A return beat at the first edge at which ``rst_n`` is sampled low
      - Taken and discarded.
    * - A leaf beat at the first edge at which ``rst_n`` is sampled low
@@ -377,7 +394,15 @@ Resets
 The edges at which beats and accesses are taken or discarded around each
 reset are given in the specification (section "Clocks, modes and resets").
 After a main reset the source starts with a cluster header, and the consumer
-expects a header beat. No port takes or sends a transfer while the logic
-behind it is in reset: ``ret_ready`` and ``leaf_valid`` are low from the edge
-after ``rst_n`` is first sampled low until the edge at which it is first
-sampled high again.
+expects a header beat. Neither stream takes or sends a transfer while the
+logic behind it is in reset: ``ret_ready`` and ``leaf_valid`` are low from the
+edge after ``rst_n`` is first sampled low until the edge at which it is first
+sampled high again. In release 4.0 the register port takes no request from
+the first edge that samples ``cfg_rst_n`` low through the first edge that
+samples it high, and ``csr_ack`` is low after the first of them. In releases
+1.0 to 3.0 a configuration reset is applied only while the register port is
+idle (section "Where requests meet").
+
+At power-up and after a shift, both clocks run and both resets are applied.
+``cfg_rst_n`` is sampled low at two ``cfg_clk`` edges, and ``rst_n`` stays
+low until three ``clk`` edges after the second of them.

@@ -372,7 +372,11 @@ cluster on this mesh in steady state at L = 4 with the rotated bank mapping,
 of which 10 are replays and 4 are lost to the previous cluster's vertex coder
 (`python3 model/cpb_model.py cycles`). The plain mapping (w mod 8) would take
 56. The packer needs 19 beats. The limit of 48 cycles a cluster at L = 4 is met
-when the cluster rate is set by gather. The workload run prints
+when the cluster rate is set by gather. At L = 3 the limit is 64 cycles a
+cluster (48 x 4 / 3), and the bench measures 52 (run record "Bench at three
+and five lanes"). At L = 5 fill sets the rate, because it has the lowest
+priority on the banks and the triangle buffer, so the block takes 48 cycles a
+cluster, as at L = 4. The workload run prints
 ``FIGURE cycles_per_cluster`` as the mean number of cycles between leaf
 ends over at least eight clusters in steady state.
 
@@ -399,7 +403,18 @@ In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Capture is timed
 in func. Every flop is a mux-D scan flop without an asynchronous reset.
 
 Both resets are active low and synchronous. Each domain registers its reset
-once and fans it out as a buffered tree.
+once and fans it out as a buffered tree. Either reset may last a single edge
+of its clock.
+
+A shift, like power-up, leaves the cfg side of the register bridge at any
+value, and a main reset alone does not touch that side. Without a
+configuration reset the clk side can perform an access with the shifted
+fields when the main reset ends, and ``csr_ack`` can rise with no request.
+At power-up and after a shift, both
+clocks run and both resets are applied. ``cfg_rst_n`` is sampled low at two
+``cfg_clk`` edges, and ``rst_n`` stays low until three ``clk`` edges after
+the second of them. After that ``cfg_clk`` may be stopped, but only while
+the register port is idle. The datapath does not use it.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -466,8 +481,8 @@ low.
   leaf that a main reset cuts off before its ``leaf_last`` beat.
 * The registered reset is high after edge k. The logic resets at edge k + 1
   and at every later edge while it stays high. All four slots are emptied,
-  the counters, control and error registers return to their reset values,
-  and no beat is taken or sent.
+  and the next cluster takes slot 0. The counters, control and error
+  registers return to their reset values, and no beat is taken or sent.
 
 Let edge j be the first edge at which ``rst_n`` is sampled high again. After
 edge j ``ret_ready`` is high and the logic is out of reset, so the first beat
@@ -480,11 +495,46 @@ Configuration reset
 
 A configuration reset returns the cfg side of the bridge to idle
 (``csr_ack`` low) and leaves the datapath, the register file and the counters
-untouched. ``csr_req`` is ignored while ``cfg_rst_n`` is low and during the
-first edge after it rises, since the registered reset clears one edge later.
-An access withdrawn by a configuration reset is performed at most once, and
-whether it is performed depends on whether its request had already reached
-the clk side.
+untouched. Let edge k be the first rising edge of ``cfg_clk`` at which
+``cfg_rst_n`` is sampled low.
+
+In release 4.0 ``cfg_rst_n`` enters the next state of the request level and
+of ``csr_ack`` directly and blocks capture and answer, so the cfg side acts
+at edge k, as ``rst_n`` does for ``ret_ready`` and ``leaf_valid``.
+
+* ``csr_ack`` is low after edge k.
+* ``csr_req`` is ignored while ``cfg_rst_n`` is low and at the first edge
+  after it rises, since the registered reset clears one edge later.
+* A request still high at the second edge after ``cfg_rst_n`` rises is taken
+  there as a new access if the bridge is idle, and otherwise at the first
+  edge at which it is. The bridge is idle once the acknowledge level of an
+  access withdrawn by the reset has returned low, a few cycles after the
+  reset.
+* The request fields load only when a request is captured, and ``csr_rdata``
+  only when one is answered, never in a reset. An access withdrawn by the
+  reset is performed at most once, and only with the fields that
+  its requester raised. Whether it is performed depends on whether its
+  request had reached the clk side.
+
+Releases 1.0 to 3.0 take the configuration reset from the registered reset
+alone, so their cfg side acts one edge late.
+
+* A request sampled at edge k is captured and performed. If it is held
+  through the reset, it is performed a second time after it.
+* ``csr_ack`` can rise at edge k, in the reset, when the acknowledge of a
+  withdrawn access returns in that cycle. The requester's next access can
+  take it as its own acknowledge and is then lost.
+* The request fields and ``csr_rdata`` load from the port and the holding
+  register during the reset. An access withdrawn while a main reset holds it
+  on the clk side can then be performed with the fields left on the port in
+  the reset, as a register write that nobody requested.
+
+The released layouts keep this behaviour. It is avoided by applying a
+configuration reset only while the register port is idle (``csr_req`` low
+and ``csr_ack`` seen low) and raising no request before the second
+``cfg_clk`` edge after ``cfg_rst_n`` rises. Each of the three cases needs a
+request at edge k or an access withdrawn by the reset, so none of them can
+then arise.
 
 Register port
 -------------
@@ -501,12 +551,15 @@ captures the read data in a holding register and returns an acknowledge level
 through another ``cpb_sync``. The cfg side loads ``csr_rdata`` from the holding
 register in the same edge that raises ``csr_ack``. Address, data and read data
 are stable whenever the level that qualifies them is high, so they cross as
-qualified data.
+qualified data. In releases 1.0 to 3.0 this holds outside a configuration
+reset, in which the fields and ``csr_rdata`` load at every edge (section
+"Configuration reset").
 
 The clk-side request synchronizer, acknowledge level and holding register are
 outside the main reset. No access is performed while the clk domain is in
 reset, so a request made during a main reset waits until the reset ends, and
-every access is performed exactly once.
+every access is performed exactly once unless a configuration reset
+withdraws it.
 
 Register map
 ~~~~~~~~~~~~
@@ -537,7 +590,9 @@ register read as zero and ignore writes.
      - RO
      -
      - bits 3:0 slot busy, bits 7:4 slot ready (release 4.0: bits 15:0
-       slot busy, bits 31:16 slot ready)
+       slot busy, bits 31:16 slot ready). A ready bit is set once every word
+       of the slot's cluster is in its SRAM, and cleared when the slot is
+       freed.
    * - 0x000C
      - ``ERROR``
      - RW1C
@@ -567,7 +622,8 @@ register read as zero and ignore writes.
      - ``CODER``
      - RW
      - 0
-     - cycles in which the vertex coder held the banks
+     - cycles in which the vertex coder read the banks, the last, partial
+       read of a cluster included (ceil(V / 8) a cluster)
    * - 0x0024
      - ``CREDIT_WAITS``
      - RW
@@ -613,9 +669,13 @@ and no chain ends on a synchronizer's first stage. Every ``cpb_clock_gate`` is
 an ICG cell whose test enable is ``scan_en``. Clock gating is one level deep.
 The RTL instantiates a gate for each register group whose load is conditional
 and ORs the domain's registered reset into its enable, so the synchronous
-reset reaches every flop. From release 3.0 each SRAM wrapper holds one more
-gate, whose enable is the SRAM's chip enable with no reset term, because the
-SRAMs are not reset. Synthesis infers no further gates.
+reset reaches every flop. The exception is release 4.0's register bridge,
+whose two field gates (request fields and ``csr_rdata``) are enabled by a
+captured request and an answered one alone, with no reset term, so that a
+reset never changes a field that the other side may read. From release 3.0
+each SRAM wrapper holds one more gate, whose enable is the SRAM's chip enable
+with no reset term, because the SRAMs are not reset. Synthesis infers no
+further gates.
 
 A counter's gate is enabled by a write to that counter, by its step (its event
 while ``CONTROL`` bit 0 is set) or by the reset. From release 1.2 a step is
@@ -1048,8 +1108,10 @@ of nodes stops a four-slot block after the fourth cluster of a batch. With
 sixteen slots the block takes a batch of sixteen whole while the leaf stream
 waits. Ports, leaf format, budgets, clocks, modes, the other registers and
 the throughput on the reference workload (48 cycles a cluster) are those of
-the 1.125 GHz block. Its RTL is release 3.0's with the ``eco/deep`` patches
-applied on top, and ``make OUTLINE=deep`` builds it in ``build/deep`` with
+the 1.125 GHz block. Its register bridge acts on a configuration reset at
+the first edge that samples ``cfg_rst_n`` low (section "Configuration
+reset"). Its RTL is release 3.0's with the ``eco/deep`` patches applied on
+top, and ``make OUTLINE=deep`` builds it in ``build/deep`` with
 ``flow/outline_deep.tcl`` added to release 1.0's settings. It is a new
 layout with its own outline, pins, supply straps and abstract, so it is not a
 drop-in for any release.
@@ -1060,8 +1122,8 @@ Slots and working entries
 Slots are used in order 0 to 15 and then 0 again by every unit. Fill's slot
 table holds sixteen entries of header fields, box, ready, busy and error,
 each slot's group behind a clock gate of its own as in the releases before.
-``STATUS`` shows slot busy in bits 15:0 and slot ready in bits 31:16, and a
-main reset empties all sixteen slots.
+``STATUS`` shows slot busy in bits 15:0 and slot ready in bits 31:16. A
+main reset empties all sixteen slots, and the next cluster takes slot 0.
 
 Between the start of gather and a leaf's last beat at most three slots are
 in flight, so the back end keeps four working entries. Slot s is loaded into
