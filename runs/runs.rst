@@ -319,10 +319,31 @@ the clk period and sign-off times only in shift.
      - 0
      - not measured
      - deep_clock.rst
+   * - bca7fc2
+     - clean clone, build/deep (floorplan B)
+     - release 4.0 first full pass, whole sign-off (FAIL: gatesim, record)
+     - sign-off 23.9
+     - 0
+     - sign-off 13.0 at FF
+     - 0
+     - 0
+     - 22,712
+     - deep_full_pass.rst
+   * - fe4d393
+     - clean clone, build/deep (floorplan B)
+     - release 4.0 second full pass, whole sign-off (FAIL: mutants, record)
+     - sign-off 17.2
+     - 0
+     - sign-off 9.9 at FF
+     - 0
+     - 0
+     - 24,008
+     - deep_full_pass.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
 ``model_cycles.rst``, ``compact.rst`` (the compact derivative's floorplan, layouts and closing run), ``eco2.rst`` (release 2.1's metal revision), ``compact_lp_baseline.rst`` and ``compact_lp.rst`` (release 3.0's power baseline, layouts and runs), ``clock_figures.rst`` (the clock report against
 sign-off's timing) and ``sram_grid_vias.rst`` (the grid vias that the
 generator leaves out at two SRAMs), and for release 4.0 ``deep_trial.rst``,
-``deep_floorplan.rst`` and ``deep_clock.rst``.
+``deep_floorplan.rst``, ``deep_clock.rst``, ``deep_bridge.rst`` (the register bridge in a
+configuration reset) and ``deep_full_pass.rst``.

@@ -75,7 +75,7 @@ release 1.0's empty northeast corner and southeast strip (east strip 90.5 to
 
 ## Status
 
-### Release 4.0, serpens_cpb_deep: trial
+### Release 4.0, serpens_cpb_deep: in work
 
 Release 4.0 is `serpens_cpb_deep`, a derivative of release 3.0 that keeps
 sixteen clusters resident in nine `fakeram7_256x256` SRAMs (256 words of 256
@@ -84,50 +84,76 @@ return stream after the fourth cluster of a batch. It is built by `make
 OUTLINE=deep` in `build/deep` from release 3.0's sources with the patches in
 `eco/deep/`, and its settings are `flow/outline_deep.tcl`. `STATUS` shows
 slot busy in bits 15:0 and slot ready in bits 31:16, and `REVISION` reads
-0x00000400. It is **not signed off**: the trial (function, bench, faults,
-release 3.0's survivors, the cell count, the floorplan and the clock tree)
-has landed, and the first full pass through sign-off has not been run.
+0x00000400. Its register bridge acts on a configuration reset at the first
+edge that samples `cfg_rst_n` low and loads its fields only with their own
+events (`eco/deep/cpb_csr_bridge.patch`), which the earlier releases do not.
+It is **not signed off**: the latest full pass fails the mutant bar and
+misses the clock insertion target, and no recording run has been made.
 
-| Target | Limit | Trial figure | Release 3.0 | Run |
+The figures come from the second full pass (`make signoff OUTLINE=deep
+THREADS=8 SIGNOFF_JOBS=4` in a clean clone of commit fe4d393, final DEF
+sha256 caa0db716b36734a...), which ended `SIGNOFF FAIL serpens_cpb_deep: 27
+passed; failed: mutants, record`, unless the table names another run.
+`runs/deep_full_pass.rst` holds both full passes and `runs/deep_bridge.rst`
+the register bridge's tests.
+
+<img src="doc/images/final_deep.png" width="475" alt="final layout of serpens_cpb_deep at commit fe4d393">
+
+| Target | Limit | Figure | Release 3.0 | Run |
 | --- | --- | --- | --- | --- |
-| Cells at synthesis | at most 105,000 | 103,647 at the first synthesis, 100,206 after the path fixes | 98,220 (same script) | runs/deep_trial.rst, 63487a0 and 4bee082 |
-| Throughput | 48 cycles a cluster | 48 | 48 | sign-off bench, 4bee082 |
-| Clusters held | at least 16 | 16 | 4 | sign-off bench, 4bee082 |
-| Bench | twelve runs within about 40 s | 12 runs, bench check 26 s idle (49 s beside layouts) | 12 runs | sign-off bench, 4bee082 |
-| Planted faults | each fails the bench | 4 of 4 | | `signoff --only faults`, 43bfebd |
+| Sign-off | SIGNOFF PASS with the release bars | FAIL: 27 passed, mutants and record failed | SIGNOFF PASS | second full pass, fe4d393 |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | met: 144 swept trials pass in the bench, and at gate level in the sign-off's gatesim (24 of 24); 4 planted faults of the bridge each fail the bench | fault, kept | second full pass, runs/deep_bridge.rst |
+| Crossings | every crossing with its scheme | pass (6 of 6) | pass | second full pass |
+| Cells at synthesis | at most 105,000 | 102,562 (103,647 at the first synthesis) | 98,220 (same script) | second full pass, runs/deep_trial.rst |
+| Throughput | 48 cycles a cluster | 48 | 48 | second full pass |
+| Clusters held | at least 16 | 16 | 4 | second full pass |
+| Bench | twelve runs within about 40 s | 12 runs in 2.3 to 2.7 s of simulation; bench check 49.5 to 54.1 s beside other runs, mostly compilation | 12 runs | runs/deep_bridge.rst |
+| Planted faults | each fails the bench | 8 of 8 | 3 of 3 | second full pass |
 | Release 3.0's survivors 17, 20, 110 | caught by assertions where possible | each fails 12 of 12 runs | survive | `make survivor-checks`, runs/mutants.rst |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 99.2%; **25 of 30** and 19 of 20 | 99.8%, 99.1%; 28 of 30, 19 of 20 | second full pass |
 | Die | at most 85,500 um2, aspect at most 1.2 | 298.512 x 272.160 um, 81,243 um2, 1.097 (floorplan B) | 226.800 x 262.170 | outline check, runs/deep_floorplan.rst |
-| Placed timing at SS | within about 5% of 889 ps | B -78.3 ps (A -45.4) | | `make path-classes STAGE=place`, 4bee082 |
-| Clock insertion at SS | at most 350 ps, 10 ps to spare for the outline | 354.2 ps routed (TT 276.7, FF 237.1) | 331.8 | trial layout, runs/deep_clock.rst |
-| Clock skew | at most 80 ps | 45.5 ps at SS (TT 41.3, FF 40.7) | 33.5 | trial layout, runs/deep_clock.rst |
-| Setup at SS, flow's figure | no negative slack | +10.85 ps on the trial layout | | trial layout, 4bee082 with e754f37's settings |
-| Released final DEFs | hash as released | all seven equal (c9f26bbb..., 22c5238e..., c62040c5..., 5bc443d5..., d3360055..., a838c518..., 08406a79...) | | clean clones of 2a97aad and bca7fc2 |
-| CI | within 20 minutes | 771 s, exit 0 | 1,203 s | local `.ci/run`, clean clone of bca7fc2, empty HOME |
+| Utilization | reported | 61.8% | 60.0% | floorplan check |
+| Setup in func | no negative slack | 17.2 ps at SS (TT 160.4, FF 209.6) | 36.3 (222.4, 264.3) | second full pass |
+| Hold in func | no negative slack | 9.9 ps at FF (SS 16.6, TT 14.5) | 9.4 (27.6, 16.0) | second full pass |
+| Setup and hold in shift | no negative slack | 5,567.4 and 9.9 ps at worst | 5,622.1 and 9.4 | second full pass |
+| Clock insertion | at most 350 ps | **377.6 ps** at SS (TT 301.4, FF 262.4) | 331.8 | clock report, second full pass |
+| Clock skew | at most 80 ps | 67.1 ps at SS (TT 61.8, FF 60.4) | 39.4 | clock report, second full pass |
+| Power on the workload at TT | at most 137.0 mW | 135.4 mW, 108.9 in the SRAMs (estimate) | 88.1 | second full pass |
+| Static IR drop | at most 1.39% a rail | 0.70% (estimate) | 0.76%, 0.79% | second full pass |
+| SLVT share | at most 35% of cells | 7.78% | 8.49% | Vt check, second full pass |
+| Scan chains | every chain shifts, at most 500 flops | all 64 (29,130 flops, 86 to 462 a chain) | all 64 | scan shift, second full pass |
+| Reset | no control output unknown after reset | pass on the patched RTL and its synthesis | pass | reset check, second full pass |
+| Pins, SRAM gates | every pin where the pin order puts it; one gate a SRAM | 1,245 pins, 0 misses; 9 of 9 | | floorplan and SRAM gate checks |
+| Released final DEFs | hash as released | no shared script or source changed after bca7fc2, at which all seven were equal | | clean clones of 2a97aad and bca7fc2 |
+| CI | within 20 minutes | 1,003 s, exit 0, beside the second full pass | 1,203 s | local `.ci/run`, clean clone of 089b2be, empty HOME |
 
 Open:
 
-* Clock insertion: the best routed tree (floorplan B, SRAM gates on the
-  clock net, register gates at their registers) reaches 354.2 ps at SS, 4.2
-  ps over the limit and 14.2 ps short of the 10 ps to spare on which the
-  plan takes an outline. Three tree structures have been tried
-  (runs/deep_clock.rst). The latest registers are fill's slot table.
-* Placed timing on B is -78.3 ps (fill's box reduction, whose return stream
-  registers sit on the west edge while B places fill in the center channel),
-  over the 5% aimed at before the first full pass. Routed, the trial layout
-  meets setup at SS.
-* First full pass: `make signoff OUTLINE=deep THREADS=8 SIGNOFF_JOBS=4` in a
-  clean clone of bca7fc2 ended `SIGNOFF FAIL serpens_cpb_deep: 27 passed;
-  failed: gatesim, record` in 6,246 s. Setup 23.9 ps at SS, hold 13.0 ps,
-  power 133.5 mW, die 81,243 um2, mutants, coverage, faults, drop, DRC and LVS
-  passed. The gate-level main reset runs failed on "csr_ack raised without
-  csr_req" after the shift, which in a netlist moves the register bridge's
-  cfg_clk flops; eb881f0 adds a configuration reset after the shift (RTL
-  bench passes; the gate-level rerun has not finished). `record` fails
-  because no row has been recorded. Own checks: scan shift, reset, Vt mix,
-  outline, floorplan and SRAM gates pass; the clock report fails at 354.2
-  ps. The RTL changes of 5f58475 came after this pass.
-* No views have been written and the deep derivative's own recording run
-  has not been made.
+* Mutants: the path fixes of 5f58475 changed the lines from which the draw
+  is taken, and 5 of the new 30 survive (25 caught, 26 needed); the
+  survivors are listed in `runs/deep_full_pass.rst`.
+* Clock insertion: 377.6 ps at SS on this layout, 27.6 ps over the limit
+  (the trial layout of 4bee082 reached 354.2 ps). The latest sinks are
+  fill's return-stream registers and the vertex banks' clock pins. Three
+  tree structures have been tried (runs/deep_clock.rst).
+* No views have been handed off, no integration notes written for release
+  4.0, and no recording run made, so `record` fails.
+* The bench check takes 49.5 to 54.1 s beside other runs against the
+  40 s aimed at; its simulation takes under 3 s.
+* The register handshake needs the clk side to see a withdrawn request
+  level low before the next one rises, which holds at the rated clocks (run
+  record Register bridge in a configuration reset); the specification states
+  no ratio of the two clocks.
+
+### Releases 1.0 to 3.0: configuration reset of the register port
+
+Every released product has the register bridge as it was released, whose
+cfg side acts on a configuration reset one `cfg_clk` edge late. A request
+at the reset's first edge is performed (twice if held), an acknowledge can
+rise in the reset so that the next access is lost, and the request fields
+reload from the port while the clk side may act on them. These products are
+not rebuilt and keep the fault; the integration notes (Resets) give the
+idle-port rule that avoids it. Each release's table below lists it.
 
 Release 3.0 (commit 1541b0a) is `serpens_cpb_compact_lp`. It is **signed off**:
 from a clean clone of 1541b0a with an empty `build/`, `make signoff
@@ -174,6 +200,7 @@ Open:
 | Target | Limit | Measured | Release 2.0 | Release 2.1 | Run |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (lock, faults and record included), nothing open | SIGNOFF PASS | SIGNOFF PASS | closing run, 1541b0a |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault, kept**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); not rebuilt | same fault | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Power on the workload at TT | at most 92.0 mW | 88.1 mW, 63.9 in the SRAMs (estimate) | 107.2, 83.2 | 107.2, 83.2 | recording run |
 | Power by class | reported | clock 5.9, sequential 9.9, combinational 8.4, leakage 1.6 mW | 5.8, 9.9, 8.2, 1.5 | same as 2.0 | recording run |
 | Power while clusters stream | reported | 103.4 mW (cycles 17 to 656) | 117.7 | | `make stream-power` |
@@ -243,6 +270,7 @@ Open:
 | Target | Limit | Measured | Release 2.0 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks (frozen, lock, faults and record included), nothing open | SIGNOFF PASS | closing run, 8cb1975 |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault, kept**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); not rebuilt | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Start DEF | release 2.0's | sha256 d3360055..., byte for byte | | closing run, start check |
 | Frozen | 0 cells added, removed, moved or resized; ports, pins, pin order, outline, clock tree, placement, base layers, V4 to M9 | 0, 0, 0, 0; 17 of 17 items; 14 nets routed again | | recording run |
 | Layers changed (masks) | M6 and above as released | V1, M2, V2, M3, V3, M4; no route above M4 | | `scripts/compare_routes.py` |
@@ -319,6 +347,7 @@ Open:
 | Target | Limit | Measured | Release 1.0 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (lock, faults and record included), nothing open | SIGNOFF PASS | closing run, d1a206b |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault, kept**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); not rebuilt | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Die | at most 59,500 um2, aspect 1.0 to 1.2 | 226.800 x 262.170 um, 59,460 um2, aspect 1.156 | 251.208 x 296.190 um, 74,405 um2 | recording run, outline check |
 | Area against release 1.0 | at most 80% | 79.9% of the die, 79.8% of the core (58,409 against 73,228 um2) | | recording run |
 | Utilization | the derivative's ceiling of 65% | 59.7% final (cells, spares and SRAMs) | 47.6% | recording run, floorplan check |
@@ -414,6 +443,7 @@ that `make eco-sources ECO=eco1` writes to `build/eco1/src/`.
 | Target | Limit | Measured | Release 1.0 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (faults and record included), nothing open | SIGNOFF PASS | closing run, 19517cf |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault, kept**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); not rebuilt | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Start DEF | release 1.0's | sha256 c9f26bbb..., byte for byte | | closing run, 19517cf |
 | ECO size | | 110 cells added, 12 removed, 0 resized, 0 moved, 336 nets routed again | | `make gds ECO=eco1`, afc0b57 |
 | Frozen | ports, pins, pin order, outline, clock tree, placement | 7 of 7 items, the 12 removed cells excepted | | closing run, 19517cf |
@@ -439,6 +469,7 @@ that `make eco-sources ECO=eco1` writes to `build/eco1/src/`.
 | Target | Limit | Measured | Release 1.1 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (faults and record included), nothing open | SIGNOFF PASS | closing run, e27b356 |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault, kept**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); not rebuilt | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Start DEF | release 1.1's | sha256 22c5238e..., byte for byte | | closing run, e27b356 |
 | ECO size | | 108 cells added, 9 removed, 0 resized, 0 moved, 336 nets routed again | | `make gds ECO=eco1 GRADE=1200`, afc0b57 |
 | Frozen | ports, pins, pin order, outline, clock tree, placement | 7 of 7 items, the 9 removed cells excepted | | closing run, e27b356 |
@@ -477,6 +508,7 @@ outline is a fixed figure of the flow: core 249.048 x 294.030 um, die
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 28 checks, nothing open | closing run of 1.1, b54dd79 |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault, kept**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); not rebuilt | `deep_bridge_as_released` fault, release 4.0's bench |
 | Final DEF | release 1.0's | sha256 c9f26bbb..., byte for byte | closing runs of 1.1, 970ecae and b54dd79 |
 | Throughput at four lanes | at most 48 cycles a cluster | 48.00 | closing run of 1.1, 970ecae |
 | Setup in func, routed | no negative slack | 35.8 ps at SS (TT 215.6, FF 234.9) | closing run of 1.1, 970ecae |
@@ -501,6 +533,7 @@ outline is a fixed figure of the flow: core 249.048 x 294.030 um, die
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 28 checks, record included, nothing open | closing run of 1.1, b54dd79 |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault, kept**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); not rebuilt | `deep_bridge_as_released` fault, release 4.0's bench |
 | Final DEF | | sha256 22c5238e..., the recording run's layout | closing run of 1.1, b54dd79 |
 | Throughput at four lanes | at most 48 cycles a cluster | 48.00 | recording run, 970ecae |
 | Setup in func, routed | no negative slack | 6.2 ps at SS (TT 163.0, FF 211.5) | recording run, 970ecae |
