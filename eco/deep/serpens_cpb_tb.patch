@@ -97,13 +97,13 @@
 -      if (cfg_reset_edges >= 2) begin
 +      // csr_ack low from the first reset edge through the first edge after the release
 +      if (cfg_reset_edges >= 1) begin
-         assert (csr_ack === 1'b0)
--        else fail("csr_ack high during the configuration reset");
++        assert (csr_ack === 1'b0)
 +        else fail($sformatf("csr_ack high during the configuration reset, after its edge %0d%0s", cfg_reset_edges,
 +                            csr_context));
 +      end
 +      if (cfg_release_edge) begin
-+        assert (csr_ack === 1'b0)
+         assert (csr_ack === 1'b0)
+-        else fail("csr_ack high during the configuration reset");
 +        else fail({"csr_ack high after the first edge after the configuration reset", csr_context});
        end
        if (csr_ack === 1'b1 && csr_ack_before !== 1'b1) begin
@@ -280,7 +280,53 @@
    // tests
    task automatic run_workload();
      real mean;
-@@ -688,7 +873,11 @@
+@@ -674,8 +859,45 @@
+     $display("FIGURE cycles_per_cluster %0.2f", mean);
+   endtask
+ 
++  function automatic bit cluster_in_range(input int c);
++    int vertices;
++    int index_line;
++    logic [31:0] triplet;
++
++    vertices = cluster_vertices(c);
++    index_line = ret_start[c] + 1 + (vertices + 3) / 4;
++    for (int t = 0; t < cluster_triangles(c); t++) begin
++      triplet = ret_mem[index_line + t / 16][32 * (t % 16) +: 32];
++      for (int corner = 0; corner < 3; corner++)
++        if (int'(triplet[8 * corner +: 8]) >= vertices)
++          return 1'b0;
++    end
++    return 1'b1;
++  endfunction
++
++  // the last triangle of a full last index beat gets i1 = V, the first index out of range, in a cluster with no
++  // other replaced index, so that only the last beat's range check can raise the flag. Its i1 was 0, which the
++  // replacement restores, so the expected leaf differs by the error flag alone.
++  task automatic replace_last_index();
++    int line;
++
++    for (int c = 0; c < clusters; c++) begin
++      line = ret_start[c + 1] - 1;
++      if (cluster_triangles(c) % 16 == 0 && cluster_vertices(c) < 256 && ret_mem[line][488 +: 8] == 8'd0
++          && cluster_in_range(c)) begin
++        ret_mem[line][488 +: 8] = 8'(cluster_vertices(c));
++        leaf_mem[leaf_start[c]][47] = 1'b1;
++        $display("info: cluster %0d carries i1 = %0d in its last triangle, %0d", c, cluster_vertices(c),
++                 cluster_triangles(c) - 1);
++        return;
++      end
++    end
++    fail("no cluster can carry a replaced index in the last triangle of a full last index beat");
++  endtask
++
+   task automatic run_random();
+     load_vectors("random");
++    replace_last_index();
+     gap_percent = 25;
+     long_gap_mille = 10;
+     start_up(1'b1);
+@@ -688,7 +910,11 @@
      long_gap_mille = 5;
      stall_percent = 40;
      long_stall_mille = 3;
@@ -293,7 +339,7 @@
  
      // long stalls in the middle of a leaf
      wait_leaves(4);
-@@ -810,10 +999,18 @@
+@@ -810,10 +1036,18 @@
      load_vectors("random");
      gap_percent = 15;
      stall_percent = 15;
@@ -314,7 +360,7 @@
      wait_partial_leaf();
      repeat (draw_test(3)) @(negedge clk);
      main_reset(2 + draw_test(5));
-@@ -828,6 +1025,177 @@
+@@ -828,6 +1062,177 @@
        fail("no main reset cut a leaf");
    endtask
  
@@ -492,7 +538,7 @@
    task automatic run_cfg_reset();
      logic [31:0] value;
      int withdraw_waits [5];
-@@ -846,6 +1214,7 @@
+@@ -846,6 +1251,7 @@
        if (leaf_cluster >= clusters)
          fail("traffic ended before the configuration resets");
        @(negedge cfg_clk);
@@ -500,7 +546,7 @@
        csr_we = round[0];
        csr_addr = ADDR_CONTROL;
        csr_wdata = 32'h1;
-@@ -868,6 +1237,7 @@
+@@ -868,6 +1274,7 @@
        if (value[31:8] !== 24'h435042)
          fail($sformatf("ID reads 0x%08h after the configuration reset", value));
        csr_expect(ADDR_CONTROL, 32'h1, "CONTROL after the configuration reset");
@@ -508,7 +554,7 @@
      end
      $display("info: %0d of 6 configuration resets hit an access with csr_ack high", acked_withdrawals);
      if (acked_withdrawals == 0)
-@@ -886,6 +1256,11 @@
+@@ -886,6 +1293,11 @@
        fail($sformatf("REVISION reads 0x%08h as the first access after a configuration reset, expected 0x%08h", value,
                       REVISION));
      final_checks();
@@ -520,7 +566,7 @@
    endtask
  
    task automatic run_registers();
-@@ -968,7 +1343,7 @@
+@@ -968,7 +1380,7 @@
      while (ret_next < source_stop)
        @(negedge clk);
      repeat (200) @(negedge clk);
@@ -529,7 +575,7 @@
      sink_hold = 1'b0;
      wait_leaves(11);
      repeat (32) @(negedge clk);
-@@ -1009,6 +1384,7 @@
+@@ -1009,6 +1421,7 @@
      csr_expect(ADDR_CONTROL, 32'h1, "CONTROL after the main reset");
      csr_expect(ADDR_CLUSTERS, 32'h0, "CLUSTERS after the main reset");
      csr_expect(ADDR_LEAVES, 32'h0, "LEAVES after the main reset");
@@ -537,7 +583,7 @@
      check_revision("after the main reset");
  
      // configuration reset alone, then an access in the next cfg_clk cycle
-@@ -1150,7 +1526,7 @@
+@@ -1150,7 +1563,7 @@
      while (ret_next < source_stop)
        @(negedge clk);
      repeat (200) @(negedge clk);
