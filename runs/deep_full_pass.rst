@@ -117,3 +117,54 @@ The mutant draw follows each expression's text, and the path fixes of
      - bit 103 of the odd pool's data stuck at 0 at ``u_vb1``'s write data
    * - 21
      - bit 106 of the bounds info pipeline's stage 2 stuck at 1
+
+Survivors answered
+------------------
+
+Commit 4608b56 answers survivor 5. In the mutated netlist it is one unrolled
+copy of the term, for triangle 15 and corner i1, so it shows only when a
+cluster's triangle count is a multiple of 16 and that index is the cluster's
+only one out of range. The random run now sets it to V in such a cluster
+(cluster 2, one vertex and 128 triangles) and expects the leaf's error flag.
+With the change planted by hand, and in sign-off's own mutated netlist, the
+random run fails ("leaf 2 beat 0 differs from the expected one"), and every
+run passes without it.
+
+The other four pass all twelve runs in the mutated netlist, and no port-level
+test was found for them. The reasons were worked out by reading the RTL and
+the specification, not proved:
+
+* 21 is bit 1 of a group's triangle count in the bounds pipeline. At four
+  lanes a count of 4 becomes 6 and a count of 1 on a last group becomes 3,
+  which close the record alike, and the added lanes carry index 0 because
+  fetch clears every lane past the count. The box is taken from the member
+  bits one stage earlier. The run record Mutants argues the same for
+  release 3.0's survivor 20.
+* 0 changes the merged minimum only when a group's y minimum lies in
+  0x7FFE0000 to 0x7FFFFFFF, since at four lanes every group closes its record
+  and the open minimum is then the identity 0x7FFFFFFF. Every value in that
+  range is a NaN, whose codes the specification leaves undefined.
+* 18 holds a bank's SRAM clock gate open. The chip enable is built from the
+  same terms and is unchanged, so the SRAM does nothing on the extra edges.
+  The wrapper's assertions see them, but the mutants check strips
+  assertions.
+* 19 is bit 7 of the even vertex's tag in a bank word, which no unit reads
+  (the crossbar and the vertex coder take bits 95:0 and 223:128).
+
+Sign-off's function checks were then run again on the layout of fe4d393 with
+the bench of 4608b56 (``signoff run signoff/serpens_cpb_deep.toml --only
+design,bench,coverage,mutants,gatesim,faults -j 8``; the RTL and both
+netlists are unchanged):
+
+::
+
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  bench        16 of 16 items passed, 107 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  mutants      2 of 2 items passed, 521 s
+   PASS  gatesim      24 of 24 items passed, 907 s
+   PASS  faults       8 of 8 items passed, 246 s
+
+Mutants 26 of 30 and 19 of 20, coverage 99.2% of lines and 99.2% of
+branches. The other checks of the second pass were not run again, since
+nothing that they read changed.

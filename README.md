@@ -87,13 +87,15 @@ slot busy in bits 15:0 and slot ready in bits 31:16, and `REVISION` reads
 0x00000400. Its register bridge acts on a configuration reset at the first
 edge that samples `cfg_rst_n` low and loads its fields only with their own
 events (`eco/deep/cpb_csr_bridge.patch`), which the earlier releases do not.
-It is **not signed off**: the latest full pass fails the mutant bar and
-misses the clock insertion target, and no recording run has been made.
+It is **not signed off**: it misses the clock insertion target, and no
+recording run has been made.
 
 The figures come from the second full pass (`make signoff OUTLINE=deep
 THREADS=8 SIGNOFF_JOBS=4` in a clean clone of commit fe4d393, final DEF
 sha256 caa0db716b36734a...), which ended `SIGNOFF FAIL serpens_cpb_deep: 27
-passed; failed: mutants, record`, unless the table names another run.
+passed; failed: mutants, record`, and from its function checks run again
+with the bench of 4608b56 (design, bench, coverage, mutants, gatesim and
+faults pass), unless the table names another run.
 `runs/deep_full_pass.rst` holds both full passes and `runs/deep_bridge.rst`
 the register bridge's tests.
 
@@ -101,16 +103,16 @@ the register bridge's tests.
 
 | Target | Limit | Figure | Release 3.0 | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the release bars | FAIL: 27 passed, mutants and record failed | SIGNOFF PASS | second full pass, fe4d393 |
+| Sign-off | SIGNOFF PASS with the release bars | FAIL: 27 passed, mutants and record failed; mutants pass with the bench of 4608b56 | SIGNOFF PASS | second full pass, fe4d393; function checks at 4608b56 |
 | Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | met: 144 swept trials pass in the bench, and at gate level in the sign-off's gatesim (24 of 24); 4 planted faults of the bridge each fail the bench | fault, kept | second full pass, runs/deep_bridge.rst |
 | Crossings | every crossing with its scheme | pass (6 of 6) | pass | second full pass |
 | Cells at synthesis | at most 105,000 | 102,562 (103,647 at the first synthesis) | 98,220 (same script) | second full pass, runs/deep_trial.rst |
 | Throughput | 48 cycles a cluster | 48 | 48 | second full pass |
 | Clusters held | at least 16 | 16 | 4 | second full pass |
 | Bench | twelve runs within about 40 s | 12 runs in 2.3 to 2.7 s of simulation; bench check 49.5 to 54.1 s beside other runs, mostly compilation | 12 runs | runs/deep_bridge.rst |
-| Planted faults | each fails the bench | 8 of 8 | 3 of 3 | second full pass |
+| Planted faults | each fails the bench | 8 of 8 | 3 of 3 | second full pass, function checks at 4608b56 |
 | Release 3.0's survivors 17, 20, 110 | caught by assertions where possible | each fails 12 of 12 runs | survive | `make survivor-checks`, runs/mutants.rst |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 99.2%; **25 of 30** and 19 of 20 | 99.8%, 99.1%; 28 of 30, 19 of 20 | second full pass |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2% and 99.2%; 26 of 30 and 19 of 20 (25 of 30 before 4608b56) | 99.8%, 99.1%; 28 of 30, 19 of 20 | function checks at 4608b56 |
 | Die | at most 85,500 um2, aspect at most 1.2 | 298.512 x 272.160 um, 81,243 um2, 1.097 (floorplan B) | 226.800 x 262.170 | outline check, runs/deep_floorplan.rst |
 | Utilization | reported | 61.8% | 60.0% | floorplan check |
 | Setup in func | no negative slack | 17.2 ps at SS (TT 160.4, FF 209.6) | 36.3 (222.4, 264.3) | second full pass |
@@ -129,9 +131,9 @@ the register bridge's tests.
 
 Open:
 
-* Mutants: the path fixes of 5f58475 changed the lines from which the draw
-  is taken, and 5 of the new 30 survive (25 caught, 26 needed); the
-  survivors are listed in `runs/deep_full_pass.rst`.
+* Mutants: the path fixes of 5f58475 drew a new set, and four of the 30
+  survive (0, 18, 19 and 21), which the run record argues change no port;
+  the bar of 26 is met with no margin.
 * Clock insertion: 377.6 ps at SS on this layout, 27.6 ps over the limit
   (the trial layout of 4bee082 reached 354.2 ps). The latest sinks are
   fill's return-stream registers and the vertex banks' clock pins. Three
