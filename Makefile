@@ -16,9 +16,26 @@ VARIANT ?=
 # from RTL of release 3.0's function (the eco/eco1, eco/eco2 and eco/lp patches) with the sixteen
 # slots and the 256x256 SRAMs of eco/deep, in an outline, floorplan, pin order and grid of its own,
 # set by flow/outline_deep.tcl
+# mend: with MEND=bridge the product that GRADE, OUTLINE and VARIANT name is built again as a new
+# layout from its sources with the register bridge's configuration-reset mend (the patches in
+# eco/bridge, and the bench's in eco/bridge_tb or, for releases 1.0 and 1.1, eco/bridge_tb_1_0),
+# in a folder named after the mend below the product's, at the product's sign-off level with the
+# mend's name added. MEND=eco1,bridge builds release 1.2's function (ECO 1) that way, and
+# MEND=eco2,bridge with OUTLINE=compact release 2.1's (ECO 2).
+MEND ?=
+space := $(subst ,, )
+comma := ,
+MEND_SETS := $(strip $(subst $(comma),$(space),$(MEND)))
+MEND_NAME := $(subst $(space),_,$(MEND_SETS))
+MEND_DIR := $(if $(MEND_NAME),/$(MEND_NAME))
 ifneq ($(strip $(GRADE)),)
 ifneq ($(strip $(OUTLINE)),)
 $(error GRADE and OUTLINE name different products: give one of them)
+endif
+endif
+ifneq ($(strip $(MEND)),)
+ifneq ($(strip $(ECO)),)
+$(error MEND builds a new layout of a product's function: give MEND or ECO, not both)
 endif
 endif
 ifneq ($(strip $(VARIANT)),)
@@ -28,13 +45,13 @@ endif
 endif
 ifneq ($(strip $(GRADE)),)
 LEVEL := $(DESIGN)_$(GRADE)
-BUILD_DIR ?= build/grade_$(GRADE)
+BUILD_DIR ?= build/grade_$(GRADE)$(MEND_DIR)
 GRADE_FILES := constraints/period_$(GRADE).sdc flow/grade_$(GRADE).tcl
 PIN_ORDER := flow/pin_order.tsv
 else ifneq ($(strip $(OUTLINE)),)
 PRODUCT := $(OUTLINE)$(if $(strip $(VARIANT)),_$(VARIANT))
 LEVEL := $(DESIGN)_$(PRODUCT)
-BUILD_DIR ?= build/$(PRODUCT)
+BUILD_DIR ?= build/$(PRODUCT)$(MEND_DIR)
 PIN_ORDER := flow/pin_order_$(OUTLINE).tsv
 GRADE_FILES := flow/outline_$(OUTLINE).tcl $(PIN_ORDER) $(if $(strip $(VARIANT)),flow/variant_$(VARIANT).tcl)
 FUNCTION_ECO := eco1 $(if $(strip $(VARIANT)),eco2 $(VARIANT))
@@ -46,9 +63,14 @@ REPLACED_RTL := rtl/cpb_sram_64x256.sv
 endif
 else
 LEVEL := $(DESIGN)
-BUILD_DIR ?= build
+BUILD_DIR ?= build$(MEND_DIR)
 GRADE_FILES :=
 PIN_ORDER := flow/pin_order.tsv
+endif
+ifneq ($(strip $(MEND)),)
+LEVEL := $(LEVEL)_$(MEND_NAME)
+FUNCTION_ECO := $(strip $(FUNCTION_ECO) $(MEND_SETS))
+FUNCTION_ECO := $(FUNCTION_ECO) $(if $(filter bridge,$(MEND_SETS)),$(if $(filter eco1,$(FUNCTION_ECO)),bridge_tb,bridge_tb_1_0))
 endif
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -143,12 +165,23 @@ endif
 eco-sources: $(firstword $(RESULT_RTL))
 
 ifeq ($(strip $(OUTLINE)),)
+ifeq ($(strip $(MEND)),)
 $(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc flow/settings.tcl tools/synth.tcl $(GRADE_FILES),))
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	mkdir -p $(@D)
 	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 	cat $(@D)/area.rpt
+else
+# a mended release of the full-size outline: the patched RTL, the grade's settings and ECO 1's
+# gate-enable constraint where the function carries ECO 1
+$(eval $(call stamp,synth,constraints/func.sdc $(BASE_SDC) flow/settings.tcl tools/synth_eco.tcl $(GRADE_FILES),$(BASE_RTL)))
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/inputs.sha256
+	mkdir -p $(@D)
+	RTL_FILES="$(BASE_RTL)" ECO_SDC="$(BASE_SDC)" $(ECO_SYNTHESIS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTH_SUMMARY) $(@D)/synth.log
+	cat $(@D)/area.rpt
+endif
 else
 # an outline's synthesis: the patched RTL, the release's settings and the ECO's gate-enable
 # constraint, with the lag that the outline's settings give
@@ -253,7 +286,7 @@ picture: $(FINAL_DB)
 	STAGE=final $(VIEWER) -log $(BUILD_DIR)/final/picture.log flow/picture.tcl > /dev/null 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/final/picture.log; exit 1)
 	convert $(BUILD_DIR)/final/$(DESIGN).png -resize $(PICTURE_WIDTH)x -colors 256 -strip \
-	  PNG8:doc/images/final$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(PRODUCT)).png
+	  PNG8:doc/images/final$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(PRODUCT))$(if $(MEND_NAME),_$(MEND_NAME)).png
 
 # an ECO's final layout with its new cells, or the spares that it uses, marked
 .PHONY: eco-picture
@@ -341,7 +374,7 @@ own-checks: $(RESULT_DB)
 	$(PYTHON) scripts/check_vt_mix.py $(RESULT_DIR)/final/$(DESIGN).def || status=1; \
 	$(PYTHON) scripts/check_outline.py $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def $(RESULT_DIR)/final/$(DESIGN).def --settings flow/settings.tcl || status=1; \
-	if [ -n "$(GRADE)$(ECO)$(VARIANT)" ]; then $(MAKE) compare-lef || status=1; fi; \
+	if [ -n "$(GRADE)$(ECO)$(VARIANT)$(MEND)" ]; then $(MAKE) compare-lef || status=1; fi; \
 	if [ -n "$(VARIANT)" ] || [ "$(OUTLINE)" = deep ]; then $(MAKE) check-sram-gates || status=1; fi; \
 	exit $$status
 
@@ -518,10 +551,16 @@ spare-paths:
 # a grade's, an ECO's or a variant's abstract against the release that it stands in for: release
 # 1.0's, which the build without a grade, outline or ECO makes in build/views, or an outline's own,
 # which a variant's build builds beside its own folder (build/compact for build/compact_lp)
+# a mended product is compared with the release whose drop-in it is, built beside it
+MEND_ROOT := $(patsubst %$(MEND_DIR),%,$(BUILD_DIR))
+ifeq ($(strip $(MEND)),)
 REFERENCE_VIEWS ?= $(if $(strip $(VARIANT)),$(dir $(BUILD_DIR))$(OUTLINE)/views,$(if $(strip $(OUTLINE)),$(BUILD_DIR)/views,build/views))
+else
+REFERENCE_VIEWS ?= $(if $(strip $(VARIANT)),$(dir $(MEND_ROOT))$(OUTLINE)/views,$(if $(strip $(OUTLINE)$(GRADE)),$(if $(strip $(OUTLINE)),$(MEND_ROOT)/views,$(dir $(MEND_ROOT))views),$(MEND_ROOT)/views))
+endif
 .PHONY: compare-lef
 compare-lef: $(VIEWS_LIB)
-	$(MAKE) views GRADE= ECO= VARIANT= OUTLINE=$(OUTLINE) BUILD_DIR=$(patsubst %/,%,$(dir $(REFERENCE_VIEWS))) THREADS=$(THREADS)
+	$(MAKE) views GRADE= ECO= VARIANT= MEND= OUTLINE=$(OUTLINE) BUILD_DIR=$(patsubst %/,%,$(dir $(REFERENCE_VIEWS))) THREADS=$(THREADS)
 	$(PYTHON) scripts/compare_lef.py $(RESULT_DIR)/views/$(DESIGN).lef $(REFERENCE_VIEWS)/$(DESIGN).lef
 
 # each SRAM clock pin behind exactly one clock gate, in a variant whose SRAMs take gated clocks
