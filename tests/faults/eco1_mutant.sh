@@ -1,20 +1,28 @@
 #!/bin/sh
 # deliberate test bug: plants one mutant of the ECO 1 counter change in the patched RTL copy
-# usage: eco1_mutant.sh BUILD_DIR MUTANT, with BUILD_DIR build or build/grade_1200 (ECO 1 on a
-# release), or build/compact (the compact derivative, which carries ECO 1's function)
+# usage: eco1_mutant.sh BUILD_DIR MUTANT [MAKE_ARGUMENTS], with BUILD_DIR build or build/grade_1200
+# (ECO 1 on a release), or build/compact (the compact derivative, which carries ECO 1's function), or
+# a mended product's folder followed by the make arguments that name it
 set -eu
 build=$1
 mutant=$2
-case $build in
-  build/compact)
-    make eco-sources OUTLINE=compact > /dev/null
-    source="$build/src/rtl/cpb_csr.sv"
-    ;;
-  *)
-    make eco-sources ECO=eco1 BUILD_DIR="$build" GRADE="$(basename "$build" | sed -n 's/^grade_//p')" > /dev/null
-    source="$build/eco1/src/rtl/cpb_csr.sv"
-    ;;
-esac
+shift 2
+if [ $# -gt 0 ]; then
+  rm -f "$build/src/patched"
+  make eco-sources BUILD_DIR="$build" "$@" > /dev/null
+  source="$build/src/rtl/cpb_csr.sv"
+else
+  case $build in
+    build/compact)
+      make eco-sources OUTLINE=compact > /dev/null
+      source="$build/src/rtl/cpb_csr.sv"
+      ;;
+    *)
+      make eco-sources ECO=eco1 BUILD_DIR="$build" GRADE="$(basename "$build" | sed -n 's/^grade_//p')" > /dev/null
+      source="$build/eco1/src/rtl/cpb_csr.sv"
+      ;;
+  esac
+fi
 before=$(sha256sum < "$source")
 
 case $mutant in

@@ -1,14 +1,21 @@
 #!/bin/sh
 # deliberate test bug: plants one mutant of the ECO 2 REVISION register in the patched RTL copy
 # usage: eco2_mutant.sh build/compact MUTANT, for release 2.1 (ECO 2 on the compact derivative, built in
-# build/compact/eco2)
+# build/compact/eco2), or eco2_mutant.sh BUILD_DIR MUTANT MAKE_ARGUMENTS for a mended product of its function
 set -eu
 build=$1
 mutant=$2
+shift 2
 # start from the clean patched copy, also after an earlier mutant
-rm -f "$build/eco2/src/patched"
-make eco-sources OUTLINE=compact ECO=eco2 > /dev/null
-source="$build/eco2/src/rtl/cpb_csr.sv"
+if [ $# -gt 0 ]; then
+  rm -f "$build/src/patched"
+  make eco-sources BUILD_DIR="$build" "$@" > /dev/null
+  source="$build/src/rtl/cpb_csr.sv"
+else
+  rm -f "$build/eco2/src/patched"
+  make eco-sources OUTLINE=compact ECO=eco2 > /dev/null
+  source="$build/eco2/src/rtl/cpb_csr.sv"
+fi
 before=$(sha256sum < "$source")
 
 case $mutant in

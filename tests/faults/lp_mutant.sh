@@ -1,13 +1,18 @@
 #!/bin/sh
 # deliberate test bug: plants one mutant of the vertex banks' SRAM clock enables in the patched RTL copy
 # usage: lp_mutant.sh build/compact_lp MUTANT, for release 3.0 (serpens_cpb_compact_lp, built in
-# build/compact_lp)
+# build/compact_lp), or lp_mutant.sh BUILD_DIR MUTANT MAKE_ARGUMENTS for its mended product
 set -eu
 build=$1
 mutant=$2
+shift 2
 # start from the clean patched copy, also after an earlier mutant
 rm -f "$build/src/patched"
-make eco-sources OUTLINE=compact VARIANT=lp BUILD_DIR="$build" > /dev/null
+if [ $# -gt 0 ]; then
+  make eco-sources BUILD_DIR="$build" "$@" > /dev/null
+else
+  make eco-sources OUTLINE=compact VARIANT=lp BUILD_DIR="$build" > /dev/null
+fi
 source="$build/src/rtl/cpb_gather.sv"
 before=$(sha256sum < "$source")
 enable='vb_clock_enable\[bank\] = coder_hold\[bank\] || bank_want\[bank\] || vb_write_req\[bank\];'
