@@ -389,7 +389,10 @@ own-checks: $(RESULT_DB)
 # The released configurations keep their lock, design, bench, coverage and mutants checks. Release
 # 1.0's placement, equivalence and early check left CI with release 2.0, release 2.0's with release
 # 3.0 and release 3.0's with release 4.0: their layouts are frozen, and their final DEFs are rebuilt
-# and compared by hash instead.
+# and compared by hash instead. Of the mended products, the two benches (release 1.0's with the mend,
+# and release 3.0's) run on their patched copies, the other products' copies are compared with the
+# one that shares their sources, and each product runs its lock check, and its design check where its
+# sources are its own.
 RELEASED_SOURCES = $(addprefix $(BUILD_DIR)/eco1/src/,$(RTL_FILES) tb/serpens_cpb_tb.sv) \
   $(addprefix $(BUILD_DIR)/compact/eco2/src/,$(RTL_FILES) tb/serpens_cpb_tb.sv) \
   $(sort $(wildcard tb/models/*.sv tests/cases/*.hex tests/cases/checks/*)) design_eco1.json design_compact_eco2.json \
@@ -412,6 +415,25 @@ ci: installed-tools
 	$(MAKE) check-released-sources
 	$(MAKE) eco-sources OUTLINE=compact VARIANT=lp BUILD_DIR=$(BUILD_DIR)/compact_lp
 	signoff run signoff/$(DESIGN)_compact_lp.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact_lp
+	$(MAKE) eco-sources MEND=bridge BUILD_DIR=$(BUILD_DIR)/bridge
+	signoff run signoff/$(DESIGN)_bridge.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_bridge
+	$(MAKE) eco-sources GRADE=1200 MEND=bridge BUILD_DIR=$(BUILD_DIR)/grade_1200/bridge
+	signoff run signoff/$(DESIGN)_1200_bridge.toml --only lock --out $(BUILD_DIR)/signoff/ci_grade_1200_bridge
+	diff -r $(BUILD_DIR)/bridge/src/rtl $(BUILD_DIR)/grade_1200/bridge/src/rtl
+	diff -r $(BUILD_DIR)/bridge/src/tb $(BUILD_DIR)/grade_1200/bridge/src/tb
+	$(MAKE) eco-sources MEND=eco1,bridge BUILD_DIR=$(BUILD_DIR)/eco1_bridge
+	signoff run signoff/$(DESIGN)_eco1_bridge.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_eco1_bridge
+	$(MAKE) eco-sources GRADE=1200 MEND=eco1,bridge BUILD_DIR=$(BUILD_DIR)/grade_1200/eco1_bridge
+	signoff run signoff/$(DESIGN)_1200_eco1_bridge.toml --only lock --out $(BUILD_DIR)/signoff/ci_grade_1200_eco1_bridge
+	$(MAKE) eco-sources OUTLINE=compact MEND=bridge BUILD_DIR=$(BUILD_DIR)/compact/bridge
+	signoff run signoff/$(DESIGN)_compact_bridge.toml --only lock --out $(BUILD_DIR)/signoff/ci_compact_bridge
+	for folder in grade_1200/eco1_bridge compact/bridge; do \
+	  diff -r $(BUILD_DIR)/eco1_bridge/src/rtl $(BUILD_DIR)/$$folder/src/rtl && diff -r $(BUILD_DIR)/eco1_bridge/src/tb $(BUILD_DIR)/$$folder/src/tb || exit 1; \
+	done
+	$(MAKE) eco-sources OUTLINE=compact MEND=eco2,bridge BUILD_DIR=$(BUILD_DIR)/compact/eco2_bridge
+	signoff run signoff/$(DESIGN)_compact_eco2_bridge.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_compact_eco2_bridge
+	$(MAKE) eco-sources OUTLINE=compact VARIANT=lp MEND=bridge BUILD_DIR=$(BUILD_DIR)/compact_lp/bridge
+	signoff run signoff/$(DESIGN)_compact_lp_bridge.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact_lp_bridge
 	$(MAKE) eco-sources OUTLINE=deep BUILD_DIR=$(BUILD_DIR)/deep
 	signoff run signoff/$(DESIGN)_deep.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_deep
 	$(MAKE) place OUTLINE=deep BUILD_DIR=$(BUILD_DIR)/deep
