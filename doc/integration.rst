@@ -246,8 +246,13 @@ faults follow:
   on the clk side can then be performed with the fields left on the port in
   the reset, as a register write that nobody requested.
 
-These layouts are not rebuilt and keep the faults. The top avoids them by
-applying a configuration reset only while the register port is idle
+These released layouts keep the faults. Each of these products also has a
+mended layout with release 4.0's bridge, at its level with ``_bridge`` added
+(``serpens_cpb_compact_lp_bridge``, for example), which behaves as release
+4.0 does and keeps its release's function, abstract and pins, with views of
+its own. The README's Status says which of them are signed off. With a
+released layout, the top avoids the faults by applying a configuration
+reset only while the register port is idle
 (``csr_req`` low and ``csr_ack`` seen low), and by raising no request before
 the second ``cfg_clk`` edge after ``cfg_rst_n`` rises. Each case needs a
 request at edge k or an access withdrawn by the reset, so none can arise.
