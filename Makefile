@@ -391,8 +391,7 @@ own-checks: $(RESULT_DB)
 # 3.0 and release 3.0's with release 4.0: their layouts are frozen, and their final DEFs are rebuilt
 # and compared by hash instead. Of the mended products, the two benches (release 1.0's with the mend,
 # and release 3.0's) run on their patched copies, the other products' copies are compared with the
-# one that shares their sources, and each product runs its lock check, and its design check where its
-# sources are its own.
+# one that shares their sources, and each product runs its lock and design checks.
 RELEASED_SOURCES = $(addprefix $(BUILD_DIR)/eco1/src/,$(RTL_FILES) tb/serpens_cpb_tb.sv) \
   $(addprefix $(BUILD_DIR)/compact/eco2/src/,$(RTL_FILES) tb/serpens_cpb_tb.sv) \
   $(sort $(wildcard tb/models/*.sv tests/cases/*.hex tests/cases/checks/*)) design_eco1.json design_compact_eco2.json \
@@ -418,15 +417,15 @@ ci: installed-tools
 	$(MAKE) eco-sources MEND=bridge BUILD_DIR=$(BUILD_DIR)/bridge
 	signoff run signoff/$(DESIGN)_bridge.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_bridge
 	$(MAKE) eco-sources GRADE=1200 MEND=bridge BUILD_DIR=$(BUILD_DIR)/grade_1200/bridge
-	signoff run signoff/$(DESIGN)_1200_bridge.toml --only lock --out $(BUILD_DIR)/signoff/ci_grade_1200_bridge
+	signoff run signoff/$(DESIGN)_1200_bridge.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200_bridge
 	diff -r $(BUILD_DIR)/bridge/src/rtl $(BUILD_DIR)/grade_1200/bridge/src/rtl
 	diff -r $(BUILD_DIR)/bridge/src/tb $(BUILD_DIR)/grade_1200/bridge/src/tb
 	$(MAKE) eco-sources MEND=eco1,bridge BUILD_DIR=$(BUILD_DIR)/eco1_bridge
 	signoff run signoff/$(DESIGN)_eco1_bridge.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_eco1_bridge
 	$(MAKE) eco-sources GRADE=1200 MEND=eco1,bridge BUILD_DIR=$(BUILD_DIR)/grade_1200/eco1_bridge
-	signoff run signoff/$(DESIGN)_1200_eco1_bridge.toml --only lock --out $(BUILD_DIR)/signoff/ci_grade_1200_eco1_bridge
+	signoff run signoff/$(DESIGN)_1200_eco1_bridge.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200_eco1_bridge
 	$(MAKE) eco-sources OUTLINE=compact MEND=bridge BUILD_DIR=$(BUILD_DIR)/compact/bridge
-	signoff run signoff/$(DESIGN)_compact_bridge.toml --only lock --out $(BUILD_DIR)/signoff/ci_compact_bridge
+	signoff run signoff/$(DESIGN)_compact_bridge.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_compact_bridge
 	for folder in grade_1200/eco1_bridge compact/bridge; do \
 	  diff -r $(BUILD_DIR)/eco1_bridge/src/rtl $(BUILD_DIR)/$$folder/src/rtl && diff -r $(BUILD_DIR)/eco1_bridge/src/tb $(BUILD_DIR)/$$folder/src/tb || exit 1; \
 	done
