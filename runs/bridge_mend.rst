@@ -253,3 +253,75 @@ throughout. Every other check passes:
 Own checks: scan shift, reset check, Vt mix, outline, floorplan (0 pin
 misses) and the abstract comparison with release 2.0 pass; the clock report
 fails as above.
+
+Release 1.2's product at 1.125 GHz (``serpens_cpb_eco1_bridge``, seven
+jobs, final DEF sha256 092fa94a22cbaceb...) ended ``SIGNOFF PASS
+serpens_cpb_eco1_bridge: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, record`` (record written) and every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Mended
+   * - setup in func at SS, TT, FF (ps)
+     - 30.8, 214.9, 234.9
+     - 54.2, 224.5, 252.6
+   * - hold in func at FF, SS, TT (ps)
+     - 10.5, 26.5, 18.8
+     - 13.4, 30.7, 19.8
+   * - setup and hold in shift, worst (ps)
+     - 5,625.8 and 10.5
+     - 5,594.7 and 13.4
+   * - clock arrival at the clk port registers, SS, TT, FF (ps)
+     - 283.2, 222.4, 190.2
+     - 282.6, 223.3, 191.9
+   * - clock insertion and skew at SS (ps)
+     - 341.9 and 52.8
+     - 328.9 and 40.0
+   * - power on the workload at TT (mW)
+     - 106.9 (83.2 SRAMs)
+     - 107.1 (83.2 SRAMs)
+   * - static drop, VDD and VSS
+     - 1.28%, 1.39%
+     - 1.27%, 1.39%
+   * - cells, synthesized and placed
+     - 98,862 and 139,080
+     - 98,050 and 137,084
+   * - coverage, lines and branches
+     - 99.8%, 99.1%
+     - 99.8%, 99.1%
+   * - mutants
+     - 29 of 30, 19 of 20
+     - 29 of 30 (survivor 20), 19 of 20 (survivor 109)
+   * - planted faults
+     - 3 of 3
+     - 7 of 7 (three of ECO 1, four bridge faults)
+   * - SLVT share, utilization
+     - 9.17%, 47.6% (release 1.0's layout)
+     - 10.23%, 47.4%
+
+Own checks: scan shift of 64 chains, reset check, clock report (328.9 ps,
+skew 40.0 ps at SS), Vt mix, outline, floorplan (0 pin misses) and the
+abstract comparison with release 1.0 pass.
+
+Not run
+-------
+
+The mended products of releases 1.0, 1.1, 2.0 and of release 1.2 at 1.2 GHz
+have layouts but no whole sign-off run. Of these, the 1.2 GHz product of
+release 1.2 passed sign-off's slack check alone (36 of 36 items, ``signoff
+run ... --only slack,clocks -j 2``, whose clocks part was stopped) and its
+clock report (335.1 ps, skew 70.0 ps at SS). No run used the release bars
+(``--record`` and ``--release`` cannot be given together, and the recording
+run comes first), and no mended layout has been rebuilt in a clean clone.
+
+CI
+--
+
+A local ``.ci/run`` on a clean clone of commit 1e6ac57 with an empty HOME
+passed in 1,209 s beside the sign-off of release 1.2's product, 9 s over
+the 20 minutes aimed at. A first run of ea8514b failed, because a lock
+check alone judges nothing without the locked files beside the checkout;
+each mended product now runs its design check with it.

@@ -125,3 +125,17 @@ serpens_cpb_eco1,setup_slack_ns,0.030805
 serpens_cpb_eco1,synth_cells,98862
 serpens_cpb_eco1,timed_endpoints,104478
 serpens_cpb_eco1,wire_length_um,1.3659e+06
+serpens_cpb_eco1_bridge,bench_cycles_per_cluster,48
+serpens_cpb_eco1_bridge,cell_area_um2,20480.7
+serpens_cpb_eco1_bridge,core_area_um2,73227.6
+serpens_cpb_eco1_bridge,die_area_um2,74405.3
+serpens_cpb_eco1_bridge,excepted_endpoints,1064
+serpens_cpb_eco1_bridge,exceptions,10
+serpens_cpb_eco1_bridge,hold_slack_ns,0.013376
+serpens_cpb_eco1_bridge,max_delays_ns,10.889
+serpens_cpb_eco1_bridge,period_ns,0.889
+serpens_cpb_eco1_bridge,power_mw,107.059
+serpens_cpb_eco1_bridge,setup_slack_ns,0.05424
+serpens_cpb_eco1_bridge,synth_cells,98050
+serpens_cpb_eco1_bridge,timed_endpoints,104480
+serpens_cpb_eco1_bridge,wire_length_um,1.32424e+06
