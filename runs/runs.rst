@@ -339,6 +339,36 @@ the clk period and sign-off times only in shift.
      - 0
      - 24,008
      - deep_full_pass.rst
+   * - c5eaa3e
+     - build/compact_lp/bridge
+     - release 3.0's mended product, recording run (SIGNOFF PASS, 29 checks)
+     - sign-off 29.3
+     - 0
+     - sign-off 12.6 at FF
+     - 0
+     - 0
+     - 20,947
+     - bridge_mend.rst
+   * - c5eaa3e
+     - build/compact/eco2_bridge
+     - release 2.1's mended product, recording run (FAIL: goals, clock arrival)
+     - sign-off 40.9
+     - 0
+     - sign-off 13.5 at FF
+     - 0
+     - 0
+     - 21,050
+     - bridge_mend.rst
+   * - c5eaa3e
+     - build/eco1_bridge
+     - release 1.2's mended product, recording run (SIGNOFF PASS, 29 checks)
+     - sign-off 54.2
+     - 0
+     - sign-off 13.4 at FF
+     - 0
+     - 0
+     - 20,481
+     - bridge_mend.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,
@@ -346,4 +376,4 @@ Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 sign-off's timing) and ``sram_grid_vias.rst`` (the grid vias that the
 generator leaves out at two SRAMs), and for release 4.0 ``deep_trial.rst``,
 ``deep_floorplan.rst``, ``deep_clock.rst``, ``deep_bridge.rst`` (the register bridge in a
-configuration reset) and ``deep_full_pass.rst``.
+configuration reset) and ``deep_full_pass.rst``, and ``bridge_mend.rst`` for the mended products of releases 1.0 to 3.0.
