@@ -84,9 +84,14 @@ PYTHON ?= python3
 # then changed by flow/eco1.tcl in $(BUILD_DIR)/eco1, from the patches in eco/eco1/ applied to
 # copies of the RTL and the bench. The sign-off level is the release's with _eco1 added.
 ECO ?=
+# clock tree of a mended layout: a mended product listed in flow/tree_edits.tsv has clock buffers
+# of its final layout slowed or sized by flow/tree.tcl, to bring the mean clock arrival back to the
+# release's and the tree within its share, and is finished again in $(BUILD_DIR)/tree
+TREE_EDITS := $(if $(strip $(MEND)),$(shell awk -v level=$(LEVEL) '$$1 == level {$$1 = ""; print}' flow/tree_edits.tsv))
 ifeq ($(strip $(ECO)),)
-RESULT_DIR := $(BUILD_DIR)
-RESULT_STAMP :=
+RESULT_DIR := $(BUILD_DIR)$(if $(TREE_EDITS),/tree)
+RESULT_STAMP := $(if $(TREE_EDITS),tree/)
+CHECKS_DIR := $(RESULT_DIR)/checks
 else
 LEVEL := $(LEVEL)_$(ECO)
 ECO_DIR := $(BUILD_DIR)/$(ECO)
@@ -258,6 +263,23 @@ $(FINAL_DB): $(BUILD_DIR)/final/inputs.sha256
 	mkdir -p $(@D)
 	$(LAYOUT) -log $(@D)/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
 	grep -h "^final" $(@D)/finish.log
+
+ifneq ($(TREE_EDITS),)
+TREE_DB := $(BUILD_DIR)/tree/eco/$(DESIGN).odb
+$(eval $(call stamp,tree/eco,$(BACKEND_FILES) flow/tree.tcl flow/tree_edits.tsv,$(FINAL_DB)))
+$(eval $(call stamp,tree/final,$(BACKEND_FILES) flow/finish.tcl,$(TREE_DB)))
+
+$(TREE_DB): $(BUILD_DIR)/tree/eco/inputs.sha256
+	mkdir -p $(@D)
+	TREE_EDITS="$(TREE_EDITS)" $(LAYOUT) -log $(@D)/tree.log flow/tree.tcl \
+	  > /dev/null 2>&1 || (tail -20 $(@D)/tree.log; exit 1)
+	grep -h "^tree" $(@D)/tree.log
+
+$(RESULT_DB): $(BUILD_DIR)/tree/final/inputs.sha256
+	mkdir -p $(@D)
+	BUILD_DIR=$(RESULT_DIR) $(LAYOUT) -log $(@D)/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
+	grep -h "^final" $(@D)/finish.log
+endif
 
 # the stamp lives beside the final database, so the GDS has a folder of its own for it
 $(FINAL_GDS): $(BUILD_DIR)/$(RESULT_STAMP)gds/inputs.sha256
@@ -456,7 +478,7 @@ selftest:
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place
-	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/gds $(BUILD_DIR)/views
+	rm -rf $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final $(BUILD_DIR)/gds $(BUILD_DIR)/views $(BUILD_DIR)/tree
 
 # checks
 include tools/checks.mk

@@ -1,13 +1,14 @@
 # release 1.0's function and limits with the register bridge's configuration-reset mend, in a new
-# layout from the mended RTL, built by make MEND=bridge in build/bridge
+# layout from the mended RTL, built by make MEND=bridge in build/bridge, with the clock trunk's
+# root of the slower flavor (flow/tree.tcl) in build/bridge/tree
 include = "signoff/serpens_cpb.limits.toml"
 design = "design_bridge.json"
 patience = 2
 
 [files]
 synth = "build/bridge/synth/serpens_cpb.v"
-def = "build/bridge/final/serpens_cpb.def"
-gds = "build/bridge/final/serpens_cpb.gds"
+def = "build/bridge/tree/final/serpens_cpb.def"
+gds = "build/bridge/tree/final/serpens_cpb.gds"
 
 [[mode]]
 name = "func"

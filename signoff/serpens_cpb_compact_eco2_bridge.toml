@@ -1,14 +1,15 @@
 # release 2.1's function (ECO 2) and limits with the register bridge's configuration-reset mend, in a
 # new layout from the patched RTL in release 2.0's outline, pins and supply straps, built by make
-# OUTLINE=compact MEND=eco2,bridge in build/compact/eco2_bridge
+# OUTLINE=compact MEND=eco2,bridge in build/compact/eco2_bridge, with clock buffers of the tree
+# sized (flow/tree.tcl) in build/compact/eco2_bridge/tree
 include = "signoff/serpens_cpb_compact.limits.toml"
 design = "design_compact_eco2_bridge.json"
 patience = 2
 
 [files]
 synth = "build/compact/eco2_bridge/synth/serpens_cpb.v"
-def = "build/compact/eco2_bridge/final/serpens_cpb.def"
-gds = "build/compact/eco2_bridge/final/serpens_cpb.gds"
+def = "build/compact/eco2_bridge/tree/final/serpens_cpb.def"
+gds = "build/compact/eco2_bridge/tree/final/serpens_cpb.gds"
 
 [[mode]]
 name = "func"

@@ -1,14 +1,15 @@
 # release 3.0's function and limits with the register bridge's configuration-reset mend, in a new
 # layout from the patched RTL with release 3.0's settings, built by make OUTLINE=compact VARIANT=lp
-# MEND=bridge in build/compact_lp/bridge
+# MEND=bridge in build/compact_lp/bridge, with clock buffers of the tree sized (flow/tree.tcl) in
+# build/compact_lp/bridge/tree
 include = "signoff/serpens_cpb_compact_lp.limits.toml"
 design = "design_compact_lp_bridge.json"
 patience = 2
 
 [files]
 synth = "build/compact_lp/bridge/synth/serpens_cpb.v"
-def = "build/compact_lp/bridge/final/serpens_cpb.def"
-gds = "build/compact_lp/bridge/final/serpens_cpb.gds"
+def = "build/compact_lp/bridge/tree/final/serpens_cpb.def"
+gds = "build/compact_lp/bridge/tree/final/serpens_cpb.gds"
 
 [[mode]]
 name = "func"
