@@ -221,41 +221,25 @@ main reset leaves the cfg side of the register bridge alone.
 
 A configuration reset returns the cfg side of the bridge to idle with
 ``csr_ack`` low and leaves the datapath, the register file and the counters
-alone. In release 4.0, ``csr_ack`` is low after the first edge that samples
-``cfg_rst_n`` low, and ``csr_req`` is ignored while ``cfg_rst_n`` is low and
-at the first edge after it rises. A request still high at the second edge
-after ``cfg_rst_n`` rises is taken there as a new access once the bridge is
-idle, which is a few cycles at most after the reset. An access withdrawn by
-the reset is performed at most once, and only with the fields its requester
-raised.
+alone. ``csr_ack`` is low after the first edge that samples ``cfg_rst_n``
+low, and ``csr_req`` is ignored while ``cfg_rst_n`` is low and at the first
+edge after it rises. A request still high at the second edge after
+``cfg_rst_n`` rises is taken there as a new access once the bridge is idle,
+which is a few cycles at most after the reset. An access withdrawn by the
+reset is performed at most once, and only with the fields its requester
+raised. The request fields and ``csr_rdata`` load only when a request is
+captured and when one is answered, never during the reset.
 
-Releases 1.0 to 3.0 (``serpens_cpb``, ``serpens_cpb_1200``, both products
-of release 1.2, ``serpens_cpb_compact``, ``serpens_cpb_compact_eco2`` and
-``serpens_cpb_compact_lp``) act on a configuration reset one ``cfg_clk`` edge
-late, because the cfg side of their bridge uses only the registered reset.
-Let edge k be the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low. Three
-faults follow:
-
-* A request sampled at edge k is performed, and if it is held through the
-  reset, it is performed a second time after it.
-* ``csr_ack`` can rise at edge k, in the reset, when the acknowledge of a
-  withdrawn access returns in that cycle. The requester's next access can
-  take it as its own acknowledge and is then lost.
-* The request fields and ``csr_rdata`` load from the port and the holding
-  register during the reset. An access withdrawn while a main reset holds it
-  on the clk side can then be performed with the fields left on the port in
-  the reset, as a register write that nobody requested.
-
-These released layouts keep the faults. Each of these products also has a
-mended layout with release 4.0's bridge, at its level with ``_bridge`` added
-(``serpens_cpb_compact_lp_bridge``, for example), which behaves as release
-4.0 does and keeps its release's function, abstract and pins, with views of
-its own. The README's Status says which of them are signed off. With a
-released layout, the top avoids the faults by applying a configuration
-reset only while the register port is idle
-(``csr_req`` low and ``csr_ack`` seen low), and by raising no request before
-the second ``cfg_clk`` edge after ``cfg_rst_n`` rises. Each case needs a
-request at edge k or an access withdrawn by the reset, so none can arise.
+Each release before 4.0 is delivered as its mended layout, which is built
+from the release's sources with release 4.0's register bridge and replaces
+the layout as first released. The levels are ``serpens_cpb_bridge`` (release
+1.0), ``serpens_cpb_1200_bridge`` (release 1.1), ``serpens_cpb_eco1_bridge``
+and ``serpens_cpb_1200_eco1_bridge`` (release 1.2),
+``serpens_cpb_compact_bridge`` (release 2.0),
+``serpens_cpb_compact_eco2_bridge`` (release 2.1) and
+``serpens_cpb_compact_lp_bridge`` (release 3.0). Each keeps its release's
+function, abstract and pins, and has views of its own. The README's Status
+section says which of them are signed off.
 
 At power-up and after a shift, both clocks run and both resets are applied.
 ``cfg_rst_n`` is sampled low at two ``cfg_clk`` edges, and ``rst_n`` stays low
@@ -272,10 +256,9 @@ held, the block raises ``csr_ack`` with ``csr_rdata`` valid, the requester
 drops ``csr_req``, and the block drops ``csr_ack``. A new request may start
 once ``csr_ack`` has been seen low. The request crosses to ``clk`` and the
 acknowledge back to ``cfg_clk`` through two-flop synchronizers, and the
-fields cross as data held stable while their level is high. In releases 1.0
-to 3.0 this holds outside a configuration reset, in which the fields load from
-the port (section Resets). A request made during a main reset waits until the
-reset ends. The register map is in the specification (Register port).
+fields cross as data held stable while their level is high. A request made
+during a main reset waits until the reset ends. The register map is in the
+specification (Register port).
 
 Scan
 ----
@@ -331,10 +314,6 @@ below come from the grade's whole sign-off run at commit 970ecae, which
 recorded them (run record Closing run of release 1.1). The grade's run with
 the release bars at commit b54dd79 rebuilt the same layout and passed, its
 record check comparing all 16 figures with those recorded.
-
-The grade has release 1.0's register bridge, so a configuration reset has
-the faults of releases 1.0 to 3.0, and the top applies one only while the
-register port is idle (section Resets).
 
 What differs for integration:
 
@@ -411,10 +390,6 @@ What changes for integration:
   layout: about 110 cells added in the register file's corner (108 in the
   grade), 12 removed (9), and 336 nets routed again.
 
-ECO 1 leaves the register bridge as released, so in both products of
-release 1.2 a configuration reset has the faults of releases 1.0 to 3.0, and
-the top applies one only while the register port is idle (section Resets).
-
 The views of the 1.125 GHz ECO were compared once with its layout (``make
 compare-views ECO=eco1``, closing clone of commit 19517cf): every pin
 against the pin order and the models' pins against the netlist with no
@@ -457,9 +432,7 @@ derivative's pin order (``serpens_cpb_pin_order.tsv``, a copy of
 What stays as in release 1.2: the function (saturating counters), the ports
 and their names, the port budgets, the clocks and modes, the resets, the
 register map and ``ID``, the scan ports and chains (64, as in release 1.0),
-the SRAMs, and the layers (signals on M1 to M7, M8 and M9 for power). A
-configuration reset has the faults of releases 1.0 to 3.0, so the top
-applies one only while the register port is idle (section Resets).
+the SRAMs, and the layers (signals on M1 to M7, M8 and M9 for power).
 
 Outline and pins. The die is 226.800 x 262.170 um (59,459 um2, 79.9% of
 release 1.0's 74,405 um2), origin at the southwest corner, with the same
@@ -544,9 +517,7 @@ ports, pins and pin order, port budgets, clocks and modes, supply straps and
 the clock arrival at the port registers of ``clk`` (281.5, 219.4 and 186.5 ps
 at SS, TT and FF in its recording run) are unchanged. ``make views
 OUTLINE=compact ECO=eco2`` writes its views to ``build/compact/eco2/views/``
-under the same file names. The register bridge is release 2.0's, so a
-configuration reset has the faults of releases 1.0 to 3.0, and the top
-applies one only while the register port is idle (section Resets).
+under the same file names.
 
 The revision changes six masks: V1, M2, V2, M3, V3 and M4. It uses seven
 spare gates, all at the southwest corner beside the register bridge.
@@ -597,10 +568,7 @@ um), the pins and pin order, the M8 and M9 straps and the abstract. Its LEF
 equals release 2.0's: 1,247 pins with 1,267 shapes and 50 obstructions on M8
 and M9. The mean clock arrival at the port registers of ``clk`` is 284.8,
 222.0 and 188.7 ps at SS, TT and FF (recording run), within 3.3 ps of
-release 2.0's 281.5, 219.4 and 186.5 ps, to which the top is balanced. The
-register bridge is release 2.1's, so a configuration reset has the faults of
-releases 1.0 to 3.0, and the top applies one only while the register port is
-idle (section Resets).
+release 2.0's 281.5, 219.4 and 186.5 ps, to which the top is balanced.
 
 The views were compared once with the layout and its own timing at SS and
 FF (``make compare-views OUTLINE=compact VARIANT=lp``): every pin where the

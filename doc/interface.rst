@@ -317,9 +317,7 @@ only, which software cannot see. Release 3.0 differs from release 2.1 at the
 ports and registers only in the value of ``REVISION``. Release 4.0 holds
 sixteen clusters where the others hold four. Software sees it in
 ``REVISION`` and in ``STATUS``, whose slot busy bits move to 15:0 and slot
-ready bits to 31:16. Slots are taken in order 0 to 15 and then 0 again. Its
-register port acts on a configuration reset one edge earlier than the other
-releases' (section "Where requests meet").
+ready bits to 31:16. Slots are taken in order 0 to 15 and then 0 again.
 
 Where requests meet
 -------------------
@@ -369,20 +367,14 @@ Where requests meet
        acknowledges it then. Registers read their reset values if the access
        comes right after the reset.
    * - A register access during a configuration reset
-     - Release 4.0: ``csr_ack`` is low after the first edge that samples
-       ``cfg_rst_n`` low. ``csr_req`` is ignored while ``cfg_rst_n`` is low
-       and at the first edge after it rises. A request still high at the
-       second edge after ``cfg_rst_n`` rises is taken there as a new access
-       once the bridge is idle, which is a few cycles at most after the
-       reset. An access cut off by the reset is performed at most once, and
-       only with the fields its requester raised.
-
-       Releases 1.0 to 3.0 act one edge late, which can perform an access
-       that the reset should drop, lose the next access or perform one with
-       fields nobody sent (specification, section "Configuration reset"). In
-       them a configuration reset is applied only while the port is idle,
-       with no request raised before the second edge after ``cfg_rst_n``
-       rises.
+     - ``csr_ack`` is low after the first edge that samples ``cfg_rst_n``
+       low. ``csr_req`` is ignored while ``cfg_rst_n`` is low and at the
+       first edge after it rises. A request still high at the second edge
+       after ``cfg_rst_n`` rises is taken there as a new access once the
+       bridge is idle, which is a few cycles at most after the reset. An
+       access cut off by the reset is performed at most once, and only with
+       the fields its requester raised. The request fields and ``csr_rdata``
+       do not load during the reset.
    * - A return beat at the first edge at which ``rst_n`` is sampled low
      - Taken and discarded.
    * - A leaf beat at the first edge at which ``rst_n`` is sampled low
@@ -397,11 +389,9 @@ After a main reset the source starts with a cluster header, and the consumer
 expects a header beat. Neither stream takes or sends a transfer while the
 logic behind it is in reset: ``ret_ready`` and ``leaf_valid`` are low from the
 edge after ``rst_n`` is first sampled low until the edge at which it is first
-sampled high again. In release 4.0 the register port takes no request from
-the first edge that samples ``cfg_rst_n`` low through the first edge that
-samples it high, and ``csr_ack`` is low after the first of them. In releases
-1.0 to 3.0 a configuration reset is applied only while the register port is
-idle (section "Where requests meet").
+sampled high again. A configuration reset leaves the register port idle
+with ``csr_ack`` low, and section "Where requests meet" gives what becomes
+of an access made around it.
 
 At power-up and after a shift, both clocks run and both resets are applied.
 ``cfg_rst_n`` is sampled low at two ``cfg_clk`` edges, and ``rst_n`` stays

@@ -496,11 +496,10 @@ Configuration reset
 A configuration reset returns the cfg side of the bridge to idle
 (``csr_ack`` low) and leaves the datapath, the register file and the counters
 untouched. Let edge k be the first rising edge of ``cfg_clk`` at which
-``cfg_rst_n`` is sampled low.
-
-In release 4.0 ``cfg_rst_n`` enters the next state of the request level and
-of ``csr_ack`` directly and blocks capture and answer, so the cfg side acts
-at edge k, as ``rst_n`` does for ``ret_ready`` and ``leaf_valid``.
+``cfg_rst_n`` is sampled low. The reset input enters the next state of the
+request level and of ``csr_ack`` directly and blocks capture and answer, so
+the cfg side acts at edge k, as ``rst_n`` does for ``ret_ready`` and
+``leaf_valid``.
 
 * ``csr_ack`` is low after edge k.
 * ``csr_req`` is ignored while ``cfg_rst_n`` is low and at the first edge
@@ -515,26 +514,6 @@ at edge k, as ``rst_n`` does for ``ret_ready`` and ``leaf_valid``.
   reset is performed at most once, and only with the fields that
   its requester raised. Whether it is performed depends on whether its
   request had reached the clk side.
-
-Releases 1.0 to 3.0 take the configuration reset from the registered reset
-alone, so their cfg side acts one edge late.
-
-* A request sampled at edge k is captured and performed. If it is held
-  through the reset, it is performed a second time after it.
-* ``csr_ack`` can rise at edge k, in the reset, when the acknowledge of a
-  withdrawn access returns in that cycle. The requester's next access can
-  take it as its own acknowledge and is then lost.
-* The request fields and ``csr_rdata`` load from the port and the holding
-  register during the reset. An access withdrawn while a main reset holds it
-  on the clk side can then be performed with the fields left on the port in
-  the reset, as a register write that nobody requested.
-
-The released layouts keep this behaviour. It is avoided by applying a
-configuration reset only while the register port is idle (``csr_req`` low
-and ``csr_ack`` seen low) and raising no request before the second
-``cfg_clk`` edge after ``cfg_rst_n`` rises. Each of the three cases needs a
-request at edge k or an access withdrawn by the reset, so none of them can
-then arise.
 
 Register port
 -------------
@@ -551,9 +530,7 @@ captures the read data in a holding register and returns an acknowledge level
 through another ``cpb_sync``. The cfg side loads ``csr_rdata`` from the holding
 register in the same edge that raises ``csr_ack``. Address, data and read data
 are stable whenever the level that qualifies them is high, so they cross as
-qualified data. In releases 1.0 to 3.0 this holds outside a configuration
-reset, in which the fields and ``csr_rdata`` load at every edge (section
-"Configuration reset").
+qualified data.
 
 The clk-side request synchronizer, acknowledge level and holding register are
 outside the main reset. No access is performed while the clk domain is in
@@ -669,13 +646,13 @@ and no chain ends on a synchronizer's first stage. Every ``cpb_clock_gate`` is
 an ICG cell whose test enable is ``scan_en``. Clock gating is one level deep.
 The RTL instantiates a gate for each register group whose load is conditional
 and ORs the domain's registered reset into its enable, so the synchronous
-reset reaches every flop. The exception is release 4.0's register bridge,
-whose two field gates (request fields and ``csr_rdata``) are enabled by a
-captured request and an answered one alone, with no reset term, so that a
-reset never changes a field that the other side may read. From release 3.0
-each SRAM wrapper holds one more gate, whose enable is the SRAM's chip enable
-with no reset term, because the SRAMs are not reset. Synthesis infers no
-further gates.
+reset reaches every flop. The exception is the register bridge's two field
+gates (request fields and ``csr_rdata``), which are enabled by a captured
+request and an answered one alone, with no reset term, so that a reset never
+changes a field that the other side may read. From release 3.0 each SRAM
+wrapper holds one more gate, whose enable is the SRAM's chip enable with no
+reset term, because the SRAMs are not reset. Synthesis infers no further
+gates.
 
 A counter's gate is enabled by a write to that counter, by its step (its event
 while ``CONTROL`` bit 0 is set) or by the reset. From release 1.2 a step is
@@ -1108,12 +1085,10 @@ of nodes stops a four-slot block after the fourth cluster of a batch. With
 sixteen slots the block takes a batch of sixteen whole while the leaf stream
 waits. Ports, leaf format, budgets, clocks, modes, the other registers and
 the throughput on the reference workload (48 cycles a cluster) are those of
-the 1.125 GHz block. Its register bridge acts on a configuration reset at
-the first edge that samples ``cfg_rst_n`` low (section "Configuration
-reset"). Its RTL is release 3.0's with the ``eco/deep`` patches applied on
-top, and ``make OUTLINE=deep`` builds it in ``build/deep`` with
-``flow/outline_deep.tcl`` added to release 1.0's settings. It is a new
-layout with its own outline, pins, supply straps and abstract, so it is not a
+the 1.125 GHz block. Its RTL is release 3.0's with the ``eco/deep`` patches
+applied on top, and ``make OUTLINE=deep`` builds it in ``build/deep`` with
+``flow/outline_deep.tcl`` added to release 1.0's settings. It is a new layout
+with its own outline, pins, supply straps and abstract, so it is not a
 drop-in for any release.
 
 Slots and working entries
