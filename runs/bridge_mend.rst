@@ -124,6 +124,108 @@ sign-off times in shift only):
      - 12.8
      - 143,650
 
+Clock tree step
+---------------
+
+A mended layout is a new run of its release's flow on a netlist that differs
+only in the bridge, yet its clock tree lands several ps away from the
+release's, because the root and the branches follow the placement. The
+sign-off figure that a top is balanced to is the mean clock arrival at the
+``clk`` registers (midway between early and late, the helper's
+``mean_clock_arrival``). Measured in OpenSTA on each final layout with the
+clock report's extraction, which gave sign-off's figure to 0.01 ps on the
+layouts with a sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mean arrival at SS (ps)
+     - Window (ps)
+   * - ``serpens_cpb_bridge``
+     - 277.4
+     - 278.3 to 288.3
+   * - ``serpens_cpb_1200_bridge``
+     - 291.3
+     - 278.3 to 288.3
+   * - ``serpens_cpb_eco1_bridge``
+     - 282.6
+     - 278.3 to 288.3
+   * - ``serpens_cpb_1200_eco1_bridge``
+     - 281.9
+     - 278.3 to 288.3
+   * - ``serpens_cpb_compact_bridge``
+     - 281.8
+     - 271.5 to 291.5
+   * - ``serpens_cpb_compact_eco2_bridge``
+     - 292.3
+     - 271.5 to 291.5
+   * - ``serpens_cpb_compact_lp_bridge``
+     - 280.6
+     - 271.5 to 291.5
+
+The trunk runs on M6 and M7 from the ``clk`` pin at the southwest corner to
+the root, 190 to 255 um on these layouts. Release 1.1's mended root stands
+24 um further north than that of release 1.2's 1.2 GHz product, on the same
+outline and settings, and its trunk is 21 um longer (232 against 211 um;
+12.7 and 14.3 ps on its two wires against 10.9 and 10.9 ps), which
+accounts for 5.5 of the 9.3 ps between them. Laying
+it out again at eight threads, as the releases were, gave the same
+placement and tree (equal DEF hashes after placement and after the clock
+tree stage).
+
+``flow/tree.tcl`` edits the final layout of each product listed in
+``flow/tree_edits.tsv``, and ``flow/finish.tcl`` finishes it again in the
+product's ``tree/`` folder. An early tree gets trunk buffers of the slower
+flavor, from the root back, which moves no wire. Listed sizes are
+legalized, and every net whose cell changed or moved is routed again. The
+edits were chosen in OpenSTA on the final layout with its extraction, one
+size step at a time on the trunk and on the buffers with 400 registers or
+more below them, and on the latest branch for the tree share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edits
+     - Mean arrival at SS, TT, FF (ps)
+     - Clock report at SS (ps)
+   * - ``serpens_cpb_bridge``
+     - root ``clkbuf_2_0__f_clk`` to LVT
+     - 277.4, 218.9, 188.2 before; 284.7, 223.4, 190.7 after (sign-off's
+       figures, both runs)
+     - insertion 334.8, skew 58.8, tree share 252.0 before; 342.6, 58.8,
+       259.9 after
+   * - ``serpens_cpb_compact_eco2_bridge``
+     - ``clkbuf_0_clk`` BUFx16f to BUFx12f; ``clkbuf_leaf_0_clk``,
+       ``clkbuf_leaf_32_clk``, ``clkbuf_6_1__f_clk`` and
+       ``clkbuf_leaf_36_clk`` BUFx6f to BUFx12f (66 nets routed again)
+     - 292.3, 228.6, 194.9 before; 291.0, 227.8, 194.3 after
+     - insertion 342.3, skew 49.6, tree share 266.3 before; 335.0, 44.8,
+       260.1 after
+   * - ``serpens_cpb_compact_lp_bridge``
+     - ``clkbuf_2_0__f__027201_`` (the gate ``g_operand[10]``'s branch)
+       BUFx6f to BUFx12f (7 nets routed again)
+     - 280.6 before (sign-off)
+     - insertion 337.4, skew 63.2, tree share 266.9 before; 334.3, 60.1,
+       263.8 after
+
+Tried on release 1.1's layout and not kept, because none reaches its window:
+
+* a trunk of 0.288 um instead of 0.16 um (the next width of the M6 and M7
+  width table): 10.4 ps later in the layout tool's timer, the wider wire's
+  capacitance outweighing its resistance;
+* a trunk at the minimum width with double spacing: 2.8 ps later;
+* BUFx24 for the trunk buffers: 3.8 ps later for the first alone (OpenSTA);
+* the size search above: 1.7 ps earlier (289.5 ps), short of the 3 ps that
+  the window needs. The search's estimate also came out optimistic on
+  release 2.1's layout (1.9 ps estimated, 1.35 ps after routing).
+
+Release 1.1's mended product therefore stays out of its window and has no
+sign-off run. The layout tool's own timer reads the mean 4 to 5 ps below
+sign-off's (286.7 against 291.3 ps on release 1.1's layout), so the step
+prints its figure for information only.
+
 Sign-off
 --------
 
@@ -306,22 +408,171 @@ Own checks: scan shift of 64 chains, reset check, clock report (328.9 ps,
 skew 40.0 ps at SS), Vt mix, outline, floorplan (0 pin misses) and the
 abstract comparison with release 1.0 pass.
 
+Release 1.0's product (``serpens_cpb_bridge``) was first run on its layout
+before the clock tree step and ended ``SIGNOFF FAIL serpens_cpb_bridge (not
+signed off): 28 passed; failed: goals``::
+
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail clock_arrival_clk_func_SS_ns/min: 0.27739 (at least 0.2783)
+
+Setup was 42.9 ps at SS and hold 10.6 ps at FF, and scan shift, the reset
+check, the clock report (334.8 ps, skew 58.8 ps at SS), Vt mix and outline
+passed. With the trunk's root at LVT (clock tree step, commit ef46bbe,
+``make signoff MEND=bridge THREADS=4 SIGNOFF_FLAGS=--record``, final DEF
+sha256 d60fe4e9a2430a79...) it ended ``SIGNOFF PASS serpens_cpb_bridge: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, record`` after 73
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Mended, before the step
+     - Mended
+   * - setup in func at SS, TT, FF (ps)
+     - 35.8
+     - 42.9, 229.7, 278.8
+     - 42.8, 229.2, 279.4
+   * - hold in func at FF, SS, TT (ps)
+     - 11.0
+     - 10.6, 24.6, 18.4
+     - 10.5, 24.6, 18.4
+   * - setup and hold in shift, worst (ps)
+     -
+     - 5,601.2 and 10.6
+     - 5,599.5 and 10.5
+   * - mean clock arrival at SS, TT, FF (ps)
+     - 283.3, 222.5, 190.3
+     - 277.4, 218.9, 188.2
+     - 284.7, 223.4, 190.7
+   * - power on the workload at TT (mW)
+     - 106.9
+     - 106.8
+     - 106.8 (83.2 SRAMs)
+   * - static drop, worst rail
+     -
+     - 1.39%
+     - 1.39%
+   * - cells, synthesized and placed
+     - 97,836
+     - 97,968 and 137,509
+     - 97,968 and 137,509
+   * - mutants
+     -
+     - 29 of 30, 19 of 20
+     - 29 of 30 (survivor 20), 19 of 20 (survivor 109)
+
+Every own check passed on the step's layout: scan shift of 64 chains, the
+reset check of the RTL and its synthesis, the clock report (insertion 342.6
+ps, skew 58.8 ps, tree share 259.9 ps at SS), Vt mix (8.45% SLVT), outline,
+floorplan with 0 misses, utilization 47.6% and the abstract equal to
+release 1.0's. The root's slower flavor adds 7.3 ps to every register and
+leaves skew and slack as they were.
+
+Release 1.2's product at 1.2 GHz (``serpens_cpb_1200_eco1_bridge``, layout
+of commit c5eaa3e, final DEF sha256 2b8c07c71834955f..., ``make signoff
+GRADE=1200 MEND=eco1,bridge THREADS=8 SIGNOFF_FLAGS=--record`` at commit
+d8bc957) ended ``SIGNOFF PASS serpens_cpb_1200_eco1_bridge: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, record`` after 74 minutes, and
+every own check passed (scan shift of 64 chains with 24,672 flops, reset
+check of the RTL and its synthesis, clock report 335.1 ps and skew 70.0 ps
+at SS, Vt mix with 10.67% SLVT, outline, floorplan with 0 misses,
+utilization 47.8%, abstract equal to release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, 1.2 GHz
+     - Mended
+   * - setup in func at SS, TT, FF (ps)
+     - 6.2
+     - 18.2, 156.5, 212.8
+   * - hold in func at FF, SS, TT (ps)
+     - 13.3
+     - 13.1, 31.3, 20.0
+   * - setup and hold in shift, worst (ps)
+     -
+     - 5,589.6 and 13.1
+   * - mean clock arrival at SS, TT, FF (ps)
+     - 283.3, 222.5, 190.3 (release 1.0's, the window's centre)
+     - 281.9, 220.4, 187.8
+   * - power on the workload at TT (mW)
+     - 114.5
+     - 113.9 (88.7 SRAMs)
+   * - static drop, worst rail
+     -
+     - 1.02%
+   * - cells, synthesized and placed
+     - 98,019
+     - 98,093 and 142,073
+   * - mutants
+     -
+     - 29 of 30, 19 of 20
+
+Release 2.1's product after the clock tree step (commit ef46bbe, ``make
+signoff OUTLINE=compact MEND=eco2,bridge THREADS=4
+SIGNOFF_FLAGS=--record``, final DEF sha256 87e52353f98b2e51...) ended ``SIGNOFF
+PASS serpens_cpb_compact_eco2_bridge: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, record`` after 74 minutes, and every own check
+passed (scan shift, reset check, clock report with insertion 335.0 ps, skew
+44.8 ps and tree share 260.1 ps at SS, Vt mix with 9.46% SLVT, outline,
+floorplan with 0 misses, utilization 60.4%, abstract equal to release
+2.0's). A run of sign-off's slack and electrical checks alone on the step's
+layout had passed before it (36 of 36 and 13 of 13 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Mended, before the step
+     - Mended
+   * - setup in func at SS, TT, FF (ps)
+     - 21.8, 203.2, 266.1
+     - 40.9, 194.6, 252.9
+     - 40.9, 194.0, 254.5
+   * - hold in func at FF, SS, TT (ps)
+     - 13.5, 27.8, 20.0
+     - 13.5, 32.5, 20.6
+     - 13.5, 30.6, 20.6
+   * - mean clock arrival at SS, TT, FF (ps)
+     - 281.5, 219.4, 186.5 (release 2.0's)
+     - 292.3, 228.6, 194.9
+     - 291.0, 227.8, 194.3
+   * - clock insertion, skew and tree share at SS (ps)
+     -
+     - 342.3, 49.6, 266.3
+     - 335.0, 44.8, 260.1
+   * - power on the workload at TT (mW)
+     - 107.2
+     - 107.6
+     - 107.6 (83.2 SRAMs)
+
+The mean arrival lies 0.5 ps inside the window at SS, so a later change to
+this layout's tree has almost no room left.
+
 Not run
 -------
 
-The mended products of releases 1.0, 1.1, 2.0 and of release 1.2 at 1.2 GHz
-have layouts but no whole sign-off run. Of these, the 1.2 GHz product of
-release 1.2 passed sign-off's slack check alone (36 of 36 items, ``signoff
-run ... --only slack,clocks -j 2``, whose clocks part was stopped) and its
-clock report (335.1 ps, skew 70.0 ps at SS). No run used the release bars
-(``--record`` and ``--release`` cannot be given together, and the recording
-run comes first), and no mended layout has been rebuilt in a clean clone.
+Release 1.1's mended product has no sign-off run, since its clock arrival
+lies outside its window (section Clock tree step). Release 2.0's has a
+layout and a clock report (insertion 324.5 ps, skew 36.9 ps, tree share
+249.4 ps at SS; mean arrival 281.8 ps in OpenSTA) but no sign-off run.
+Release 3.0's layout after the clock tree step has its clock report only;
+its recording run was made on the layout before the step. No run used the
+release bars (``--record`` and ``--release`` cannot be given together, and
+the recording run comes first), and no mended layout has been rebuilt in a
+clean clone.
 
 CI
 --
 
 A local ``.ci/run`` on a clean clone of commit 1e6ac57 with an empty HOME
 passed in 1,209 s beside the sign-off of release 1.2's product, 9 s over
-the 20 minutes aimed at. A first run of ea8514b failed, because a lock
+the 20 minutes aimed at. On a clean clone of commit ef46bbe (the clock tree
+step) it passed in 1,406 s beside the sign-off of release 2.1's product,
+206 s over the aim. A first run of ea8514b failed, because a lock
 check alone judges nothing without the locked files beside the checkout;
 each mended product now runs its design check with it.

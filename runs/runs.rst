@@ -369,6 +369,46 @@ the clk period and sign-off times only in shift.
      - 0
      - 20,481
      - bridge_mend.rst
+   * - c5eaa3e
+     - build/bridge
+     - release 1.0's mended product, recording run (FAIL: goals, clock arrival 277.4 ps)
+     - sign-off 42.9
+     - 0
+     - sign-off 10.6 at FF
+     - 0
+     - 0
+     - 20,583
+     - bridge_mend.rst
+   * - c5eaa3e
+     - build/grade_1200/eco1_bridge
+     - release 1.2's mended product at 1.2 GHz, recording run (SIGNOFF PASS, 29 checks)
+     - sign-off 18.2
+     - 0
+     - sign-off 13.1 at FF
+     - 0
+     - 0
+     - 20,772
+     - bridge_mend.rst
+   * - ef46bbe
+     - build/bridge/tree
+     - release 1.0's mended product after the clock tree step, recording run (SIGNOFF PASS, 29 checks)
+     - sign-off 42.8
+     - 0
+     - sign-off 10.5 at FF
+     - 0
+     - 0
+     - 20,583
+     - bridge_mend.rst
+   * - ef46bbe
+     - build/compact/eco2_bridge/tree
+     - release 2.1's mended product after the clock tree step, recording run (SIGNOFF PASS, 29 checks)
+     - sign-off 40.9
+     - 0
+     - sign-off 13.5 at FF
+     - 0
+     - 0
+     - 21,051
+     - bridge_mend.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,

@@ -41,6 +41,34 @@ serpens_cpb_1200_eco1,setup_slack_ns,0.006214
 serpens_cpb_1200_eco1,synth_cells,98019
 serpens_cpb_1200_eco1,timed_endpoints,104480
 serpens_cpb_1200_eco1,wire_length_um,1.35747e+06
+serpens_cpb_1200_eco1_bridge,bench_cycles_per_cluster,48
+serpens_cpb_1200_eco1_bridge,cell_area_um2,20771.8
+serpens_cpb_1200_eco1_bridge,core_area_um2,73227.6
+serpens_cpb_1200_eco1_bridge,die_area_um2,74405.3
+serpens_cpb_1200_eco1_bridge,excepted_endpoints,1064
+serpens_cpb_1200_eco1_bridge,exceptions,10
+serpens_cpb_1200_eco1_bridge,hold_slack_ns,0.01313
+serpens_cpb_1200_eco1_bridge,max_delays_ns,10.833
+serpens_cpb_1200_eco1_bridge,period_ns,0.833
+serpens_cpb_1200_eco1_bridge,power_mw,113.908
+serpens_cpb_1200_eco1_bridge,setup_slack_ns,0.018156
+serpens_cpb_1200_eco1_bridge,synth_cells,98093
+serpens_cpb_1200_eco1_bridge,timed_endpoints,104480
+serpens_cpb_1200_eco1_bridge,wire_length_um,1.35391e+06
+serpens_cpb_bridge,bench_cycles_per_cluster,48
+serpens_cpb_bridge,cell_area_um2,20582.9
+serpens_cpb_bridge,core_area_um2,73227.6
+serpens_cpb_bridge,die_area_um2,74405.3
+serpens_cpb_bridge,excepted_endpoints,1064
+serpens_cpb_bridge,exceptions,10
+serpens_cpb_bridge,hold_slack_ns,0.010522
+serpens_cpb_bridge,max_delays_ns,10.889
+serpens_cpb_bridge,period_ns,0.889
+serpens_cpb_bridge,power_mw,106.837
+serpens_cpb_bridge,setup_slack_ns,0.042779
+serpens_cpb_bridge,synth_cells,97968
+serpens_cpb_bridge,timed_endpoints,104480
+serpens_cpb_bridge,wire_length_um,1.32385e+06
 serpens_cpb_compact,bench_cycles_per_cluster,48
 serpens_cpb_compact,cell_area_um2,20665.6
 serpens_cpb_compact,core_area_um2,58408.6
@@ -70,7 +98,7 @@ serpens_cpb_compact_eco2,synth_cells,98772
 serpens_cpb_compact_eco2,timed_endpoints,104482
 serpens_cpb_compact_eco2,wire_length_um,1.36791e+06
 serpens_cpb_compact_eco2_bridge,bench_cycles_per_cluster,48
-serpens_cpb_compact_eco2_bridge,cell_area_um2,21050.3
+serpens_cpb_compact_eco2_bridge,cell_area_um2,21050.7
 serpens_cpb_compact_eco2_bridge,core_area_um2,58408.6
 serpens_cpb_compact_eco2_bridge,die_area_um2,59460.2
 serpens_cpb_compact_eco2_bridge,excepted_endpoints,1064
@@ -78,11 +106,11 @@ serpens_cpb_compact_eco2_bridge,exceptions,10
 serpens_cpb_compact_eco2_bridge,hold_slack_ns,0.013487
 serpens_cpb_compact_eco2_bridge,max_delays_ns,10.889
 serpens_cpb_compact_eco2_bridge,period_ns,0.889
-serpens_cpb_compact_eco2_bridge,power_mw,107.596
-serpens_cpb_compact_eco2_bridge,setup_slack_ns,0.040901
+serpens_cpb_compact_eco2_bridge,power_mw,107.613
+serpens_cpb_compact_eco2_bridge,setup_slack_ns,0.040899
 serpens_cpb_compact_eco2_bridge,synth_cells,98599
 serpens_cpb_compact_eco2_bridge,timed_endpoints,104482
-serpens_cpb_compact_eco2_bridge,wire_length_um,1.38031e+06
+serpens_cpb_compact_eco2_bridge,wire_length_um,1.38033e+06
 serpens_cpb_compact_lp,bench_cycles_per_cluster,48
 serpens_cpb_compact_lp,cell_area_um2,20815
 serpens_cpb_compact_lp,core_area_um2,58408.6

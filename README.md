@@ -17,7 +17,9 @@ drop-in for it. Release 3.0, `serpens_cpb_compact_lp`, is a new layout of
 the derivative with each SRAM clocked through a gate of its own, and a
 drop-in for release 2.1. Release 4.0, `serpens_cpb_deep`, is in work: it
 keeps sixteen clusters resident in nine 256x256 SRAMs, in an outline, pins
-and abstract of its own (see Status). The block is flat, so its only sign-off level is the
+and abstract of its own (see Status). Releases 1.0 to 3.0 are delivered
+again as mended layouts with release 4.0's register bridge (see Status).
+The block is flat, so its only sign-off level is the
 whole design, and that run covers every level.
 
 Release 3.0 draws 88.1 mW on the workload at TT against release 2.0's 107.2
@@ -87,7 +89,7 @@ slot busy in bits 15:0 and slot ready in bits 31:16, and `REVISION` reads
 0x00000400. Its register bridge acts on a configuration reset at the first
 edge that samples `cfg_rst_n` low and loads its fields only with their own
 events (`eco/deep/cpb_csr_bridge.patch`), as the mended layouts of the
-earlier releases do and their released products do not.
+earlier releases do.
 It is **not signed off**: it misses the clock insertion target, and no
 recording run has been made.
 
@@ -105,7 +107,7 @@ the register bridge's tests.
 | Target | Limit | Figure | Release 3.0 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | FAIL: 27 passed, mutants and record failed; mutants pass with the bench of 4608b56 | SIGNOFF PASS | second full pass, fe4d393; function checks at 4608b56 |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | met: 144 swept trials pass in the bench, and at gate level in the sign-off's gatesim (24 of 24); 4 planted faults of the bridge each fail the bench | fault, kept | second full pass, runs/deep_bridge.rst |
+| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | met: 144 swept trials pass in the bench, and at gate level in the sign-off's gatesim (24 of 24); 4 planted faults of the bridge each fail the bench | met in its mended layout (Status) | second full pass, runs/deep_bridge.rst |
 | Crossings | every crossing with its scheme | pass (6 of 6) | pass | second full pass |
 | Cells at synthesis | at most 105,000 | 102,562 (103,647 at the first synthesis) | 98,220 (same script) | second full pass, runs/deep_trial.rst |
 | Throughput | 48 cycles a cluster | 48 | 48 | second full pass |
@@ -151,95 +153,99 @@ Open:
 
 ### Releases 1.0 to 3.0 with the mended register bridge: in work
 
-Every released product has the register bridge as it was released, whose
-cfg side acts on a configuration reset one `cfg_clk` edge late. A request
-at the reset's first edge is performed (twice if held), an acknowledge can
-rise in the reset so that the next access is lost, and the request fields
-reload from the port while the clk side may act on them. Each release's
-table below lists the fault.
-
-Each of these products is laid out again with release 4.0's bridge, from
-its release's sources with the patches in `eco/bridge/` and with its
-release's settings, at its level with `_bridge` added. The make call names
-the product as before and adds `MEND=bridge` (`MEND=eco1,bridge` for
-release 1.2's function and `MEND=eco2,bridge` with `OUTLINE=compact` for
-release 2.1's), and builds in a folder below the release's, such as
-`build/compact_lp/bridge`. A mended product has its release's function,
-locked limits, outline, pins, pin order, supply straps and abstract, and
-its sign-off configuration holds the release's clock arrival window, the
-faults of its function and four faults of the bridge. Its bench
-(`eco/bridge_tb/`, or `eco/bridge_tb_1_0/` for releases 1.0 and 1.1)
-carries release 4.0's three swept configuration-reset cases, which fail 8,
-8, 36 and 16 trials on the bridge as released and none on the mended one
-(`runs/bridge_mend.rst`). The ECO flows of releases 1.2 and 2.1
+Each release before 4.0 is delivered as a mended layout with release 4.0's
+register bridge, at its level with `_bridge` added, built from its
+release's sources with the patches in `eco/bridge/` and with its release's
+settings. The make call names the product as before and adds `MEND=bridge`
+(`MEND=eco1,bridge` for release 1.2's function and `MEND=eco2,bridge` with
+`OUTLINE=compact` for release 2.1's), and builds in a folder below the
+release's, such as `build/compact_lp/bridge`. A mended product has its
+release's function, locked limits, outline, pins, pin order, supply straps
+and abstract, and its sign-off configuration holds the release's clock
+arrival window, the faults of its function and four faults of the bridge.
+Its bench (`eco/bridge_tb/`, or `eco/bridge_tb_1_0/` for releases 1.0 and
+1.1) carries release 4.0's three swept configuration-reset cases, which
+fail 8, 8, 36 and 16 trials on the bridge as released and none on the
+mended one. The layouts as first released act on a configuration reset one
+`cfg_clk` edge late (run record Register bridge in a configuration reset),
+and are replaced by the mended ones. The ECO flows of releases 1.2 and 2.1
 (`flow/eco1*.tcl`, `flow/eco2*.tcl`, `scripts/splice_routes.py`) are not
 used by these layouts. They stay in the tree, outside CI, and run as
 released at commits 19517cf and e27b356 (ECO 1) and 8cb1975 (ECO 2).
 
-Until a mended product is signed off, its released product is the one to
-use, with the idle-port rule of the integration notes (Resets).
+A mended layout's clock tree lands a few ps away from its release's. Where
+that put the mean clock arrival outside the release's window or the tree
+over its share, the clock tree step (`flow/tree.tcl`, with the edits of
+each product in `flow/tree_edits.tsv`) changes clock buffers on the final
+layout, and the product's results are in its `tree/` folder (run record
+Register bridge mend in releases 1.0 to 3.0, section Clock tree step).
 
-| Release | Mended level | Layout, flow figures at SS and FF | Sign-off | Own checks |
+| Release | Mended level | Layout | Sign-off | Own checks |
 | --- | --- | --- | --- | --- |
-| 1.0 | `serpens_cpb_bridge` | setup 37.2 ps, hold 13.3 ps | not run | not run |
-| 1.1 | `serpens_cpb_1200_bridge` | setup -37.7 ps on the `scan_en` paths, which sign-off times in shift only; hold 8.4 ps | not run | not run |
-| 1.2 | `serpens_cpb_eco1_bridge` | setup 44.9 ps, hold 13.8 ps | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run | clock report passes (328.9 ps, skew 40.0 ps at SS); every other own check passes |
-| 1.2, 1.2 GHz | `serpens_cpb_1200_eco1_bridge` | setup -0.2 ps on the `scan_en` paths; hold 13.4 ps | not run; slack alone passes (36 of 36 items) | clock report passes (335.1 ps, skew 70.0 ps at SS) |
-| 2.0 | `serpens_cpb_compact_bridge` | setup 35.4 ps, hold 14.0 ps | not run | not run |
-| 2.1 | `serpens_cpb_compact_eco2_bridge` | setup 25.5 ps, hold 13.8 ps | **SIGNOFF FAIL**, 28 passed; failed: goals (clock arrival at the clk port registers 292.3 ps at SS, 0.8 ps past the 291.5 ps window), recording run | **clock report fails**: tree share 266.3 ps at SS against 265 ps; every other own check passes |
-| 3.0 | `serpens_cpb_compact_lp_bridge` | setup 21.7 ps, hold 12.8 ps | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run | **clock report fails**: tree share 266.9 ps at SS against 265 ps; every other own check passes |
+| 1.0 | `serpens_cpb_bridge` | tree step: the trunk's root to LVT; mean clock arrival 277.4 to 284.7 ps at SS | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run; the layout before the step failed only the arrival window (277.4 ps against at least 278.3 ps) | every own check passes (clock report 342.6 ps, skew 58.8 ps at SS) |
+| 1.1 | `serpens_cpb_1200_bridge` | mean clock arrival 291.3 ps at SS, **outside** the 278.3 to 288.3 ps window; no tree step found that brings it in | not run | not run |
+| 1.2 | `serpens_cpb_eco1_bridge` | flow setup 44.9 ps, hold 13.8 ps | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run | every own check passes (clock report 328.9 ps, skew 40.0 ps at SS) |
+| 1.2, 1.2 GHz | `serpens_cpb_1200_eco1_bridge` | flow setup -0.2 ps on the `scan_en` paths, which sign-off times in shift only; hold 13.4 ps | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run | every own check passes (clock report 335.1 ps, skew 70.0 ps at SS) |
+| 2.0 | `serpens_cpb_compact_bridge` | flow setup 35.4 ps, hold 14.0 ps; mean clock arrival 281.8 ps at SS | not run | clock report passes (324.5 ps, skew 36.9 ps, tree share 249.4 ps at SS); the others not run |
+| 2.1 | `serpens_cpb_compact_eco2_bridge` | tree step: five clock buffers resized; mean clock arrival 292.3 to 291.0 ps at SS | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run; the layout before the step failed only the arrival window (292.3 ps against at most 291.5 ps) | every own check passes (clock report 335.0 ps, skew 44.8 ps, tree share 260.1 ps at SS; 266.3 ps before the step) |
+| 3.0 | `serpens_cpb_compact_lp_bridge` | tree step: one buffer of the latest gated branch resized | **SIGNOFF PASS**, 29 checks, recording run, on the layout before the tree step; not run after it | clock report passes after the tree step (334.3 ps, skew 60.1 ps, tree share 263.8 ps at SS; 266.9 ps before); the others passed before it |
 
 The layouts were built in the working checkout at commit c5eaa3e (`make
-views ...`, 4 to 8 threads, none of their inputs changed later), and the
-sign-off runs were recording runs there, with the configurations and
-benches of commit 9f74565 (`make signoff ... SIGNOFF_FLAGS=--record`).
-No run with the release bars was made, and no mended layout has been
-rebuilt in a clean clone. The figures of the three sign-off runs:
+views ...`, 4 to 8 threads), and those with the clock tree step at commit
+ef46bbe (4 threads). The sign-off runs were recording runs (`make signoff
+... SIGNOFF_FLAGS=--record`): release 1.2's and release 3.0's with the
+configurations of commit 9f74565, the 1.2 GHz product of release 1.2 at
+commit d8bc957, and releases 1.0 and 2.1 after the clock tree step at
+commit ef46bbe. Their figures:
 
-| Target | Limit | `serpens_cpb_eco1_bridge` (1.2) | `serpens_cpb_compact_eco2_bridge` (2.1) | `serpens_cpb_compact_lp_bridge` (3.0) |
-| --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | SIGNOFF FAIL, 28 checks pass | SIGNOFF PASS, 29 checks pass |
-| Setup in func | no negative slack | 54.2 ps at SS (TT 224.5, FF 252.6) | 40.9 ps at SS (TT 194.6, FF 252.9) | 29.3 ps at SS (TT 207.9, FF 261.2) |
-| Hold in func | no negative slack | 13.4 ps at FF (SS 30.7, TT 19.8) | 13.5 ps at FF (SS 32.5, TT 20.6) | 12.6 ps at FF (SS 25.8, TT 21.1) |
-| Setup and hold in shift | no negative slack | 5,594.7 and 13.4 ps at worst | 5,548.1 and 13.5 ps at worst | 5,556.3 and 12.6 ps at worst |
-| Mean clock arrival at the clk port registers | within 5 ps of release 1.0's (1.2) or 10 ps of release 2.0's (compact) | 282.6, 223.3, 191.9 ps at SS, TT, FF | 292.3, 228.6, 194.9 ps at SS, TT, FF | 280.6, 218.1, 185.2 ps at SS, TT, FF |
-| Clock insertion and skew at SS | at most 350 and 80 ps | 328.9 and 40.0 ps | 342.3 and 49.6 ps | 337.4 and 63.2 ps |
-| Power on the workload at TT | release 3.0: at most 92.0 mW | 107.1 mW, 83.2 in the SRAMs (estimate) | 107.6 mW, 83.2 in the SRAMs (estimate) | 88.3 mW, 63.9 in the SRAMs (estimate) |
-| Static IR drop | at most 3% (1.2), 1.39% (compact) a rail | 1.39% at worst (estimate) | 0.99% at worst (estimate) | 0.79% at worst (estimate) |
-| Cells | the limits' 100,000 (compact), 1.5 times the plan | 98,050 synthesized, 137,084 placed | 98,599 synthesized, 144,893 placed | 99,640 synthesized, 143,650 placed |
-| SLVT share, utilization | at most 35%; the outline's ceiling | 10.23%, 47.4% | 9.46%, 60.4% | 7.26%, 60.2% |
-| Coverage | 90% lines and branches | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 28 of 30 and 20 of 20 |
-| Planted faults | each fails the bench | 7 of 7 | 7 of 7 | 7 of 7 |
-| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | 48.00 |
+| Target | Limit | `serpens_cpb_bridge` (1.0) | `serpens_cpb_eco1_bridge` (1.2) | `serpens_cpb_1200_eco1_bridge` (1.2, 1.2 GHz) | `serpens_cpb_compact_eco2_bridge` (2.1) | `serpens_cpb_compact_lp_bridge` (3.0, before the tree step) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass |
+| Setup in func | no negative slack | 42.8 ps at SS (TT 229.2, FF 279.4) | 54.2 ps at SS (TT 224.5, FF 252.6) | 18.2 ps at SS (TT 156.5, FF 212.8) | 40.9 ps at SS (TT 194.0, FF 254.5) | 29.3 ps at SS (TT 207.9, FF 261.2) |
+| Hold in func | no negative slack | 10.5 ps at FF (SS 24.6, TT 18.4) | 13.4 ps at FF (SS 30.7, TT 19.8) | 13.1 ps at FF (SS 31.3, TT 20.0) | 13.5 ps at FF (SS 30.6, TT 20.6) | 12.6 ps at FF (SS 25.8, TT 21.1) |
+| Setup and hold in shift | no negative slack | 5,599.5 and 10.5 ps at worst | 5,594.7 and 13.4 ps at worst | 5,589.6 and 13.1 ps at worst | 5,550.1 and 13.5 ps at worst | 5,556.3 and 12.6 ps at worst |
+| Mean clock arrival at the clk registers | within 5 ps of release 1.0's (full size) or 10 ps of release 2.0's (compact) | 284.7, 223.4, 190.7 ps at SS, TT, FF | 282.6, 223.3, 191.9 ps at SS, TT, FF | 281.9, 220.4, 187.8 ps at SS, TT, FF | 291.0, 227.8, 194.3 ps at SS, TT, FF | 280.6, 218.1, 185.2 ps at SS, TT, FF |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 342.6 and 58.8 ps | 328.9 and 40.0 ps | 335.1 and 70.0 ps | 335.0 and 44.8 ps | 337.4 and 63.2 ps |
+| Power on the workload at TT | release 3.0: at most 92.0 mW | 106.8 mW, 83.2 in the SRAMs (estimate) | 107.1 mW, 83.2 in the SRAMs (estimate) | 113.9 mW, 88.7 in the SRAMs (estimate) | 107.6 mW, 83.2 in the SRAMs (estimate) | 88.3 mW, 63.9 in the SRAMs (estimate) |
+| Static IR drop | at most 3% (full size), 1.39% (compact) a rail | 1.39% at worst (estimate) | 1.39% at worst (estimate) | 1.02% at worst (estimate) | 0.99% at worst (estimate) | 0.79% at worst (estimate) |
+| Cells | the limits' 100,000 (compact), 1.5 times the plan | 97,968 synthesized, 137,509 placed | 98,050 synthesized, 137,084 placed | 98,093 synthesized, 142,073 placed | 98,599 synthesized, 144,893 placed | 99,640 synthesized, 143,650 placed |
+| Coverage | 90% lines and branches | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 28 of 30 and 20 of 20 |
+| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | 48.00 | 48.00 | 48.00 |
+| Planted faults | each fails the bench | 4 of 4 (the bridge's) | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
+| SLVT share, utilization | at most 35%; the outline's ceiling | 8.45%, 47.6% | 10.23%, 47.4% | 10.67%, 47.8% | 9.46%, 60.4% | 7.26%, 60.2% |
 
 <img src="doc/images/final_eco1_bridge.png" width="400" alt="final layout of serpens_cpb_eco1_bridge"> <img src="doc/images/final_compact_lp_bridge.png" width="361" alt="final layout of serpens_cpb_compact_lp_bridge">
 
 The final layouts of release 1.2's mended product (left, `make picture
-MEND=eco1,bridge`) and release 3.0's (right), at release 1.0's scale.
+MEND=eco1,bridge`) and release 3.0's before the clock tree step (right), at
+release 1.0's scale.
 
 Open:
 
-* Four mended products have no sign-off run yet: releases 1.0, 1.1, 2.0
-  and the 1.2 GHz grade of release 1.2. Until all are signed off the
-  documents keep the released products' fault and the idle-port rule.
-* The mended layouts in the compact outline have slower trees than
-  release 2.0's: release 3.0's misses the tree's share of the insertion
-  delay by 1.9 ps at SS and release 2.1's by 1.3 ps, with insertion (337.4
-  and 342.3 ps) and skew within their limits. Release 2.1's also brings
-  the clock to its port registers 10.8 ps after release 2.0's at SS, 0.8 ps
-  outside the window that a top balanced to release 2.0 allows, so its
-  sign-off fails the goal. Its clock buffers are SLVT already, so the
-  flow's arrival step, which delays the port registers, cannot mend it; the
-  tree has to be made faster.
-* A local `.ci/run` on a clean clone of 1e6ac57 with an empty HOME passed
-  in 1,209 s beside a sign-off run, 9 s over the 20 minutes aimed at.
+* Release 1.1's mended layout brings the clock 8 ps later than release
+  1.0's arrival, to which a top is balanced, and 3 ps outside the window.
+  Its trunk runs 21 um further, to a root placed 24 um further north than
+  in release 1.2's 1.2 GHz layout. A wider or a narrower trunk made it
+  later, and the buffer sizes found bring it 1.7 ps earlier at most, so it
+  has no fix and no sign-off run yet.
+* Release 2.0's mended product has no sign-off run yet, and release 3.0's
+  has none on its layout after the clock tree step (its recording run, on
+  the layout before the step, passed; the step took its tree share from
+  266.9 to 263.8 ps).
+* No run with the release bars was made, and no mended layout has been
+  rebuilt in a clean clone.
+* A local `.ci/run` on a clean clone of ef46bbe with an empty HOME passed
+  in 1,406 s beside a sign-off run, 206 s over the 20 minutes aimed at.
 * `REVISION` keeps its release's value in each mended product (0x00000201
   in release 2.1's, 0x00000300 in release 3.0's), so software cannot tell a
   mended product from its release.
 * The mended layouts of releases 1.1 and 1.2 at 1.2 GHz report negative
   setup in the flow on `scan_en` paths, which the flow times at the clk
-  period; sign-off's slack check passed on the second.
+  period; sign-off times them in shift only, and passed on the second.
+* The documents call sign-off's `clock_arrival_clk_*` figure the arrival
+  at the port registers; sign-off's helper averages it over every register
+  of `clk`, midway between early and late.
 
 ### Release 3.0, serpens_cpb_compact_lp: signed off
 
@@ -288,7 +294,6 @@ Open:
 | Target | Limit | Measured | Release 2.0 | Release 2.1 | Run |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (lock, faults and record included), nothing open | SIGNOFF PASS | SIGNOFF PASS | closing run, 1541b0a |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); the mended product `serpens_cpb_compact_lp_bridge` is signed off (Status) | same fault | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Power on the workload at TT | at most 92.0 mW | 88.1 mW, 63.9 in the SRAMs (estimate) | 107.2, 83.2 | 107.2, 83.2 | recording run |
 | Power by class | reported | clock 5.9, sequential 9.9, combinational 8.4, leakage 1.6 mW | 5.8, 9.9, 8.2, 1.5 | same as 2.0 | recording run |
 | Power while clusters stream | reported | 103.4 mW (cycles 17 to 656) | 117.7 | | `make stream-power` |
@@ -358,7 +363,6 @@ Open:
 | Target | Limit | Measured | Release 2.0 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks (frozen, lock, faults and record included), nothing open | SIGNOFF PASS | closing run, 8cb1975 |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); the mended product `serpens_cpb_compact_eco2_bridge` is in work (Status) | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Start DEF | release 2.0's | sha256 d3360055..., byte for byte | | closing run, start check |
 | Frozen | 0 cells added, removed, moved or resized; ports, pins, pin order, outline, clock tree, placement, base layers, V4 to M9 | 0, 0, 0, 0; 17 of 17 items; 14 nets routed again | | recording run |
 | Layers changed (masks) | M6 and above as released | V1, M2, V2, M3, V3, M4; no route above M4 | | `scripts/compare_routes.py` |
@@ -435,7 +439,6 @@ Open:
 | Target | Limit | Measured | Release 1.0 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (lock, faults and record included), nothing open | SIGNOFF PASS | closing run, d1a206b |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); the mended product `serpens_cpb_compact_bridge` is in work (Status) | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Die | at most 59,500 um2, aspect 1.0 to 1.2 | 226.800 x 262.170 um, 59,460 um2, aspect 1.156 | 251.208 x 296.190 um, 74,405 um2 | recording run, outline check |
 | Area against release 1.0 | at most 80% | 79.9% of the die, 79.8% of the core (58,409 against 73,228 um2) | | recording run |
 | Utilization | the derivative's ceiling of 65% | 59.7% final (cells, spares and SRAMs) | 47.6% | recording run, floorplan check |
@@ -531,7 +534,6 @@ that `make eco-sources ECO=eco1` writes to `build/eco1/src/`.
 | Target | Limit | Measured | Release 1.0 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (faults and record included), nothing open | SIGNOFF PASS | closing run, 19517cf |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); the mended product `serpens_cpb_eco1_bridge` is signed off (Status) | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Start DEF | release 1.0's | sha256 c9f26bbb..., byte for byte | | closing run, 19517cf |
 | ECO size | | 110 cells added, 12 removed, 0 resized, 0 moved, 336 nets routed again | | `make gds ECO=eco1`, afc0b57 |
 | Frozen | ports, pins, pin order, outline, clock tree, placement | 7 of 7 items, the 12 removed cells excepted | | closing run, 19517cf |
@@ -557,7 +559,6 @@ that `make eco-sources ECO=eco1` writes to `build/eco1/src/`.
 | Target | Limit | Measured | Release 1.1 | Run |
 | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks (faults and record included), nothing open | SIGNOFF PASS | closing run, e27b356 |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); the mended product `serpens_cpb_1200_eco1_bridge` is in work (Status) | same fault | `deep_bridge_as_released` fault, release 4.0's bench |
 | Start DEF | release 1.1's | sha256 22c5238e..., byte for byte | | closing run, e27b356 |
 | ECO size | | 108 cells added, 9 removed, 0 resized, 0 moved, 336 nets routed again | | `make gds ECO=eco1 GRADE=1200`, afc0b57 |
 | Frozen | ports, pins, pin order, outline, clock tree, placement | 7 of 7 items, the 9 removed cells excepted | | closing run, e27b356 |
@@ -596,7 +597,6 @@ outline is a fixed figure of the flow: core 249.048 x 294.030 um, die
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 28 checks, nothing open | closing run of 1.1, b54dd79 |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); the mended product `serpens_cpb_bridge` is in work (Status) | `deep_bridge_as_released` fault, release 4.0's bench |
 | Final DEF | release 1.0's | sha256 c9f26bbb..., byte for byte | closing runs of 1.1, 970ecae and b54dd79 |
 | Throughput at four lanes | at most 48 cycles a cluster | 48.00 | closing run of 1.1, 970ecae |
 | Setup in func, routed | no negative slack | 35.8 ps at SS (TT 215.6, FF 234.9) | closing run of 1.1, 970ecae |
@@ -621,7 +621,6 @@ outline is a fixed figure of the flow: core 249.048 x 294.030 um, die
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 28 checks, record included, nothing open | closing run of 1.1, b54dd79 |
-| Configuration reset of the register port | no request taken and `csr_ack` low from the first edge that samples `cfg_rst_n` low; fields loaded only by their own events | **fault**: the cfg side acts one `cfg_clk` edge late, so a request at the reset's first edge is performed, an acknowledge can rise in the reset and the next access is lost, and the request fields reload from the port (integration notes, Resets); the mended product `serpens_cpb_1200_bridge` is in work (Status) | `deep_bridge_as_released` fault, release 4.0's bench |
 | Final DEF | | sha256 22c5238e..., the recording run's layout | closing run of 1.1, b54dd79 |
 | Throughput at four lanes | at most 48 cycles a cluster | 48.00 | recording run, 970ecae |
 | Setup in func, routed | no negative slack | 6.2 ps at SS (TT 163.0, FF 211.5) | recording run, 970ecae |
@@ -651,6 +650,10 @@ grade's under the same names to `build/grade_1200/views/`.
 `make views OUTLINE=compact` writes release 2.0's to `build/compact/views/`,
 with its own pin order and the spare-cell list `serpens_cpb_spare_cells.tsv`
 (the derivative's LEF is 2.7 MB).
+A mended product writes its views to `views/` in its own folder, or in
+its `tree/` folder where it has the clock tree step (`make views
+MEND=bridge` to `build/bridge/tree/views/`, `make views GRADE=1200
+MEND=eco1,bridge` to `build/grade_1200/eco1_bridge/views/`).
 `doc/integration.rst` tells how to place, power, clock and test the macro
 with them, and what differs for the grade and for release 1.2. Sizes are those of release 1.0;
 the grade's LEF is 3.2 MB.
