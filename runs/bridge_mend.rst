@@ -558,10 +558,14 @@ Not run
 
 Release 1.1's mended product has no sign-off run, since its clock arrival
 lies outside its window (section Clock tree step). Release 2.0's has a
-layout and a clock report (insertion 324.5 ps, skew 36.9 ps, tree share
-249.4 ps at SS; mean arrival 281.8 ps in OpenSTA) but no sign-off run.
-Release 3.0's layout after the clock tree step has its clock report only;
-its recording run was made on the layout before the step. No run used the
+layout whose own checks all pass (clock report with insertion 324.5 ps,
+skew 36.9 ps and tree share 249.4 ps at SS, Vt mix with 10.48% SLVT,
+floorplan with 0 misses, abstract equal to release 2.0's; mean arrival
+281.8 ps in OpenSTA) but no sign-off run.
+Release 3.0's layout after the clock tree step has its own checks only
+(all pass: scan shift, reset check, clock report, Vt mix with 7.26% SLVT,
+outline, floorplan with 0 misses, abstract equal to release 2.0's, 9 of 9
+SRAM gates); its recording run was made on the layout before the step. No run used the
 release bars (``--record`` and ``--release`` cannot be given together, and
 the recording run comes first), and no mended layout has been rebuilt in a
 clean clone.
