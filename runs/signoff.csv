@@ -126,7 +126,7 @@ serpens_cpb_compact_lp,synth_cells,98211
 serpens_cpb_compact_lp,timed_endpoints,104504
 serpens_cpb_compact_lp,wire_length_um,1.34956e+06
 serpens_cpb_compact_lp_bridge,bench_cycles_per_cluster,48
-serpens_cpb_compact_lp_bridge,cell_area_um2,20947.1
+serpens_cpb_compact_lp_bridge,cell_area_um2,20947.2
 serpens_cpb_compact_lp_bridge,core_area_um2,58408.6
 serpens_cpb_compact_lp_bridge,die_area_um2,59460.2
 serpens_cpb_compact_lp_bridge,excepted_endpoints,1064
@@ -134,11 +134,11 @@ serpens_cpb_compact_lp_bridge,exceptions,10
 serpens_cpb_compact_lp_bridge,hold_slack_ns,0.012575
 serpens_cpb_compact_lp_bridge,max_delays_ns,10.889
 serpens_cpb_compact_lp_bridge,period_ns,0.889
-serpens_cpb_compact_lp_bridge,power_mw,88.3487
+serpens_cpb_compact_lp_bridge,power_mw,88.3517
 serpens_cpb_compact_lp_bridge,setup_slack_ns,0.029282
 serpens_cpb_compact_lp_bridge,synth_cells,99640
 serpens_cpb_compact_lp_bridge,timed_endpoints,104496
-serpens_cpb_compact_lp_bridge,wire_length_um,1.36744e+06
+serpens_cpb_compact_lp_bridge,wire_length_um,1.36745e+06
 serpens_cpb_eco1,bench_cycles_per_cluster,48
 serpens_cpb_eco1,cell_area_um2,20627.7
 serpens_cpb_eco1,core_area_um2,73227.6
