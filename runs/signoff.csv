@@ -83,6 +83,20 @@ serpens_cpb_compact,setup_slack_ns,0.021759
 serpens_cpb_compact,synth_cells,97976
 serpens_cpb_compact,timed_endpoints,104482
 serpens_cpb_compact,wire_length_um,1.36787e+06
+serpens_cpb_compact_bridge,bench_cycles_per_cluster,48
+serpens_cpb_compact_bridge,cell_area_um2,20936.9
+serpens_cpb_compact_bridge,core_area_um2,58408.6
+serpens_cpb_compact_bridge,die_area_um2,59460.2
+serpens_cpb_compact_bridge,excepted_endpoints,1064
+serpens_cpb_compact_bridge,exceptions,10
+serpens_cpb_compact_bridge,hold_slack_ns,0.010443
+serpens_cpb_compact_bridge,max_delays_ns,10.889
+serpens_cpb_compact_bridge,period_ns,0.889
+serpens_cpb_compact_bridge,power_mw,107.622
+serpens_cpb_compact_bridge,setup_slack_ns,0.05014
+serpens_cpb_compact_bridge,synth_cells,98867
+serpens_cpb_compact_bridge,timed_endpoints,104482
+serpens_cpb_compact_bridge,wire_length_um,1.35473e+06
 serpens_cpb_compact_eco2,bench_cycles_per_cluster,48
 serpens_cpb_compact_eco2,cell_area_um2,20665.6
 serpens_cpb_compact_eco2,core_area_um2,58408.6
