@@ -21,7 +21,8 @@ VARIANT ?=
 # eco/bridge, and the bench's in eco/bridge_tb or, for releases 1.0 and 1.1, eco/bridge_tb_1_0),
 # in a folder named after the mend below the product's, at the product's sign-off level with the
 # mend's name added. MEND=eco1,bridge builds release 1.2's function (ECO 1) that way, and
-# MEND=eco2,bridge with OUTLINE=compact release 2.1's (ECO 2).
+# MEND=eco2,bridge with OUTLINE=compact release 2.1's (ECO 2). Release 1.1's mended product
+# (serpens_cpb_1200_bridge) is an ECO instead, made by ECO=bridge below.
 MEND ?=
 space := $(subst ,, )
 comma := ,
@@ -36,6 +37,10 @@ endif
 ifneq ($(strip $(MEND)),)
 ifneq ($(strip $(ECO)),)
 $(error MEND builds a new layout of a product's function: give MEND or ECO, not both)
+endif
+# release 1.1's mended product is the ECO, which builds in the same folder
+ifeq ($(strip $(GRADE)) $(strip $(MEND)),1200 bridge)
+$(error release 1.1's mended product is made by GRADE=1200 ECO=bridge)
 endif
 endif
 ifneq ($(strip $(VARIANT)),)
@@ -82,7 +87,10 @@ PYTHON ?= python3
 
 # engineering change: with ECO=eco1 the released database of the grade above is built as ever and
 # then changed by flow/eco1.tcl in $(BUILD_DIR)/eco1, from the patches in eco/eco1/ applied to
-# copies of the RTL and the bench. The sign-off level is the release's with _eco1 added.
+# copies of the RTL and the bench. The sign-off level is the release's with _eco1 added. ECO=bridge
+# makes the register bridge's mend (eco/bridge, with the bench patches of eco/bridge_tb_1_0) the
+# same way, by flow/bridge.tcl in $(BUILD_DIR)/bridge, and copies only the cones that differ from
+# the released netlist's.
 ECO ?=
 # clock tree of a mended layout: a mended product listed in flow/tree_edits.tsv has clock buffers
 # of its final layout slowed or sized by flow/tree.tcl, to bring the mean clock arrival back to the
@@ -162,9 +170,11 @@ RESULT_RTL := $(BASE_RTL)
 BASE_SDC := $(foreach set,$(FUNCTION_ECO),$(sort $(wildcard constraints/$(set)_*.sdc)))
 ECO_SDC := $(BASE_SDC)
 ifneq ($(strip $(ECO)),)
+# the bridge's mend brings the bench patches that go with the function below it
+ECO_SETS := $(ECO) $(if $(filter bridge,$(ECO)),$(if $(filter eco1,$(FUNCTION_ECO)),bridge_tb,bridge_tb_1_0))
 RESULT_RTL := $(addprefix $(ECO_DIR)/src/,$(filter-out $(REPLACED_RTL),$(RTL_FILES)) $(ADDED_RTL))
-ECO_SDC := $(foreach set,$(FUNCTION_ECO) $(ECO),$(sort $(wildcard constraints/$(set)_*.sdc)))
-$(eval $(call patched_sources,$(ECO)/src,$(FUNCTION_ECO) $(ECO)))
+ECO_SDC := $(foreach set,$(FUNCTION_ECO) $(ECO_SETS),$(sort $(wildcard constraints/$(set)_*.sdc)))
+$(eval $(call patched_sources,$(ECO)/src,$(FUNCTION_ECO) $(ECO_SETS)))
 endif
 .PHONY: eco-sources
 eco-sources: $(firstword $(RESULT_RTL))
@@ -333,9 +343,10 @@ $(RESULT_SYNTH): $(ECO_DIR)/synth/inputs.sha256
 	  || (tail -20 $(@D)/synth.log; exit 1)
 	$(SYNTH_SUMMARY) $(@D)/synth.log
 
-ifeq ($(ECO),eco1)
+ifneq ($(filter eco1 bridge,$(ECO)),)
 # the changed cones, and the change on the released database
-$(eval $(call stamp,$(ECO)/cone,flow/settings.tcl flow/$(ECO)_cone.tcl constraints/func.sdc $(ECO_SDC) $(GRADE_FILES),$(RESULT_SYNTH)))
+# the bridge's cones are compared with the released netlist's, so only the ones that differ are copied
+$(eval $(call stamp,$(ECO)/cone,flow/settings.tcl flow/$(ECO)_cone.tcl constraints/func.sdc $(ECO_SDC) $(GRADE_FILES),$(RESULT_SYNTH) $(if $(filter bridge,$(ECO)),$(SYNTH_NETLIST))))
 $(ECO_DIR)/cone/cone.tsv: $(ECO_DIR)/cone/inputs.sha256
 	ECO_DIR=$(ECO_DIR) $(LAYOUT) -log $(@D)/cone.log flow/$(ECO)_cone.tcl > /dev/null 2>&1 || (tail -20 $(@D)/cone.log; exit 1)
 	grep -h "^$(ECO) cone" $(@D)/cone.log
@@ -413,7 +424,8 @@ own-checks: $(RESULT_DB)
 # 3.0 and release 3.0's with release 4.0: their layouts are frozen, and their final DEFs are rebuilt
 # and compared by hash instead. Of the mended products, the two benches (release 1.0's with the mend,
 # and release 3.0's) run on their patched copies, the other products' copies are compared with the
-# one that shares their sources, and each product runs its lock and design checks.
+# one that shares their sources, and each product runs its lock and design checks. Release 1.1's
+# mended product is an ECO, so its copies are those of make eco-sources ECO=bridge.
 RELEASED_SOURCES = $(addprefix $(BUILD_DIR)/eco1/src/,$(RTL_FILES) tb/serpens_cpb_tb.sv) \
   $(addprefix $(BUILD_DIR)/compact/eco2/src/,$(RTL_FILES) tb/serpens_cpb_tb.sv) \
   $(sort $(wildcard tb/models/*.sv tests/cases/*.hex tests/cases/checks/*)) design_eco1.json design_compact_eco2.json \
@@ -438,7 +450,7 @@ ci: installed-tools
 	signoff run signoff/$(DESIGN)_compact_lp.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_compact_lp
 	$(MAKE) eco-sources MEND=bridge BUILD_DIR=$(BUILD_DIR)/bridge
 	signoff run signoff/$(DESIGN)_bridge.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/ci_bridge
-	$(MAKE) eco-sources GRADE=1200 MEND=bridge BUILD_DIR=$(BUILD_DIR)/grade_1200/bridge
+	$(MAKE) eco-sources GRADE=1200 ECO=bridge BUILD_DIR=$(BUILD_DIR)/grade_1200
 	signoff run signoff/$(DESIGN)_1200_bridge.toml --only lock,design --out $(BUILD_DIR)/signoff/ci_grade_1200_bridge
 	diff -r $(BUILD_DIR)/bridge/src/rtl $(BUILD_DIR)/grade_1200/bridge/src/rtl
 	diff -r $(BUILD_DIR)/bridge/src/tb $(BUILD_DIR)/grade_1200/bridge/src/tb

@@ -1,6 +1,6 @@
 # release 1.1's function and limits (the 1.2 GHz grade) with the register bridge's configuration-reset
-# mend, in a new layout from the mended RTL, built by make GRADE=1200 MEND=bridge in
-# build/grade_1200/bridge
+# mend, as an ECO on release 1.1's final layout of serpens_cpb_1200, built by make GRADE=1200
+# ECO=bridge in build/grade_1200/bridge
 include = "signoff/serpens_cpb_1200.limits.toml"
 design = "design_1200_bridge.json"
 patience = 2
@@ -91,9 +91,19 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# engineering change
+# the ECO starts from the release's final layout, whose cells, clock tree and pins stay where they
+# are. Only the cells that the change leaves without a load go.
+[frozen]
+start = "build/grade_1200/final/serpens_cpb.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_102447_", "_102445_", "_101856_", "_101852_", "_101855_", "_102446_", "_101851_", "_101817_"]
+reason = "the gates of the released next states of request_level and csr_ack and of the two bridge clock gate enables drive nothing once the new cones are in, and are removed (flow/bridge.tcl lists them in final/removed.txt)"
+
 # the top balances its clock to release 1.0's arrival at the port registers of clk (283.3, 222.5
 # and 190.3 ps at SS, TT and FF), and hold at the return inputs leaves 11 ps, so the grade keeps
-# that arrival within 5 ps
+# that arrival within 5 ps. The frozen tree holds cells, not wires, and the router may move trunk
+# wires, so the ECO is held to the same window.
 [[goal]]
 figure = "clock_arrival_clk_func_SS_ns"
 min = 0.2783
@@ -109,23 +119,23 @@ figure = "clock_arrival_clk_func_FF_ns"
 min = 0.1853
 max = 0.1953
 
-# faults of the register bridge's configuration reset, each planted in the mended RTL copy
+# faults of the register bridge's configuration reset, each planted in the patched RTL copy of the ECO
 [[fault]]
 name = "bridge_capture_at_reset_edge"
-build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_capture_at_reset_edge GRADE=1200 MEND=bridge"
+build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_capture_at_reset_edge GRADE=1200 ECO=bridge BUILD_DIR=build/grade_1200"
 fails = "bench"
 
 [[fault]]
 name = "bridge_answer_at_reset_edge"
-build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_answer_at_reset_edge GRADE=1200 MEND=bridge"
+build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_answer_at_reset_edge GRADE=1200 ECO=bridge BUILD_DIR=build/grade_1200"
 fails = "bench"
 
 [[fault]]
 name = "bridge_fields_load_in_reset"
-build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_fields_load_in_reset GRADE=1200 MEND=bridge"
+build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_fields_load_in_reset GRADE=1200 ECO=bridge BUILD_DIR=build/grade_1200"
 fails = "bench"
 
 [[fault]]
 name = "bridge_as_released"
-build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_as_released GRADE=1200 MEND=bridge"
+build = "sh tests/faults/bridge_mutant.sh build/grade_1200/bridge bridge_as_released GRADE=1200 ECO=bridge BUILD_DIR=build/grade_1200"
 fails = "bench"
