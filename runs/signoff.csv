@@ -27,6 +27,20 @@ serpens_cpb_1200,setup_slack_ns,0.006214
 serpens_cpb_1200,synth_cells,98412
 serpens_cpb_1200,timed_endpoints,104480
 serpens_cpb_1200,wire_length_um,1.35637e+06
+serpens_cpb_1200_bridge,bench_cycles_per_cluster,48
+serpens_cpb_1200_bridge,cell_area_um2,21069.8
+serpens_cpb_1200_bridge,core_area_um2,73227.6
+serpens_cpb_1200_bridge,die_area_um2,74405.3
+serpens_cpb_1200_bridge,excepted_endpoints,1064
+serpens_cpb_1200_bridge,exceptions,10
+serpens_cpb_1200_bridge,hold_slack_ns,0.013463
+serpens_cpb_1200_bridge,max_delays_ns,10.833
+serpens_cpb_1200_bridge,period_ns,0.833
+serpens_cpb_1200_bridge,power_mw,114.523
+serpens_cpb_1200_bridge,setup_slack_ns,0.006214
+serpens_cpb_1200_bridge,synth_cells,99125
+serpens_cpb_1200_bridge,timed_endpoints,104480
+serpens_cpb_1200_bridge,wire_length_um,1.35643e+06
 serpens_cpb_1200_eco1,bench_cycles_per_cluster,48
 serpens_cpb_1200_eco1,cell_area_um2,21079.1
 serpens_cpb_1200_eco1,core_area_um2,73227.6
