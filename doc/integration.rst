@@ -232,7 +232,8 @@ captured and when one is answered, never during the reset.
 
 Each release before 4.0 is delivered as its mended layout, which is built
 from the release's sources with release 4.0's register bridge and replaces
-the layout as first released. The levels are ``serpens_cpb_bridge`` (release
+the layout as first released. Release 1.1's is an ECO on its final layout,
+so its clock tree and every other cell are release 1.1's. The levels are ``serpens_cpb_bridge`` (release
 1.0), ``serpens_cpb_1200_bridge`` (release 1.1), ``serpens_cpb_eco1_bridge``
 and ``serpens_cpb_1200_eco1_bridge`` (release 1.2),
 ``serpens_cpb_compact_bridge`` (release 2.0),

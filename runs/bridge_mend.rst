@@ -11,8 +11,9 @@ their own events. It applies to every earlier product's sources as
 the product's function, and each product is laid out again from the mended
 RTL with its release's settings (``make MEND=bridge``, with
 ``MEND=eco1,bridge`` and ``MEND=eco2,bridge`` for the functions of releases
-1.2 and 2.1). The released sources, patches, scripts and layouts are not
-touched.
+1.2 and 2.1). Release 1.1's product is an ECO on its released layout instead
+(section Release 1.1 as an ECO). The released sources, patches, scripts and
+layouts are not touched.
 
 Bench
 -----
@@ -221,10 +222,61 @@ Tried on release 1.1's layout and not kept, because none reaches its window:
   the window needs. The search's estimate also came out optimistic on
   release 2.1's layout (1.9 ps estimated, 1.35 ps after routing).
 
-Release 1.1's mended product therefore stays out of its window and has no
-sign-off run. The layout tool's own timer reads the mean 4 to 5 ps below
-sign-off's (286.7 against 291.3 ps on release 1.1's layout), so the step
-prints its figure for information only.
+Release 1.1's new layout therefore stays out of its window, and its
+product is made as an ECO instead (next section). The layout tool's own
+timer reads the mean 4 to 5 ps below sign-off's (286.7 against 291.3 ps on
+release 1.1's new layout), so the step prints its figure for information
+only.
+
+Release 1.1 as an ECO
+---------------------
+
+The mend changes four pins of ``u_csr_bridge``: the next states of
+``request_level`` and ``csr_ack`` and the enables of the gates
+``u_request_gate`` and ``u_answer_gate``, all on ``cfg_clk``. ``make
+GRADE=1200 ECO=bridge`` rebuilds release 1.1's final layout (DEF sha256
+22c5238e9a48..., as released), synthesizes the mended RTL with the release's
+settings, and ``flow/bridge_cone.tcl`` compares each pin's cone in the
+released and the patched synthesis by its cells and the registers and
+ports that it reads. All four differ, and their nine cells are listed.
+``flow/bridge.tcl`` copies them into the routed layout as ECO 1 did, with
+a buffer on ``cfg_rst_n``, removes the eight cells that then drive
+nothing, repairs only the new cells, legalizes them with every released
+cell locked, and routes the touched nets again. The synthesis renames the
+two registers (``$_DFFE_PP_`` to ``$_SDFFE_PP0P_``), so the cones name
+them by the released layout's names. The clock tree, the pins and every
+released cell stay where they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO
+   * - cells added, removed, resized, moved
+     -
+     - 11 (nine of the cones, a port buffer, a hold buffer), 8, 0, 0
+   * - nets routed again, router markers, antenna faults
+     -
+     - 19, 0, 0
+   * - setup at SS, hold at FF in the flow (ps)
+     - 0.94, 13.5
+     - 0.99, 13.5
+   * - slack of the four changed pins after routing, setup at SS and hold at FF (ps)
+     -
+     - 1,730.8 to 1,768.1 and 22.4 to 74.9
+   * - mean clock arrival at SS, TT, FF (ps, OpenSTA with sign-off's helper)
+     - 283.56, 222.36, 189.93
+     - 283.56, 222.36, 189.93
+
+The final DEF hashes to c206505cf21ff02c... at 8 threads. The flow's setup
+figure holds the ``scan_en`` paths, which sign-off times in shift only.
+``make equiv``, the own equivalence check, serves only a release's placed
+layout. Its recipe run by hand on the ECO's final netlist against the
+patched RTL ended undecided (exit 2, at ``csr_rdata``), with either set of
+synthesis hints, while the same recipe proves the ECO's synthesized
+netlist. It is not counted as a pass. Sign-off's own equivalence and RTL
+checks judge the ECO in the runs below.
 
 Sign-off
 --------
@@ -553,22 +605,151 @@ layout had passed before it (36 of 36 and 13 of 13 items).
 The mean arrival lies 0.5 ps inside the window at SS, so a later change to
 this layout's tree has almost no room left.
 
+Sign-off of releases 1.1, 2.0 and 3.0
+-------------------------------------
+
+Three more recording runs were made one at a time in the working checkout,
+each on eight jobs and followed by the own checks. Each layout was built
+again from RTL first, at 4 threads (8 for release 1.1's ECO and the release
+layout below it), and each came out with the flow figures of the layouts
+described above.
+
+* Release 3.0's product on its layout after the clock tree step (commit
+  5f819f3, ``make signoff OUTLINE=compact VARIANT=lp MEND=bridge THREADS=4
+  SIGNOFF_FLAGS=--record``, final DEF sha256 95bfdaea1d627829...) ended
+  ``SIGNOFF PASS serpens_cpb_compact_lp_bridge: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, record`` after 38 minutes.
+* Release 2.0's product (commit 5f819f3, ``make signoff OUTLINE=compact
+  MEND=bridge THREADS=4 SIGNOFF_FLAGS=--record``, final DEF sha256
+  f081a9e16a8c1e5a...) ended ``SIGNOFF PASS serpens_cpb_compact_bridge: 29
+  passed`` with the same checks not applicable, after 41 minutes.
+* Release 1.1's ECO (commit 56f922b, ``make signoff GRADE=1200 ECO=bridge
+  THREADS=8 SIGNOFF_FLAGS=--record``, final DEF sha256 c206505cf21ff02c...)
+  ended ``SIGNOFF PASS serpens_cpb_1200_bridge: 30 passed; not applicable:
+  antenna, rebuilt, levels, record`` after 40 minutes. Its frozen check
+  passed 7 of 7 items, with only the eight removed cells excepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1's ECO
+     - Release 2.0's product
+     - Release 3.0's product after the step
+   * - setup in func at SS, TT, FF (ps)
+     - 6.2, 163.0, 211.5
+     - 50.1, 188.7, 220.3
+     - 29.3, 206.3, 261.2
+   * - hold in func at FF, SS, TT (ps)
+     - 13.5, 29.5, 21.4
+     - 10.4, 31.1, 20.3
+     - 12.6, 25.8, 21.1
+   * - setup and hold in shift, worst (ps)
+     - 5,618.6 and 13.5
+     - 5,589.9 and 10.4
+     - 5,555.7 and 12.6
+   * - mean clock arrival at SS, TT, FF (ps)
+     - 283.6, 222.4, 189.9
+     - 281.8, 219.9, 187.2
+     - 280.6, 218.1, 185.2
+   * - clock insertion and skew at SS (ps)
+     - 339.6 and 62.8
+     - 324.5 and 36.9
+     - 334.3 and 60.1
+   * - power on the workload at TT (mW)
+     - 114.5 (88.6 SRAMs)
+     - 107.6 (83.3 SRAMs)
+     - 88.4 (63.9 SRAMs)
+   * - static drop, worst rail
+     - 1.02%
+     - 0.99%
+     - 0.79%
+   * - cells, synthesized and placed
+     - 99,125 and 144,754
+     - 98,867 and 144,252
+     - 99,640 and 143,650
+   * - mutants
+     - 29 of 30 (survivor 20), 19 of 20 (survivor 109)
+     - 29 of 30 (survivor 20), 19 of 20 (survivor 109)
+     - 28 of 30 (survivors 17 and 20), 20 of 20
+   * - planted faults
+     - 4 of 4 (the bridge's)
+     - 7 of 7
+     - 7 of 7
+   * - SLVT share, utilization
+     - 10.28%, 48.2%
+     - 10.48%, 60.2%
+     - 7.26%, 60.2%
+
+Release 1.1's ECO keeps the release's slack, arrival, insertion and skew to
+the 0.1 ps, since no clock cell or wire moved and the changed logic runs on
+``cfg_clk`` with over 1.7 ns to spare. The own checks passed on all three:
+scan shift of 64 chains, the reset check of the RTL and its synthesis, the
+clock report, Vt mix, outline, floorplan with 0 misses, the abstract
+comparison, and on release 3.0's the SRAM gate check (9 of 9).
+
+Runs with the release bars
+--------------------------
+
+Each run with the release bars was made by ``make signoff ...
+SIGNOFF_FLAGS=--release`` in a clean clone of the commit named, with an
+empty ``build/``, one at a time on eight jobs. The make call built the
+layout from RTL, ran the whole sign-off and then the own checks. The
+record check compares the run's main figures with the recording run's rows
+in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit, make arguments
+     - Verdict
+     - Final DEF
+     - Make
+   * - ``serpens_cpb_compact_bridge`` (2.0)
+     - 3f39a78, ``OUTLINE=compact MEND=bridge THREADS=4``
+     - ``SIGNOFF PASS serpens_cpb_compact_bridge: 30 passed; not applicable:
+       frozen, antenna, rebuilt, levels``
+     - f081a9e16a8c1e5a..., the recording run's
+     - exit 0 after 58 minutes, every own check passed
+   * - ``serpens_cpb_bridge`` (1.0)
+     - 0eebe1a, ``MEND=bridge THREADS=4``
+     - ``SIGNOFF PASS serpens_cpb_bridge: 30 passed``, the same not
+       applicable
+     - d60fe4e9a2430a79..., the recording run's (built then at 5 threads, and
+       its tree step at 4)
+     - exit 0 after 58 minutes, every own check passed
+   * - ``serpens_cpb_eco1_bridge`` (1.2)
+     - eefdd20, ``MEND=eco1,bridge THREADS=4``
+     - ``SIGNOFF PASS serpens_cpb_eco1_bridge: 30 passed``, the same not
+       applicable
+     - 092fa94a22cbaceb..., the recording run's
+     - exit 0 after 59 minutes, every own check passed
+   * - ``serpens_cpb_1200_eco1_bridge`` (1.2, 1.2 GHz)
+     - eefdd20, ``GRADE=1200 MEND=eco1,bridge THREADS=4``
+     - ``SIGNOFF PASS serpens_cpb_1200_eco1_bridge: 30 passed``, the same not
+       applicable
+     - 2b8c07c71834955f..., the recording run's (built then at 4 threads)
+     - exit 0 after 57 minutes, every own check passed
+   * - ``serpens_cpb_compact_lp_bridge`` (3.0)
+     - e5ec42e, ``OUTLINE=compact VARIANT=lp MEND=bridge THREADS=4``
+     - ``SIGNOFF PASS serpens_cpb_compact_lp_bridge: 29 passed; not
+       applicable: lock, frozen, antenna, rebuilt, levels``
+     - 95bfdaea1d627829..., the recording run's
+     - not finished: the run's shell read its script after the script had
+       been rewritten and started the sign-off again, which was stopped
+
+The figures of each run equal its recording run's, so the record check
+passed every item. Release 3.0's run stood in a folder beside which
+sign-off finds no locked files (``there is no ../shared/lock, so nothing
+was compared``), so its lock check was not applicable, and its own checks
+did not finish. It does not count as the run with the release bars.
+
 Not run
 -------
 
-Release 1.1's mended product has no sign-off run, since its clock arrival
-lies outside its window (section Clock tree step). Release 2.0's has a
-layout whose own checks all pass (clock report with insertion 324.5 ps,
-skew 36.9 ps and tree share 249.4 ps at SS, Vt mix with 10.48% SLVT,
-floorplan with 0 misses, abstract equal to release 2.0's; mean arrival
-281.8 ps in OpenSTA) but no sign-off run.
-Release 3.0's layout after the clock tree step has its own checks only
-(all pass: scan shift, reset check, clock report, Vt mix with 7.26% SLVT,
-outline, floorplan with 0 misses, abstract equal to release 2.0's, 9 of 9
-SRAM gates); its recording run was made on the layout before the step. No run used the
-release bars (``--record`` and ``--release`` cannot be given together, and
-the recording run comes first), and no mended layout has been rebuilt in a
-clean clone.
+Runs with the release bars were not made for release 1.1's ECO, release
+2.1's product and release 3.0's (again, beside the locked files).
 
 CI
 --
@@ -580,3 +761,9 @@ step) it passed in 1,406 s beside the sign-off of release 2.1's product,
 206 s over the aim. A first run of ea8514b failed, because a lock
 check alone judges nothing without the locked files beside the checkout;
 each mended product now runs its design check with it.
+
+With release 1.1's product made as an ECO, CI prepares its patched copies
+with ``make eco-sources GRADE=1200 ECO=bridge`` and still compares them with
+release 1.0's mended copies. A local ``.ci/run`` on a clean clone of commit
+eefdd20 with an empty HOME passed in 881 s, beside the runs with the
+release bars of releases 1.0 and 1.2.

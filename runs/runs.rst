@@ -409,6 +409,76 @@ the clk period and sign-off times only in shift.
      - 0
      - 21,051
      - bridge_mend.rst
+   * - 5f819f3
+     - build/compact_lp/bridge/tree
+     - release 3.0's mended product after the clock tree step, rebuilt, recording run (SIGNOFF PASS, 29 checks)
+     - sign-off 29.3
+     - 0
+     - sign-off 12.6 at FF
+     - 0
+     - 0
+     - 20,947
+     - bridge_mend.rst
+   * - 5f819f3
+     - build/compact/bridge
+     - release 2.0's mended product, rebuilt, recording run (SIGNOFF PASS, 29 checks)
+     - sign-off 50.1
+     - 0
+     - sign-off 10.4 at FF
+     - 0
+     - 0
+     - 20,937
+     - bridge_mend.rst
+   * - 56f922b
+     - build/grade_1200/bridge
+     - release 1.1's mended product as an ECO on release 1.1's layout, recording run (SIGNOFF PASS, 30 checks)
+     - sign-off 6.2
+     - 0
+     - sign-off 13.5 at FF
+     - 0
+     - 0
+     - 21,070
+     - bridge_mend.rst
+   * - 3f39a78
+     - build/compact/bridge (clean clone)
+     - release 2.0's mended product, release bars (SIGNOFF PASS, 30 checks)
+     - sign-off 50.1
+     - 0
+     - sign-off 10.4 at FF
+     - 0
+     - 0
+     - 20,937
+     - bridge_mend.rst
+   * - 0eebe1a
+     - build/bridge/tree (clean clone)
+     - release 1.0's mended product, release bars (SIGNOFF PASS, 30 checks)
+     - sign-off 42.8
+     - 0
+     - sign-off 10.5 at FF
+     - 0
+     - 0
+     - 20,583
+     - bridge_mend.rst
+   * - eefdd20
+     - build/eco1_bridge (clean clone)
+     - release 1.2's mended product, release bars (SIGNOFF PASS, 30 checks)
+     - sign-off 54.2
+     - 0
+     - sign-off 13.4 at FF
+     - 0
+     - 0
+     - 20,481
+     - bridge_mend.rst
+   * - eefdd20
+     - build/grade_1200/eco1_bridge (clean clone)
+     - release 1.2's mended product at 1.2 GHz, release bars (SIGNOFF PASS, 30 checks)
+     - sign-off 18.2
+     - 0
+     - sign-off 13.1 at FF
+     - 0
+     - 0
+     - 20,772
+     - bridge_mend.rst
 
 Other records: ``trial_synthesis.rst`` (the lane count), ``place_timing.rst``,
 ``lane_counts_bench.rst``, ``mutants.rst``, ``own_checks.rst``,

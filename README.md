@@ -153,99 +153,120 @@ Open:
 
 ### Releases 1.0 to 3.0 with the mended register bridge: in work
 
-Each release before 4.0 is delivered as a mended layout with release 4.0's
+Each release before 4.0 is delivered as a mended product with release 4.0's
 register bridge, at its level with `_bridge` added, built from its
-release's sources with the patches in `eco/bridge/` and with its release's
-settings. The make call names the product as before and adds `MEND=bridge`
-(`MEND=eco1,bridge` for release 1.2's function and `MEND=eco2,bridge` with
-`OUTLINE=compact` for release 2.1's), and builds in a folder below the
-release's, such as `build/compact_lp/bridge`. A mended product has its
-release's function, locked limits, outline, pins, pin order, supply straps
-and abstract, and its sign-off configuration holds the release's clock
-arrival window, the faults of its function and four faults of the bridge.
-Its bench (`eco/bridge_tb/`, or `eco/bridge_tb_1_0/` for releases 1.0 and
-1.1) carries release 4.0's three swept configuration-reset cases, which
-fail 8, 8, 36 and 16 trials on the bridge as released and none on the
-mended one. The layouts as first released act on a configuration reset one
-`cfg_clk` edge late (run record Register bridge in a configuration reset),
-and are replaced by the mended ones. The ECO flows of releases 1.2 and 2.1
+release's sources with the patches in `eco/bridge/`. Six of them are new
+layouts with their release's settings: the make call names the product as
+before and adds `MEND=bridge` (`MEND=eco1,bridge` for release 1.2's
+function and `MEND=eco2,bridge` with `OUTLINE=compact` for release 2.1's),
+and builds in a folder below the release's, such as
+`build/compact_lp/bridge`. Release 1.1's is an ECO on release 1.1's final
+layout (`make GRADE=1200 ECO=bridge` in `build/grade_1200/bridge`, with
+`flow/bridge_cone.tcl` and `flow/bridge.tcl`), because a new layout put its
+clock 8 ps later than the release's. A mended product has its release's
+function, locked limits, outline, pins, pin order, supply straps and
+abstract, and its sign-off configuration holds the release's clock arrival
+window, the faults of its function and four faults of the bridge. Its
+bench (`eco/bridge_tb/`, or `eco/bridge_tb_1_0/` for releases 1.0 and 1.1)
+carries release 4.0's three swept configuration-reset cases, which fail 8,
+8, 36 and 16 trials on the bridge as released and none on the mended one.
+The layouts as first released act on a configuration reset one `cfg_clk`
+edge late (run record Register bridge in a configuration reset), and are
+replaced by the mended ones. The ECO flows of releases 1.2 and 2.1
 (`flow/eco1*.tcl`, `flow/eco2*.tcl`, `scripts/splice_routes.py`) are not
-used by these layouts. They stay in the tree, outside CI, and run as
+used by these products. They stay in the tree, outside CI, and run as
 released at commits 19517cf and e27b356 (ECO 1) and 8cb1975 (ECO 2).
 
-A mended layout's clock tree lands a few ps away from its release's. Where
+A new layout's clock tree lands a few ps away from its release's. Where
 that put the mean clock arrival outside the release's window or the tree
 over its share, the clock tree step (`flow/tree.tcl`, with the edits of
 each product in `flow/tree_edits.tsv`) changes clock buffers on the final
 layout, and the product's results are in its `tree/` folder (run record
-Register bridge mend in releases 1.0 to 3.0, section Clock tree step).
+Register bridge mend in releases 1.0 to 3.0, sections Clock tree step and
+Release 1.1 as an ECO).
 
 | Release | Mended level | Layout | Sign-off | Own checks |
 | --- | --- | --- | --- | --- |
-| 1.0 | `serpens_cpb_bridge` | tree step: the trunk's root to LVT; mean clock arrival 277.4 to 284.7 ps at SS | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run; the layout before the step failed only the arrival window (277.4 ps against at least 278.3 ps) | every own check passes (clock report 342.6 ps, skew 58.8 ps at SS) |
-| 1.1 | `serpens_cpb_1200_bridge` | mean clock arrival 291.3 ps at SS, **outside** the 278.3 to 288.3 ps window; no tree step found that brings it in | not run | not run |
-| 1.2 | `serpens_cpb_eco1_bridge` | flow setup 44.9 ps, hold 13.8 ps | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run | every own check passes (clock report 328.9 ps, skew 40.0 ps at SS) |
-| 1.2, 1.2 GHz | `serpens_cpb_1200_eco1_bridge` | flow setup -0.2 ps on the `scan_en` paths, which sign-off times in shift only; hold 13.4 ps | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run | every own check passes (clock report 335.1 ps, skew 70.0 ps at SS) |
-| 2.0 | `serpens_cpb_compact_bridge` | flow setup 35.4 ps, hold 14.0 ps; mean clock arrival 281.8 ps at SS | not run | every own check passes (clock report 324.5 ps, skew 36.9 ps, tree share 249.4 ps at SS) |
-| 2.1 | `serpens_cpb_compact_eco2_bridge` | tree step: five clock buffers resized; mean clock arrival 292.3 to 291.0 ps at SS | **SIGNOFF PASS**, 29 checks (crossings and faults included), recording run; the layout before the step failed only the arrival window (292.3 ps against at most 291.5 ps) | every own check passes (clock report 335.0 ps, skew 44.8 ps, tree share 260.1 ps at SS; 266.3 ps before the step) |
-| 3.0 | `serpens_cpb_compact_lp_bridge` | tree step: one buffer of the latest gated branch resized | **SIGNOFF PASS**, 29 checks, recording run, on the layout before the tree step; not run after it | every own check passes after the tree step (clock report 334.3 ps, skew 60.1 ps, tree share 263.8 ps at SS; 266.9 ps before) |
+| 1.0 | `serpens_cpb_bridge` | new layout; tree step: the trunk's root to LVT, mean clock arrival 277.4 to 284.7 ps at SS | **SIGNOFF PASS** with the release bars, 30 checks (lock and record included), clean clone of 0eebe1a; recording run before it | every own check passes (clock report 342.6 ps, skew 58.8 ps at SS) |
+| 1.1 | `serpens_cpb_1200_bridge` | ECO on release 1.1's final layout: 11 cells added, 8 removed, clock tree as released (mean arrival 283.6 ps at SS) | **SIGNOFF PASS**, 30 checks (frozen, crossings and faults included), recording run; no run with the release bars | every own check passes (clock report 339.6 ps, skew 62.8 ps at SS) |
+| 1.2 | `serpens_cpb_eco1_bridge` | new layout | **SIGNOFF PASS** with the release bars, 30 checks (lock and record included), clean clone of eefdd20; recording run before it | every own check passes (clock report 328.9 ps, skew 40.0 ps at SS) |
+| 1.2, 1.2 GHz | `serpens_cpb_1200_eco1_bridge` | new layout; flow setup -0.2 ps on the `scan_en` paths, which sign-off times in shift only | **SIGNOFF PASS** with the release bars, 30 checks (lock and record included), clean clone of eefdd20; recording run before it | every own check passes (clock report 335.1 ps, skew 70.0 ps at SS) |
+| 2.0 | `serpens_cpb_compact_bridge` | new layout | **SIGNOFF PASS** with the release bars, 30 checks (lock and record included), clean clone of 3f39a78; recording run before it | every own check passes (clock report 324.5 ps, skew 36.9 ps, tree share 249.4 ps at SS) |
+| 2.1 | `serpens_cpb_compact_eco2_bridge` | new layout; tree step: five clock buffers resized, mean clock arrival 292.3 to 291.0 ps at SS | **SIGNOFF PASS**, 29 checks, recording run; no run with the release bars | every own check passes (clock report 335.0 ps, skew 44.8 ps, tree share 260.1 ps at SS) |
+| 3.0 | `serpens_cpb_compact_lp_bridge` | new layout; tree step: one buffer of the latest gated branch resized | **SIGNOFF PASS** on the layout after the tree step, recording run; a run with the release bars in a clean clone of e5ec42e passed 29 checks but stood where the locked files could not be found, so its lock check was not applicable | every own check passes (clock report 334.3 ps, skew 60.1 ps, tree share 263.8 ps at SS) |
 
-The layouts were built in the working checkout at commit c5eaa3e (`make
-views ...`, 4 to 8 threads), and those with the clock tree step at commit
-ef46bbe (4 threads). The sign-off runs were recording runs (`make signoff
-... SIGNOFF_FLAGS=--record`): release 1.2's and release 3.0's with the
-configurations of commit 9f74565, the 1.2 GHz product of release 1.2 at
-commit d8bc957, and releases 1.0 and 2.1 after the clock tree step at
-commit ef46bbe. Their figures:
+A product is signed off when its recording run has passed and then a run
+with the release bars, from a clean clone with an empty `build/` (`make
+signoff ... SIGNOFF_FLAGS=--release`), has ended SIGNOFF PASS with the lock
+check applied. By that measure releases 1.0, 1.2 (both grades) and 2.0 are signed off, and releases 1.1, 2.1 and 3.0 are not yet. The runs with the release bars rebuilt each
+layout from RTL to the recording run's final DEF byte for byte, and every
+own check passed after them (run record Register bridge mend in releases
+1.0 to 3.0, section Runs with the release bars).
 
-| Target | Limit | `serpens_cpb_bridge` (1.0) | `serpens_cpb_eco1_bridge` (1.2) | `serpens_cpb_1200_eco1_bridge` (1.2, 1.2 GHz) | `serpens_cpb_compact_eco2_bridge` (2.1) | `serpens_cpb_compact_lp_bridge` (3.0, before the tree step) |
-| --- | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 29 checks pass |
-| Setup in func | no negative slack | 42.8 ps at SS (TT 229.2, FF 279.4) | 54.2 ps at SS (TT 224.5, FF 252.6) | 18.2 ps at SS (TT 156.5, FF 212.8) | 40.9 ps at SS (TT 194.0, FF 254.5) | 29.3 ps at SS (TT 207.9, FF 261.2) |
-| Hold in func | no negative slack | 10.5 ps at FF (SS 24.6, TT 18.4) | 13.4 ps at FF (SS 30.7, TT 19.8) | 13.1 ps at FF (SS 31.3, TT 20.0) | 13.5 ps at FF (SS 30.6, TT 20.6) | 12.6 ps at FF (SS 25.8, TT 21.1) |
-| Setup and hold in shift | no negative slack | 5,599.5 and 10.5 ps at worst | 5,594.7 and 13.4 ps at worst | 5,589.6 and 13.1 ps at worst | 5,550.1 and 13.5 ps at worst | 5,556.3 and 12.6 ps at worst |
-| Mean clock arrival at the clk registers | within 5 ps of release 1.0's (full size) or 10 ps of release 2.0's (compact) | 284.7, 223.4, 190.7 ps at SS, TT, FF | 282.6, 223.3, 191.9 ps at SS, TT, FF | 281.9, 220.4, 187.8 ps at SS, TT, FF | 291.0, 227.8, 194.3 ps at SS, TT, FF | 280.6, 218.1, 185.2 ps at SS, TT, FF |
-| Clock insertion and skew at SS | at most 350 and 80 ps | 342.6 and 58.8 ps | 328.9 and 40.0 ps | 335.1 and 70.0 ps | 335.0 and 44.8 ps | 337.4 and 63.2 ps |
-| Power on the workload at TT | release 3.0: at most 92.0 mW | 106.8 mW, 83.2 in the SRAMs (estimate) | 107.1 mW, 83.2 in the SRAMs (estimate) | 113.9 mW, 88.7 in the SRAMs (estimate) | 107.6 mW, 83.2 in the SRAMs (estimate) | 88.3 mW, 63.9 in the SRAMs (estimate) |
-| Static IR drop | at most 3% (full size), 1.39% (compact) a rail | 1.39% at worst (estimate) | 1.39% at worst (estimate) | 1.02% at worst (estimate) | 0.99% at worst (estimate) | 0.79% at worst (estimate) |
-| Cells | the limits' 100,000 (compact), 1.5 times the plan | 97,968 synthesized, 137,509 placed | 98,050 synthesized, 137,084 placed | 98,093 synthesized, 142,073 placed | 98,599 synthesized, 144,893 placed | 99,640 synthesized, 143,650 placed |
-| Coverage | 90% lines and branches | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 28 of 30 and 20 of 20 |
-| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | 48.00 | 48.00 | 48.00 |
-| Planted faults | each fails the bench | 4 of 4 (the bridge's) | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
-| SLVT share, utilization | at most 35%; the outline's ceiling | 8.45%, 47.6% | 10.23%, 47.4% | 10.67%, 47.8% | 9.46%, 60.4% | 7.26%, 60.2% |
+The figures below come from the recording runs (`make signoff ...
+SIGNOFF_FLAGS=--record`): releases 1.0 and 2.1 at commit ef46bbe after the
+clock tree step, release 1.2's with the configurations of commit 9f74565
+and its 1.2 GHz product at commit d8bc957 (layouts of commit c5eaa3e,
+built at 4 to 8 threads), and releases 1.1, 2.0 and 3.0 at commits
+56f922b, 5f819f3 and 5f819f3, on layouts rebuilt from RTL at those
+commits (release 3.0's after the clock tree step).
 
-<img src="doc/images/final_eco1_bridge.png" width="400" alt="final layout of serpens_cpb_eco1_bridge"> <img src="doc/images/final_compact_lp_bridge.png" width="361" alt="final layout of serpens_cpb_compact_lp_bridge">
+| Target | Limit | 1.0 `serpens_cpb_bridge` | 1.1 `serpens_cpb_1200_bridge` | 1.2 `serpens_cpb_eco1_bridge` | 1.2, 1.2 GHz `serpens_cpb_1200_eco1_bridge` | 2.0 `serpens_cpb_compact_bridge` | 2.1 `serpens_cpb_compact_eco2_bridge` | 3.0 `serpens_cpb_compact_lp_bridge` |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| Setup in func at SS (TT, FF) | no negative slack | 42.8 ps (229.2, 279.4) | 6.2 ps (163.0, 211.5) | 54.2 ps (224.5, 252.6) | 18.2 ps (156.5, 212.8) | 50.1 ps (188.7, 220.3) | 40.9 ps (194.0, 254.5) | 29.3 ps (206.3, 261.2) |
+| Hold in func at FF (SS, TT) | no negative slack | 10.5 ps (24.6, 18.4) | 13.5 ps (29.5, 21.4) | 13.4 ps (30.7, 19.8) | 13.1 ps (31.3, 20.0) | 10.4 ps (31.1, 20.3) | 13.5 ps (30.6, 20.6) | 12.6 ps (25.8, 21.1) |
+| Setup and hold in shift, worst | no negative slack | 5,599.5 and 10.5 ps | 5,618.6 and 13.5 ps | 5,594.7 and 13.4 ps | 5,589.6 and 13.1 ps | 5,589.9 and 10.4 ps | 5,550.1 and 13.5 ps | 5,555.7 and 12.6 ps |
+| Mean clock arrival at the clk registers, SS, TT, FF | within 5 ps of release 1.0's (full size) or 10 ps of release 2.0's (compact) | 284.7, 223.4, 190.7 ps | 283.6, 222.4, 189.9 ps | 282.6, 223.3, 191.9 ps | 281.9, 220.4, 187.8 ps | 281.8, 219.9, 187.2 ps | 291.0, 227.8, 194.3 ps | 280.6, 218.1, 185.2 ps |
+| Clock insertion and skew at SS | at most 350 and 80 ps | 342.6 and 58.8 ps | 339.6 and 62.8 ps | 328.9 and 40.0 ps | 335.1 and 70.0 ps | 324.5 and 36.9 ps | 335.0 and 44.8 ps | 334.3 and 60.1 ps |
+| Power on the workload at TT (SRAMs, estimate) | release 3.0: at most 92.0 mW | 106.8 mW (83.2) | 114.5 mW (88.6) | 107.1 mW (83.2) | 113.9 mW (88.7) | 107.6 mW (83.3) | 107.6 mW (83.2) | 88.4 mW (63.9) |
+| Static IR drop, worst rail (estimate) | at most 3% (full size), 1.39% (compact) | 1.39% | 1.02% | 1.39% | 1.02% | 0.99% | 0.99% | 0.79% |
+| Cells, synthesized and placed | the limits' 100,000 (compact), 1.5 times the plan | 97,968 and 137,509 | 99,125 and 144,754 | 98,050 and 137,084 | 98,093 and 142,073 | 98,867 and 144,252 | 98,599 and 144,893 | 99,640 and 143,650 |
+| Coverage, lines and branches | 90% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% | 99.8% and 99.1% |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 28 of 30 and 20 of 20 |
+| Throughput | at most 48 cycles a cluster | 48.00 | 48.00 | 48.00 | 48.00 | 48.00 | 48.00 | 48.00 |
+| Planted faults | each fails the bench | 4 of 4 (the bridge's) | 4 of 4 (the bridge's) | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
+| SLVT share, utilization | at most 35%; the outline's ceiling | 8.45%, 47.6% | 10.28%, 48.2% | 10.23%, 47.4% | 10.67%, 47.8% | 10.48%, 60.2% | 9.46%, 60.4% | 7.26%, 60.2% |
+
+<img src="doc/images/final_eco1_bridge.png" width="400" alt="final layout of serpens_cpb_eco1_bridge"> <img src="doc/images/final_1200_bridge.png" width="400" alt="final layout of serpens_cpb_1200_bridge with the ECO's cells marked"> <img src="doc/images/final_compact_lp_bridge.png" width="361" alt="final layout of serpens_cpb_compact_lp_bridge">
 
 The final layouts of release 1.2's mended product (left, `make picture
-MEND=eco1,bridge`) and release 3.0's before the clock tree step (right), at
-release 1.0's scale.
+MEND=eco1,bridge`), of release 1.1's ECO with its new cells ringed at the southwest corner (middle,
+`make eco-picture GRADE=1200 ECO=bridge`) and of release 3.0's before the
+clock tree step (right), at release 1.0's scale.
 
 Open:
 
-* Release 1.1's mended layout brings the clock 8 ps later than release
-  1.0's arrival, to which a top is balanced, and 3 ps outside the window.
-  Its trunk runs 21 um further, to a root placed 24 um further north than
-  in release 1.2's 1.2 GHz layout. A wider or a narrower trunk made it
-  later, and the buffer sizes found bring it 1.7 ps earlier at most, so it
-  has no fix and no sign-off run yet.
-* Release 2.0's mended product has no sign-off run yet, and release 3.0's
-  has none on its layout after the clock tree step (its recording run, on
-  the layout before the step, passed; the step took its tree share from
-  266.9 to 263.8 ps).
-* No run with the release bars was made, and no mended layout has been
-  rebuilt in a clean clone.
-* A local `.ci/run` on a clean clone of ef46bbe with an empty HOME passed
-  in 1,406 s beside a sign-off run, 206 s over the 20 minutes aimed at.
+* Releases 1.1, 2.1 and 3.0 have passing recording runs but no counted run
+  with the release bars, so their mended products are not signed off. Each
+  run takes about 40 minutes of sign-off and a rebuild of 5 to 10 minutes,
+  one at a time.
+* Release 3.0's run with the release bars was made in a clean clone that
+  stood where sign-off finds no locked files, so its lock check was not
+  applicable. Its verdict, its record check and its final DEF (equal to the
+  recording run's) stand, but the run has to be made again beside the
+  locked files.
+* Release 1.1's ECO is checked for equivalence by sign-off's equiv and rtl
+  checks only. The own equivalence recipe, run by hand on the ECO's final
+  netlist against the patched RTL, ended undecided at `csr_rdata`, which is
+  no pass (run record Register bridge mend in releases 1.0 to 3.0, section
+  Release 1.1 as an ECO). `make equiv` serves a release's placed layout
+  only.
+* Release 1.1's new layout (`GRADE=1200 MEND=bridge`, mean arrival 291.3 ps
+  at SS) is no longer built: make refuses that call, since the ECO is built
+  in the same folder.
 * `REVISION` keeps its release's value in each mended product (0x00000201
   in release 2.1's, 0x00000300 in release 3.0's), so software cannot tell a
   mended product from its release.
-* The mended layouts of releases 1.1 and 1.2 at 1.2 GHz report negative
-  setup in the flow on `scan_en` paths, which the flow times at the clk
-  period; sign-off times them in shift only, and passed on the second.
+* The mended layout of release 1.2 at 1.2 GHz reports negative setup in
+  the flow on `scan_en` paths, which the flow times at the clk period;
+  sign-off times them in shift only, and passed on the second.
+* Release 2.1's mean arrival lies 0.5 ps inside its window at SS.
 * The documents call sign-off's `clock_arrival_clk_*` figure the arrival
   at the port registers; sign-off's helper averages it over every register
   of `clk`, midway between early and late.
+* Mutant survivors 20 and 109 (17 and 20 on release 3.0's product) stay,
+  as in the releases' own runs (run record Mutants).
 
 ### Release 3.0, serpens_cpb_compact_lp: signed off
 
@@ -653,7 +674,9 @@ with its own pin order and the spare-cell list `serpens_cpb_spare_cells.tsv`
 A mended product writes its views to `views/` in its own folder, or in
 its `tree/` folder where it has the clock tree step (`make views
 MEND=bridge` to `build/bridge/tree/views/`, `make views GRADE=1200
-MEND=eco1,bridge` to `build/grade_1200/eco1_bridge/views/`).
+MEND=eco1,bridge` to `build/grade_1200/eco1_bridge/views/`, and release
+1.1's ECO, `make views GRADE=1200 ECO=bridge`, to
+`build/grade_1200/bridge/views/`).
 `doc/integration.rst` tells how to place, power, clock and test the macro
 with them, and what differs for the grade and for release 1.2. Sizes are those of release 1.0;
 the grade's LEF is 3.2 MB.
@@ -722,6 +745,9 @@ make picture OUTLINE=compact VARIANT=lp      # its picture
 make check-sram-gates OUTLINE=compact VARIANT=lp   # exactly one clock gate on each SRAM clock path
 make gate-slack OUTLINE=compact VARIANT=lp STAGE=cts   # the gate enables' slack at a stage
 make stream-power OUTLINE=compact VARIANT=lp # power while clusters stream (also without VARIANT, for release 2.0)
+make signoff MEND=bridge THREADS=4 SIGNOFF_FLAGS=--release   # release 1.0's mended product, in build/bridge
+make signoff GRADE=1200 ECO=bridge THREADS=8 SIGNOFF_FLAGS=--release   # release 1.1's, an ECO, in build/grade_1200/bridge
+make eco-picture GRADE=1200 ECO=bridge   # its picture, with the new cells ringed
 ```
 
 With `OUTLINE=compact VARIANT=lp` make applies `eco/eco1/*.patch`,
@@ -768,6 +794,14 @@ takes them into a copy of the released database (`flow/eco1.tcl`). The
 views, the sign-off level (`serpens_cpb_eco1`, `serpens_cpb_1200_eco1`) and
 the own checks then follow the ECO's layout.
 
+With `GRADE=1200 ECO=bridge` make builds release 1.1's final layout the
+same way, applies `eco/bridge/*.patch` and `eco/bridge_tb_1_0/*.patch` to
+copies of the RTL and the bench in `build/grade_1200/bridge/src/`,
+compares the cones of the bridge's four changed pins in the released and
+the patched synthesis (`flow/bridge_cone.tcl`) and copies the changed ones
+into the released layout (`flow/bridge.tcl`). The sign-off level is
+`serpens_cpb_1200_bridge`, the mended product of release 1.1.
+
 Every target takes `GRADE=1200` to work on the 1.2 GHz grade in
 `build/grade_1200`, with `design_1200.json`,
 `signoff/serpens_cpb_1200.toml`, `constraints/period_1200.sdc` and
@@ -776,9 +810,11 @@ checks compare its abstract with the one in `build/views`, so the block
 without a grade is built first.
 
 The layouts in `runs/` were built with `THREADS=8`, each in about ten
-minutes. The whole sign-off run takes about 1 hour 20 minutes on eight jobs
-(`SIGNOFF_JOBS`, 8 by default); run one at a time, since two side by side
-exceed the machine's 47 GB.
+minutes, and the mended products' with 4 to 8 threads. The whole sign-off
+run took about 1 hour 20 minutes on eight jobs (`SIGNOFF_JOBS`, 8 by
+default) on the releases' machine, and 38 to 41 minutes in the mended
+products' latest runs. Run one at a time, since two side by side exceed
+the machine's 47 GB.
 
 `make ci` runs these checks, on these levels:
 
@@ -807,9 +843,9 @@ of their patched sources, bench models, cases and configurations with
 `tests/released_sources.txt` (72 files, written by `make released-sources`),
 so they run only where those could have changed. CI builds no views, so the
 self-test of the views comparison is reported as not run there. A local
-`.ci/run` on a clean clone of commit bca7fc2 with an empty HOME passed in
-771 s (beside a rebuild of four released layouts), with that one part not
-run. `make views`
+`.ci/run` on a clean clone of commit eefdd20 with an empty HOME passed in
+881 s (beside two sign-off runs with the release bars), with that one part
+not run. `make views`
 writes the hand-off views to `build/views/`: the GDS, the abstract LEF,
 Liberty at SS and FF, the netlist, the SPEF, the SDC of both modes and the
 pin order. `doc/integration.rst` tells how to place, power, clock and test
